@@ -21,13 +21,18 @@ module lms_gradient
   localparam int DIGIT      = 4;
   localparam int DIGITS     = CORR_W / DIGIT;
   localparam int PART_W     = ERROR_W + DIGIT + 1;
+  localparam int PAIR_W     = PART_W + DIGIT + 1;
   localparam int PRODUCT_W  = ERROR_W + CORR_W;
+  localparam int GRAD_LOW   = GRAD_W / 2;
+  localparam int ERROR_LOW  = ERRSUM_W / 2;
 
   logic                        window_clk;
   logic                        error_clk;
   logic                        part_clk;
+  logic                        pair_clk;
   logic                        product_clk;
   logic                        sum_clk;
+  logic                        carry_clk;
 
   logic [1:0]                  words_seen;
   logic signed [CORR_W-1:0]    window [WINDOW];
@@ -43,9 +48,26 @@ module lms_gradient
   logic                        part_valid;
   logic                        part_first;
 
+  logic signed [PAIR_W-1:0]    pair_low [PHASES][TAPS];
+  logic signed [PART_W-1:0]    pair_top [PHASES][TAPS];
+  logic                        pair_valid;
+  logic                        pair_first;
+
   logic signed [PRODUCT_W-1:0] product [PHASES][TAPS];
   logic                        product_valid;
   logic                        product_first;
+
+  logic [GRAD_LOW-1:0]                  grad_low [PHASES][TAPS];
+  logic [GRAD_W-GRAD_LOW-1:0]           grad_high [PHASES][TAPS];
+  logic [GRAD_W-GRAD_LOW-1:0]           grad_top [PHASES][TAPS];
+  logic                                 grad_carry [PHASES][TAPS];
+  logic                                 sum_valid;
+  logic                                 sum_first;
+
+  logic [ERROR_LOW-1:0]                 error_low [PHASES];
+  logic [ERRSUM_W-ERROR_LOW-1:0]        error_high [PHASES];
+  logic [ERRSUM_W-ERROR_LOW-1:0]        error_top [PHASES];
+  logic                                 error_carry [PHASES];
 
   // ---------------------------------------------------------------------------
   // Stage valids and clock gates
@@ -63,8 +85,12 @@ module lms_gradient
       error_first   <= 1'b0;
       part_valid    <= 1'b0;
       part_first    <= 1'b0;
+      pair_valid    <= 1'b0;
+      pair_first    <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      sum_valid     <= 1'b0;
+      sum_first     <= 1'b0;
     end else begin
       window_valid  <= word_valid && !word_first && words_seen >= 2'd2;
       window_first  <= word_valid && !word_first && words_seen == 2'd2;
@@ -72,8 +98,12 @@ module lms_gradient
       error_first   <= window_first;
       part_valid    <= error_valid;
       part_first    <= error_first;
-      product_valid <= part_valid;
-      product_first <= part_first;
+      pair_valid    <= part_valid;
+      pair_first    <= part_first;
+      product_valid <= pair_valid;
+      product_first <= pair_first;
+      sum_valid     <= product_valid;
+      sum_first     <= product_first;
       if (word_valid && word_first) begin
         words_seen <= 2'd1;
       end else if (word_valid && words_seen != 2'd3) begin
@@ -103,9 +133,16 @@ module lms_gradient
     .gclk    (part_clk)
   );
 
-  clock_gate u_product_gate (
+  clock_gate u_pair_gate (
     .clk     (clk),
     .enable  (part_valid),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (pair_valid),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -115,6 +152,13 @@ module lms_gradient
     .enable  (product_valid),
     .scan_en (scan_en),
     .gclk    (sum_clk)
+  );
+
+  clock_gate u_carry_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .gclk    (carry_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -151,8 +195,8 @@ module lms_gradient
   // ---------------------------------------------------------------------------
 
   // The 14 x 12 product is formed as three 14 x 4 products of the sample's
-  // digits and their sum in the next stage, so that each stage holds one carry
-  // chain. Only the top digit is signed.
+  // digits, which are summed over the next two stages, so that each stage
+  // holds one carry chain. Only the top digit is signed.
   always_ff @(posedge part_clk) begin
     for (int p = 0; p < PHASES; p++) begin
       for (int j = 0; j < TAPS; j++) begin
@@ -164,10 +208,19 @@ module lms_gradient
     end
   end
 
+  always_ff @(posedge pair_clk) begin
+    for (int p = 0; p < PHASES; p++) begin
+      for (int j = 0; j < TAPS; j++) begin
+        pair_low[p][j] <= PAIR_W'(part[p][j][0]) + (PAIR_W'(part[p][j][1]) <<< DIGIT);
+        pair_top[p][j] <= part[p][j][2];
+      end
+    end
+  end
+
   always_ff @(posedge product_clk) begin
     for (int p = 0; p < PHASES; p++) begin
       for (int j = 0; j < TAPS; j++) begin
-        product[p][j] <= digit_sum(part[p][j]);
+        product[p][j] <= PRODUCT_W'(pair_low[p][j]) + (PRODUCT_W'(pair_top[p][j]) <<< (2 * DIGIT));
       end
     end
   end
@@ -176,32 +229,66 @@ module lms_gradient
   // Accumulators
   // ---------------------------------------------------------------------------
 
-  // Each sum is a loop through one register, so it is a single add per cycle
-  // with the operand already registered. The first product is selected behind
-  // the adder, so that the wide fanout of the first flag runs beside the carry
-  // chain and not in front of it.
+  // Each sum is a loop through one register, so it keeps one add per cycle.
+  // The add is split in halves with the carry registered between them, and
+  // the upper half runs one cycle behind with its operand held. A sum is
+  // therefore complete one cycle after its last operand, and only then read.
   always_ff @(posedge sum_clk) begin
     for (int p = 0; p < PHASES; p++) begin
       for (int j = 0; j < TAPS; j++) begin
-        grad[p][j] <= product_first ? GRAD_W'($signed(product[p][j]))
-                                    : grad[p][j] + GRAD_W'($signed(product[p][j]));
+        logic signed [GRAD_W-1:0] operand;
+        logic [GRAD_LOW:0]        low;
+        operand          = GRAD_W'($signed(product[p][j]));
+        low              = product_first ? (GRAD_LOW + 1)'(operand[GRAD_LOW-1:0])
+                                         : grad_low[p][j] + (GRAD_LOW + 1)'(operand[GRAD_LOW-1:0]);
+        grad_low[p][j]   <= low[GRAD_LOW-1:0];
+        grad_carry[p][j] <= low[GRAD_LOW];
+        grad_top[p][j]   <= operand[GRAD_W-1:GRAD_LOW];
+      end
+    end
+  end
+
+  always_ff @(posedge carry_clk) begin
+    for (int p = 0; p < PHASES; p++) begin
+      for (int j = 0; j < TAPS; j++) begin
+        grad_high[p][j] <= sum_first ? grad_top[p][j]
+                                     : grad_high[p][j] + grad_top[p][j] + (GRAD_W - GRAD_LOW)'(grad_carry[p][j]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PHASES; p++) begin
+      for (int j = 0; j < TAPS; j++) begin
+        grad[p][j] = {grad_high[p][j], grad_low[p][j]};
       end
     end
   end
 
   always_ff @(posedge part_clk) begin
     for (int p = 0; p < PHASES; p++) begin
-      error_sum[p] <= error_first ? ERRSUM_W'(error[p]) : error_sum[p] + ERRSUM_W'(error[p]);
+      logic signed [ERRSUM_W-1:0] operand;
+      logic [ERROR_LOW:0]         low;
+      operand        = ERRSUM_W'(error[p]);
+      low            = error_first ? (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0])
+                                   : error_low[p] + (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0]);
+      error_low[p]   <= low[ERROR_LOW-1:0];
+      error_carry[p] <= low[ERROR_LOW];
+      error_top[p]   <= operand[ERRSUM_W-1:ERROR_LOW];
     end
   end
 
-  function automatic logic signed [PRODUCT_W-1:0] digit_sum(input logic signed [PART_W-1:0] digits [DIGITS]);
-    logic signed [PRODUCT_W-1:0] sum;
-    sum = '0;
-    for (int d = 0; d < DIGITS; d++) begin
-      sum = sum + (PRODUCT_W'(digits[d]) <<< (DIGIT * d));
+  always_ff @(posedge pair_clk) begin
+    for (int p = 0; p < PHASES; p++) begin
+      error_high[p] <= part_first ? error_top[p]
+                                  : error_high[p] + error_top[p] + (ERRSUM_W - ERROR_LOW)'(error_carry[p]);
     end
-    return sum;
-  endfunction
+  end
+
+  always_comb begin
+    for (int p = 0; p < PHASES; p++) begin
+      error_sum[p] = {error_high[p], error_low[p]};
+    end
+  end
 
 endmodule
