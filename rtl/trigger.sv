@@ -101,17 +101,33 @@ module trigger
   record_t                              complete;
   logic [FRAC_W+5:0]                    record;
 
-  // One restoring step: shift the remainder, subtract where it fits
-  function automatic logic [OPERAND_W:0] divide_step(input logic [OPERAND_W-1:0] remainder_in,
-                                                     input logic [OPERAND_W-1:0] divisor);
-    logic [OPERAND_W:0]   doubled;
-    logic [OPERAND_W+1:0] difference;
-    doubled    = {remainder_in, 1'b0};
-    difference = {1'b0, doubled} - {2'b00, divisor};
-    if (difference[OPERAND_W+1])
-      return {1'b0, doubled[OPERAND_W-1:0]};
+  // Two restoring steps at once. The three trial differences 2r - d, 4r - d
+  // and 4r - 3d are formed side by side and the signs pick the quotient bits,
+  // so one carry chain sits in the step instead of two. The rests keep the
+  // twelve-bit truncation of the single steps, which is why bit 12 of 2r - d
+  // moves the second compare to 4r - 3d >= 8192.
+  function automatic logic [OPERAND_W+1:0] divide_pair(input logic [OPERAND_W-1:0] remainder_in,
+                                                       input logic [OPERAND_W-1:0] divisor);
+    logic signed [OPERAND_W+3:0] once;
+    logic signed [OPERAND_W+3:0] skip;
+    logic signed [OPERAND_W+3:0] twice;
+    logic                        first;
+    logic                        second;
+    once   = (OPERAND_W + 4)'({remainder_in, 1'b0})  - (OPERAND_W + 4)'(divisor);
+    skip   = (OPERAND_W + 4)'({remainder_in, 2'b00}) - (OPERAND_W + 4)'(divisor);
+    twice  = (OPERAND_W + 4)'({remainder_in, 2'b00}) - (OPERAND_W + 4)'(divisor)
+           - (OPERAND_W + 4)'({divisor, 1'b0});
+    first  = !once[OPERAND_W+3];
+    if (first)
+      second = once[OPERAND_W] ? !twice[OPERAND_W+3] && twice[OPERAND_W+1] : !twice[OPERAND_W+3];
     else
-      return {1'b1, difference[OPERAND_W-1:0]};
+      second = !skip[OPERAND_W+3];
+    unique case ({first, second})
+      2'b00:   return {2'b00, remainder_in[OPERAND_W-3:0], 2'b00};
+      2'b01:   return {2'b01, skip[OPERAND_W-1:0]};
+      2'b10:   return {2'b10, once[OPERAND_W-2:0], 1'b0};
+      default: return {2'b11, twice[OPERAND_W-1:0]};
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -246,12 +262,10 @@ module trigger
 
   always_comb begin
     for (int s = 6; s <= 9; s++) begin
-      logic [OPERAND_W:0] first;
-      logic [OPERAND_W:0] second;
-      first           = divide_step(remainder[s], denominator[s]);
-      second          = divide_step(first[OPERAND_W-1:0], denominator[s]);
-      step_bits[s]    = {first[OPERAND_W], second[OPERAND_W]};
-      step_rest[s]    = second[OPERAND_W-1:0];
+      logic [OPERAND_W+1:0] pair;
+      pair            = divide_pair(remainder[s], denominator[s]);
+      step_bits[s]    = pair[OPERAND_W+1:OPERAND_W];
+      step_rest[s]    = pair[OPERAND_W-1:0];
     end
   end
 
