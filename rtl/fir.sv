@@ -24,6 +24,9 @@ module fir
   localparam int SUM_HIGH_W = 20;
   localparam int ACC_W      = 26;
   localparam int SHIFT      = 8;
+  localparam int LOW_BITS   = 10;
+  localparam int UPPER_W    = ACC_W - SPLIT - LOW_BITS;
+  localparam int SIGN_BIT   = SHIFT - SPLIT + CORR_W - 1 - LOW_BITS;
 
   logic [TAPS-1:0][LOW_W-1:0]           product_low;
   logic [TAPS-1:0][HIGH_W-1:0]          product_high;
@@ -32,12 +35,13 @@ module fir
   // Bits below the split only carry into the kept part of each sum
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [SUM_LOW_W-1:0]          sum_low_next;
-  logic signed [ACC_W-SPLIT-1:0]        total;
+  logic [LOW_BITS:0]                    low_total;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [SUM_HIGH_W-1:0]         sum_high_next;
   logic signed [SUM_LOW_W-SPLIT-1:0]    sum_low;
   logic signed [SUM_HIGH_W-1:0]         sum_high;
-  logic signed [ACC_W-SHIFT-1:0]        rounded;
+  logic signed [UPPER_W-1:0]            upper;
+  logic signed [UPPER_W-1:0]            upper_carried;
 
   // --------------------------------------------------------------------------
   // Edge +2: partial products and offset
@@ -74,16 +78,30 @@ module fir
   // Edge +4: final sum, shift and saturation
   // --------------------------------------------------------------------------
 
-  assign total   = (ACC_W-SPLIT)'(sum_high) + (ACC_W-SPLIT)'(sum_low);
-  assign rounded = total[ACC_W-SPLIT-1:SHIFT-SPLIT];
+  // The add is split at bit 10. The upper part is formed for both values of
+  // the lower carry and tested for overflow before the carry selects, so the
+  // saturation does not wait for the whole carry chain.
+  assign low_total     = (LOW_BITS + 1)'(sum_high[LOW_BITS-1:0]) + (LOW_BITS + 1)'(sum_low[LOW_BITS-1:0]);
+  assign upper         = UPPER_W'($signed(sum_high[SUM_HIGH_W-1:LOW_BITS]))
+                       + UPPER_W'($signed(sum_low[SUM_LOW_W-SPLIT-1:LOW_BITS]));
+  assign upper_carried = UPPER_W'($signed(sum_high[SUM_HIGH_W-1:LOW_BITS]))
+                       + UPPER_W'($signed(sum_low[SUM_LOW_W-SPLIT-1:LOW_BITS])) + UPPER_W'(1);
 
   always_ff @(posedge clk) begin
-    if (rounded > (ACC_W-SHIFT)'(2047))
-      y <= 12'sd2047;
-    else if (rounded < -(ACC_W-SHIFT)'(2048))
-      y <= -12'sd2048;
-    else
-      y <= rounded[CORR_W-1:0];
+    y <= low_total[LOW_BITS] ? limit(upper_carried, low_total[LOW_BITS-1:0])
+                             : limit(upper, low_total[LOW_BITS-1:0]);
   end
+
+  // The kept result is 12 bits from 2^(SHIFT - SPLIT) up, and it overflows
+  // when the bits above its sign differ from it.
+  function automatic logic [CORR_W-1:0] limit(input logic signed [UPPER_W-1:0] high,
+                                              input logic [LOW_BITS-1:0]       low);
+    if (high[UPPER_W-1:SIGN_BIT] == '0 || high[UPPER_W-1:SIGN_BIT] == '1)
+      return {high[SIGN_BIT:0], low[LOW_BITS-1:SHIFT-SPLIT]};
+    else if (high[UPPER_W-1])
+      return 12'h800;
+    else
+      return 12'h7ff;
+  endfunction
 
 endmodule
