@@ -54,7 +54,7 @@ mean clock arrival at the block's registers.
 
 A word is taken in every smp_clk cycle with phy_valid = 1. There is no
 back-pressure. acq_* carries the word corrected, and resampled where a trigger
-has switched the resampler, exactly 14 cycles after its capture edge. The rules
+has switched the resampler, exactly 15 cycles after its capture edge. The rules
 for acq_valid are given in the block specification (sections 3.3 and 6). A gap
 of phy_valid in cycle m0 clears acq_valid for cycles m0-2 to m0+2, and the
 table below lists the cycles lost around gaps of one to three cycles.

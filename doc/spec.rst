@@ -356,7 +356,7 @@ acq_valid for cycles ``m0-2`` to ``m0+2``. acq_sample is 0 while acq_valid is
 ======================
 
 The latency from the edge ``E(m)`` that captures word ``m`` to the edge that
-launches its result on acq_* is exactly 14 smp_clk cycles. The plan of the
+launches its result on acq_* is exactly 15 smp_clk cycles. The plan of the
 stages is listed below, edge by edge after ``E(m)``.
 
 =======  ===========  ======================================================
@@ -371,15 +371,16 @@ Edge     Unit         Work
 +7, +8   trigger      divide, five upper quotient bits
 +9       resampler    phase table read address presented
 +10      resampler    phase table data, per-sample tap select
-+11      resampler    products
-+12      resampler    three-tap sum, round, saturate
-+13      output       output register loaded
-+14      output       acq_* launched
++11      resampler    products of the taps and 4-bit sample digits
++12      resampler    carry-save sum of the nine products
++13      resampler    final add and round
++14      output       saturate, output register loaded
++15      output       acq_* launched
 =======  ===========  ======================================================
 
-The RTL may move work between stages, but the latency is 14 and constant. The
-budget of 16 cycles leaves two spare for the divide. The testbench measures the
-latency on every run and prints it.
+The RTL may move work between stages, but the latency is 15 and constant. The
+budget of 16 cycles leaves one spare. The testbench measures the latency on
+every run and prints it.
 
 8 Clocks, modes and resets
 ==========================

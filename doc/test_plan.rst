@@ -47,7 +47,7 @@ The checks are listed below.
 Output              Check
 ==================  ==========================================================
 acq_valid           every smp_clk cycle, against u[m-1] u[m] u[m+1]
-acq_sample          every valid cycle at latency 14, against filter and
+acq_sample          every valid cycle at latency 15, against filter and
                     resampler; 0 while acq_valid is 0
 trig_*              every tb_clk period, the record of period P at
                     T_P + 5 periods; stable between tb_clk edges
@@ -162,7 +162,7 @@ The figures of the last bench check are listed below.
 ========================  ========  =========
 Figure                    Value     Limit
 ========================  ========  =========
-latency_cycles            14        16 max
+latency_cycles            15        16 max
 samples_per_cycle         4.000     4 min
 simulation, all runs      5.0 s     40 s
 ========================  ========  =========

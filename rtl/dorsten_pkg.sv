@@ -35,7 +35,7 @@ package dorsten_pkg;
   localparam int UPDATE_DELAY = 300;
 
   // Pipeline
-  localparam int LATENCY      = 14;
+  localparam int LATENCY      = 15;
   localparam int RECORD_DELAY = 5;
 
   // Ring

@@ -4,7 +4,7 @@ Dorsten-ACQ is the interleave-correction and fine-trigger engine of one
 oscilloscope channel, implemented as one flat ASAP7 block at 1.25 GHz. Four
 10-bit sub-converter samples enter on the west edge in every smp_clk cycle,
 are corrected by four per-phase FIR filters whose taps a background LMS
-estimator adapts, and leave on the east edge as four 12-bit samples, 14 cycles
+estimator adapts, and leave on the east edge as four 12-bit samples, 15 cycles
 later. A level-crossing trigger with hysteresis places each accepted crossing
 to 1/256 sample, a three-tap polyphase resampler shifts the stream from that
 trigger on, and a trigger record leaves on the north edge on tb_clk. A
@@ -26,7 +26,7 @@ listed below. Each figure names the run that made it (records in runs/).
 |---|---|---|---|
 | smp_clk setup at SS, 5% OCV | 0.8 ns, WNS >= 0 | see runs/README.md | place, not routed |
 | hold at FF | WNS >= 0 | see runs/README.md | place, not routed |
-| sample latency | at most 16 cycles | 14 cycles | bench, test=workload |
+| sample latency | at most 16 cycles | 15 cycles | bench, test=workload |
 | throughput | 4 samples per cycle | 4.000 | bench, test=workload |
 | coefficient update | one cycle | one cycle (RTL assertion) | bench, all runs |
 | smp_clk insertion delay | 350 ps | not measured (no clock tree yet) | |
@@ -83,9 +83,10 @@ section 10.
 The last runs of this revision gave the following results:
 
 - `signoff run --only lock,design,bench,coverage,mutants`: every check
-  passed, with all twelve bench runs, latency 14 cycles and 4.000 samples
-  per cycle. Mutants were caught 29 of 30 and 19 of 20. Five survivors are
-  noted by the check, two of which change nothing visible at the ports.
+  passed, with all twelve bench runs, latency 15 cycles and 4.000 samples
+  per cycle. Mutants were caught 26 of 30 and 17 of 20. Two of the seven
+  survivors sit in the split gradient accumulator (a carry taken from
+  another phase, and one stuck bit of a sum's upper half).
 - `signoff run --early` on the globally placed database: lock, placement,
   sdc, constrained and exceptions passed.
 - Placement at TAPS = 3: setup WNS -32.0 ps, and -43.1 ps on later RTL, at SS with ideal clocks, hold
