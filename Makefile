@@ -44,7 +44,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan pdn scan place cts
+.PHONY: synth floorplan pdn scan place cts grt route eco fill
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -52,6 +52,10 @@ pdn:       $(BUILD)/3_pdn.odb
 scan:      $(BUILD)/4_scan.odb
 place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
+grt:       $(BUILD)/7_grt.odb
+route:     $(BUILD)/8_route.odb
+eco:       $(BUILD)/9_eco.odb
+fill:      $(BUILD)/final.odb
 
 $(BUILD)/synth.md5: design.json $(RTL_FILES) flow/synth.tcl FORCE
 	$(call stamp,$(shell $(YOSYS) -V))
@@ -92,6 +96,34 @@ $(BUILD)/cts.md5: $(BUILD)/5_place.odb flow/load.tcl flow/scan_trace.tcl flow/ct
 $(BUILD)/6_cts.odb: $(BUILD)/cts.md5
 	$(OPENROAD_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	@tail -8 $(BUILD)/cts.log
+
+$(BUILD)/grt.md5: $(BUILD)/6_cts.odb flow/load.tcl flow/grt.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/7_grt.odb: $(BUILD)/grt.md5
+	$(OPENROAD_RUN) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+	@cat $(BUILD)/grt_summary.rpt
+
+$(BUILD)/route.md5: $(BUILD)/7_grt.odb flow/load.tcl flow/route.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/8_route.odb: $(BUILD)/route.md5
+	$(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@cat $(BUILD)/route_summary.rpt
+
+$(BUILD)/eco.md5: $(BUILD)/8_route.odb flow/load.tcl flow/eco.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/9_eco.odb: $(BUILD)/eco.md5
+	$(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@cat $(BUILD)/eco_summary.rpt
+
+$(BUILD)/fill.md5: $(BUILD)/9_eco.odb flow/load.tcl flow/fill.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/final.odb: $(BUILD)/fill.md5
+	FILL_INPUT=9_eco.odb $(OPENROAD_RUN) flow/fill.tcl > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
+	@cat $(BUILD)/final_summary.rpt
 
 # Global placement alone, with the constraint, macro and supply checks (CI)
 .PHONY: gplace

@@ -130,6 +130,47 @@ foreach net [$block getNets] {
 puts "CTS: $trunks trunk nets with the double rule"
 
 # ============================================================================
+# tb_clk matched to smp_clk
+# ============================================================================
+
+# tb_clk has a few dozen sinks, so its tree is far shorter than smp_clk's,
+# and every path between the two would need hold buffers. Buffers at the
+# root of tb_clk bring its mean arrival up to that of smp_clk at SS. The SDC
+# is read again only once, below, because a port delay that names a
+# reference pin cannot be replaced.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tb_root_net ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq "u_clocking.u_tb_clk_mux.u_mux"} {
+            set tb_root_net $net
+        }
+    }
+}
+if {$tb_root_net eq ""} { error "CTS: no tb_clk mux output" }
+
+set delay_buffer BUFx4f_ASAP7_75t_L
+set smp_mean [mean_clock_arrival smp_clk ss]
+set tb_mean  [mean_clock_arrival tb_clk ss]
+puts [format "CTS: mean arrival at SS, smp_clk %.1f ps, tb_clk %.1f ps" $smp_mean $tb_mean]
+lassign [location [$block findInst u_clocking.u_tb_clk_mux.u_mux]] root_x root_y
+set added 0
+while {$tb_mean < $smp_mean - 10 && $added < 40} {
+    set name tb_clk_delay_$added
+    insert_buffer -net [$tb_root_net getName] -buffer_cell $delay_buffer -buffer_name $name \
+        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+    incr added
+    estimate_parasitics -placement
+    set tb_mean [mean_clock_arrival tb_clk ss]
+}
+puts [format "CTS: %d delay buffers on tb_clk, mean arrival %.1f ps against %.1f ps" $added $tb_mean $smp_mean]
+detailed_placement
+
+# ============================================================================
 # Repair with propagated clocks
 # ============================================================================
 

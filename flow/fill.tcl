@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# fill.tcl : filler cells and the final database
+# ----------------------------------------------------------------------------
+
+set input $::env(BUILD_DIR)/$::env(FILL_INPUT)
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+# ============================================================================
+# Filler
+# ============================================================================
+
+# Filler of the library's low-Vt flavour, as the taps are. Decap cells are
+# left out: the grid's own drop is judged without them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Parasitics and reports
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/report_stage.tcl
+report_stage final
+
+write_db $build/final.odb

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# grt.tcl : global routing and repair on routed estimates
+# ----------------------------------------------------------------------------
+
+set input $::env(BUILD_DIR)/6_cts.odb
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+set hold_margin     5
+set setup_margin    0
+set max_utilization 80
+
+# M2 and M3 carry the cell pin access and the short local nets, so they keep
+# more of their tracks in reserve than the long layers above.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair on routed estimates
+# ============================================================================
+
+# Cells that repair adds or resizes move in legalization, and only their
+# nets are routed again.
+global_route -start_incremental
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+source flow/report_stage.tcl
+report_stage grt
+
+write_db $build/7_grt.odb

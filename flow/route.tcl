@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# route.tcl : detailed routing
+# ----------------------------------------------------------------------------
+
+set input $::env(BUILD_DIR)/7_grt.odb
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# The guides come from the global route in the database. The kit's rules
+# carry no antenna values, so no diode repair follows.
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -drc_report_iter_step 5 -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations router violations"
+check_antennas -report_file $build/route_antennas.rpt
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/report_stage.tcl
+report_stage route
+
+write_db $build/8_route.odb
+if {$violations > 0} {
+    error "route: $violations router violations remain, see $build/route_drc.rpt"
+}
