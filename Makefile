@@ -111,7 +111,10 @@ $(BUILD)/8_route.odb: $(BUILD)/route.md5
 	$(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@cat $(BUILD)/route_summary.rpt
 
-$(BUILD)/eco.md5: $(BUILD)/8_route.odb flow/load.tcl flow/eco.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb
+	@test -f $@
+
+$(BUILD)/eco.md5: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/load.tcl flow/eco.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/9_eco.odb: $(BUILD)/eco.md5
@@ -124,6 +127,49 @@ $(BUILD)/fill.md5: $(BUILD)/9_eco.odb flow/load.tcl flow/fill.tcl flow/report_st
 $(BUILD)/final.odb: $(BUILD)/fill.md5
 	FILL_INPUT=9_eco.odb $(OPENROAD_RUN) flow/fill.tcl > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
 	@cat $(BUILD)/final_summary.rpt
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.md5: $(BUILD)/final.odb flow/final.tcl FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/final.def: $(BUILD)/final.md5
+	$(OPENROAD_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+
+$(BUILD)/gds.md5: $(BUILD)/final.def flow/gds.py FORCE
+	$(call stamp,$(shell $(PYTHON_EXE) -c 'import klayout.db as db; print("klayout", db.__version__)'))
+
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "INFO GDS" $(BUILD)/gds.log | tail -3
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One OpenROAD session for each corner and mode. The functional session
+# extracts the corner's SPEF, which the shift session reads.
+VIEWS     := $(BUILD)/views
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+
+.PHONY: views
+views: $(VIEW_LIBS)
+
+$(BUILD)/views.md5: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(VIEWS)/$(DESIGN)_func_%.lib: $(BUILD)/views.md5
+	VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views_func_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_func_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_func_%.lib
+	VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views_shift_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_shift_$*.log; exit 1; }
 
 # Global placement alone, with the constraint, macro and supply checks (CI)
 .PHONY: gplace
@@ -172,6 +218,50 @@ check-targets-fault: $(BUILD)/4_scan.odb
 	    echo "check-targets-fault: the damaged copy failed, as it must"; \
 	fi
 
+.PHONY: check-clocks check-area check-clocks-fault check-area-fault
+
+# smp_clk tree and cell-area targets on the routed database. With
+# CHECK_ESTIMATE=1, check-clocks judges an unrouted one on estimates.
+FINAL_DB       ?= $(BUILD)/final.odb
+CHECK_ESTIMATE ?= 0
+
+check-clocks:
+	CHECK_DB=$(FINAL_DB) CHECK_ESTIMATE=$(CHECK_ESTIMATE) $(OPENROAD_RUN) flow/check_clocks.tcl
+
+check-area:
+	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/check_area.tcl
+
+# A copy with one smp_clk leaf slowed must fail on skew, and copies with hold
+# buffers over their share or cells swapped to SLVT on those targets.
+check-clocks-fault: $(FINAL_DB)
+	@mkdir -p $(SCRATCH)
+	FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/slow_clock_leaf.odb \
+	    $(OPENROAD_RUN) tests/faults/slow_clock_leaf.tcl
+	@if CHECK_DB=$(SCRATCH)/slow_clock_leaf.odb CHECK_ESTIMATE=$(CHECK_ESTIMATE) \
+	    $(OPENROAD_RUN) flow/check_clocks.tcl > $(SCRATCH)/slow_clock_leaf.log 2>&1; then \
+	    echo "check-clocks-fault: the damaged copy passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(SCRATCH)/slow_clock_leaf.log
+	@grep -q "^FAIL  skew" $(SCRATCH)/slow_clock_leaf.log || \
+	    { echo "check-clocks-fault: the damaged copy failed, but not on skew"; exit 1; }
+	@echo "check-clocks-fault: the damaged copy failed on skew, as it must"
+
+check-area-fault: $(FINAL_DB)
+	@mkdir -p $(SCRATCH)
+	@for fault in hold_bloat:hold_buffers slvt_swap:slvt_share; do \
+	    name=$${fault%%:*}; item=$${fault##*:}; \
+	    FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/$$name.odb \
+	        $(OPENROAD_RUN) tests/faults/$$name.tcl > $(SCRATCH)/$$name.log 2>&1 || \
+	        { tail -5 $(SCRATCH)/$$name.log; exit 1; }; \
+	    if CHECK_DB=$(SCRATCH)/$$name.odb $(OPENROAD_RUN) flow/check_area.tcl >> $(SCRATCH)/$$name.log 2>&1; then \
+	        echo "check-area-fault: $$name passed"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $(SCRATCH)/$$name.log; \
+	    grep -q "^FAIL  $$item" $(SCRATCH)/$$name.log || \
+	        { echo "check-area-fault: $$name failed, but not on $$item"; exit 1; }; \
+	    echo "check-area-fault: $$name failed on $$item, as it must"; \
+	done
+
 .PHONY: xprop scan-shift
 
 # Four-state reset simulation of the synthesized netlist in Icarus
@@ -192,6 +282,38 @@ ci:
 	$(MAKE) check-targets-fault
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/5_1_gplace.odb --out build/ci/early
 	@echo "ci: 5 passed, 0 failed"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole flow to GDS and the hand-off views, then the sign-off command and
+# the project's own checks on the final database. Every check runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: signoff own-checks
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 > build/signoff.log 2>&1 || status=1; \
+	tail -1 build/signoff.log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/final.odb $(BUILD)/final.v
+	@status=0; \
+	bash tests/xprop/run.sh $(BUILD)/final.v > $(BUILD)/own_xprop.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/own_xprop.log; \
+	SCAN_DB=$(BUILD)/final.odb bash tests/scan/run.sh > $(BUILD)/own_scan.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/own_scan.log; \
+	for check in check_targets check_clocks check_area; do \
+	    CHECK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/$$check.tcl > $(BUILD)/own_$$check.log 2>&1 || status=1; \
+	    tail -1 $(BUILD)/own_$$check.log; \
+	done; \
+	exit $$status
+
+$(BUILD)/final.v: $(BUILD)/final.def
+	@test -f $@
 
 .PHONY: clean
 clean:

@@ -16,7 +16,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 
 set clock_ports  {smp_clk tb_clk ring_clk}
-set tree_buffer  BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set root_buffer  BUFx24_ASAP7_75t_SL
+set mux_cell     AO22x2_ASAP7_75t_SL
+set gate_cell    ICGx4_ASAP7_75t_SL
 set hold_margin  5
 set setup_margin 0
 set max_utilization 80
@@ -24,6 +27,35 @@ set max_utilization 80
 # The platform estimates clock wires at 51 ohm/um. The trunks run on M5,
 # which has 19.
 set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Clock muxes and gates
+# ============================================================================
+
+# The RTL's clock muxes and gates are the smallest cells of their kind. At
+# the root of a tree of thousands of sinks their delay counts into the
+# insertion delay of every register, so they are sized up, and each mux is
+# moved next to its clock port.
+set db [ord::get_db]
+foreach port $clock_ports {
+    set mux [$block findInst u_clocking.u_${port}_mux.u_mux]
+    if {$mux eq "NULL"} { error "CTS: no clock mux for $port" }
+    $mux swapMaster [$db findMaster $mux_cell]
+    set pin [[$block findBTerm $port] getBBox]
+    set die [$block getCoreArea]
+    set x [expr {max([$die xMin], min([$die xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$die yMin], min([$die yMax] - 2 * $dbu, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $mux setLocation $x $y
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $gate_cell]
+        incr gates
+    }
+}
+detailed_placement
+puts "CTS: 3 clock muxes by their ports, $gates clock gates resized"
 
 # ============================================================================
 # Macro clock pins off the tree
@@ -51,31 +83,46 @@ puts "CTS: [llength $detached] macro clock pins detached"
 # Trees
 # ============================================================================
 
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+    -sink_clustering_enable -apply_ndr none
 repair_clock_nets
 
 # ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Each pin joins the leaf net of its own clock whose buffer is nearest.
-array unset root_of_net
-array set root_of_net {}
+# Each pin joins the leaf net of its own clock whose buffer is nearest. The
+# walk up from a leaf ends at a net whose root was found before the tree was
+# built.
+proc tree_root {net} {
+    global root_of_net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[info exists root_of_net([$net getName])]} { return $root_of_net([$net getName]) }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [clock_root $net 0] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return [clock_root $net 0] }
+        set net [$input getNet]
+    }
+    return ""
+}
 set leaves {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net isSpecial]} continue
     set driver ""
     set registers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
             incr registers
         }
     }
     if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lappend leaves [list $net $driver [clock_root $net 0]]
+    lappend leaves [list $net $driver [tree_root $net]]
 }
 
 foreach entry $detached {

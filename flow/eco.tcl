@@ -29,7 +29,9 @@ proc worst {side} {
     return [[lindex $paths 0] slack]
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The routing stage's extraction, read here so that this session's
+# database keeps the router's patches.
+read_spef $build/8_route.spef
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
@@ -85,16 +87,18 @@ if {$setup_before < 0 || $hold_before < 0} {
     if {$violations > 0} {
         error "eco: $violations router violations remain, see $build/eco_drc.rpt"
     }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
 # ============================================================================
-# Reports
+# Checkpoint and reports
 # ============================================================================
 
+write_db $build/9_eco.odb
+
+if {$setup_before < 0 || $hold_before < 0} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 source flow/report_stage.tcl
 report_stage eco
-
-write_db $build/9_eco.odb

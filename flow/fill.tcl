@@ -19,11 +19,13 @@ global_connect
 check_placement -verbose
 
 # ============================================================================
-# Parasitics and reports
+# Checkpoint and reports
 # ============================================================================
+
+# Extraction can drop the router's patches from the database, so the
+# database is written first.
+write_db $build/final.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 source flow/report_stage.tcl
 report_stage final
-
-write_db $build/final.odb

@@ -22,14 +22,18 @@ puts "route: $violations router violations"
 check_antennas -report_file $build/route_antennas.rpt
 
 # ============================================================================
-# Reports
+# Checkpoint and reports
 # ============================================================================
 
+# Extraction can drop the router's patches from the database, so the
+# database is written first.
+write_db $build/8_route.odb
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_route.spef
 source flow/report_stage.tcl
 report_stage route
 
-write_db $build/8_route.odb
 if {$violations > 0} {
     error "route: $violations router violations remain, see $build/route_drc.rpt"
 }
