@@ -147,6 +147,51 @@ foreach entry $detached {
 }
 
 # ============================================================================
+# Scheduled offsets
+# ============================================================================
+
+# Each sink in the skew schedule moves up its branch, one buffer level at a
+# time, until its arrival at SS is at least as early as its offset from the
+# mean arrival of smp_clk. Only the coefficient macros' read clocks are
+# listed: their loop runs from the read clock pin to the write clock pin of
+# the same macro, with no register between.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {name} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    if {![dict exists $arrivals smp_clk ss]} { error "CTS: no smp_clk arrival at $name" }
+    return [expr {[dict get $arrivals smp_clk ss] * 1e12}]
+}
+
+set schedule [open constraints/skew_schedule.csv]
+gets $schedule
+set mean [mean_clock_arrival smp_clk ss]
+while {[gets $schedule line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line ,] sink offset
+    lassign [split $sink /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set levels 0
+    while {[pin_arrival $sink] - $mean > $offset && $levels < 6} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set upper [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upper
+        incr levels
+        estimate_parasitics -placement
+    }
+    puts [format "CTS: %s %d levels up, %.1f ps from the mean (scheduled %s ps)" \
+        $sink $levels [expr {[pin_arrival $sink] - $mean}] $offset]
+}
+close $schedule
+
+# ============================================================================
 # Trunk rule
 # ============================================================================
 
