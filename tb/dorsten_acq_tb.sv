@@ -1043,27 +1043,38 @@ module dorsten_acq_tb;
   logic [7:0] rx_bytes [$];
   int         rx_lengths [$];
   int         rx_partial = 0;
-  bit         ring_checking = 0;
   bit         fir_uncertain = 0;
   bit         header_sweep = 0;
   longint     ring_packets = 0;
 
   int ring_reset_cycles = 0;
+  int ring_reset_edges = 0;
+  bit ring_out_defined = 0;
+
+  // Power-up state stays on ring_out_* until the third ring_clk edge of the
+  // first ring_rst_n, because the node's registers take the reset only there
+  always @(posedge ring_clk) begin
+    ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+    if (ring_reset_edges >= 3)
+      ring_out_defined = 1;
+  end
 
   // Assertion reaches the node on the second ring_clk edge
   always @(negedge ring_clk) begin
     ring_reset_cycles = ring_rst_n ? 0 : ring_reset_cycles + 1;
-    if (ring_checking && ring_reset_cycles > 3 && ring_out_frame)
-      fail("ring_out_frame set during ring_clk reset");
-    if (ring_out_frame) begin
-      rx_bytes.push_back(ring_out_data);
-      rx_partial++;
-    end else begin
-      if (ring_checking && ring_out_data != 8'h00)
-        fail($sformatf("ring_out_data %h while ring_out_frame is 0", ring_out_data));
-      if (rx_partial > 0)
-        rx_lengths.push_back(rx_partial);
-      rx_partial = 0;
+    if (ring_out_defined) begin
+      if (ring_reset_cycles > 3 && ring_out_frame)
+        fail("ring_out_frame set during ring_clk reset");
+      if (ring_out_frame) begin
+        rx_bytes.push_back(ring_out_data);
+        rx_partial++;
+      end else begin
+        if (ring_out_data != 8'h00)
+          fail($sformatf("ring_out_data %h while ring_out_frame is 0", ring_out_data));
+        if (rx_partial > 0)
+          rx_lengths.push_back(rx_partial);
+        rx_partial = 0;
+      end
     end
   end
 
@@ -1591,7 +1602,6 @@ module dorsten_acq_tb;
     mark_records_unknown(0, edge_count + 80);
     flag_locked = T1;
     wait_ring(3);
-    ring_checking = 1;
     measure_latency();
   endtask
 
