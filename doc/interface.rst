@@ -245,6 +245,12 @@ as listed below.
 6 Reset of one domain alone
 ===========================
 
+A reset acts on the outputs of its domain from the third edge of the domain's
+clock after assertion (block specification, section 8.3). Before that edge the
+outputs keep their previous values, so after power-up they are undefined until
+each reset has been held for three edges of its clock. The outputs named below
+for each reset hold from that edge on.
+
 The outcome of each reset alone is listed below.
 
 - **smp_rst_n.** The datapath, the valid history, the trigger state, the LMS
@@ -261,5 +267,6 @@ The outcome of each reset alone is listed below.
 - **ring_rst_n.** The ring registers return to their reset values and are then
   sent to the smp_clk side, so the smp_clk side takes the reset values too. A
   request outstanding at the reset completes on the smp_clk side, and its
-  answer is discarded. ring_out_frame is 0 during the reset and until the node
-  has seen ring_in_frame = 0 (section 4.1).
+  answer is discarded. ring_out_frame and ring_out_data are 0 from the third
+  ring_clk edge of the reset until the node has seen ring_in_frame = 0 after
+  the release (section 4.1).

@@ -417,8 +417,10 @@ Each domain has its own active-low reset port. The reset is asserted
 asynchronously into the first stage of a three-stage chain, and the last stage
 drives every other register of the domain as a synchronous reset. Assertion
 therefore reaches the logic on the second edge of the domain's clock, and
-release on the third, both on a clock edge. Registers that carry no control
-state have no reset.
+release on the third, both on a clock edge. The registers of the domain take
+their reset values at the third edge after assertion. Until that edge the
+outputs of the domain keep their previous values, which are undefined after
+power-up. Registers that carry no control state have no reset.
 
 The minimum length of each reset is given below. The ring side holds a
 synchronized copy of smp_rst_n, and the smp_clk side one of ring_rst_n, so
