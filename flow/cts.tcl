@@ -160,6 +160,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc pin_arrival {name} {
+    sta::worst_slack_cmd max
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
     if {![dict exists $arrivals smp_clk ss]} { error "CTS: no smp_clk arrival at $name" }
     return [expr {[dict get $arrivals smp_clk ss] * 1e12}]
