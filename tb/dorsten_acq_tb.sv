@@ -938,7 +938,11 @@ module dorsten_acq_tb;
   // ==========================================================================
 
   logic [14:0] trig_last;
-  longint      check_from = 8;
+
+  // Start-up resets are asserted before the first edge, so acq_* is defined
+  // from the third smp_clk edge and trig_* from the third tb_clk edge
+  localparam longint ACQ_FROM  = 2;
+  localparam longint TRIG_FROM = 8;
 
   function automatic void observe(input longint e);
     longint m;
@@ -961,7 +965,7 @@ module dorsten_acq_tb;
     end
 
     // Samples, with the smp_clk reset forcing zeros
-    skip = e < check_from || (e >= smp_reset_from + 1 && e <= smp_reset_from + 4);
+    skip = e < ACQ_FROM || (e >= smp_reset_from + 1 && e <= smp_reset_from + 4);
     zero = e >= smp_reset_from + 5 && (smp_reset_to < smp_reset_from || e <= smp_reset_to + LATENCY + 4);
     if (!skip && zero) begin
       check(acq_valid == 0 && acq_sample == '0,
@@ -982,7 +986,7 @@ module dorsten_acq_tb;
 
     // Records, launched on tb_clk edges
     if (e % 4 != 0) begin
-      if (e >= check_from && {trig_valid, trig_slot, trig_sample, trig_fraction, trig_lost} != trig_last)
+      if (e >= TRIG_FROM && {trig_valid, trig_slot, trig_sample, trig_fraction, trig_lost} != trig_last)
         fail("trig_* changed between tb_clk edges");
     end else begin
       trig_last = {trig_valid, trig_slot, trig_sample, trig_fraction, trig_lost};
@@ -998,7 +1002,7 @@ module dorsten_acq_tb;
     q = (e >>> 2) - RECORD_DELAY;
     qs = period_slot(q);
     in_reset = e >= tb_reset_from + 12 && (tb_reset_to < tb_reset_from || e <= tb_reset_to + 8);
-    if (e < check_from)
+    if (e < TRIG_FROM)
       return;
     if (trig_valid == 0 && trig_lost == 0 && (trig_slot != 0 || trig_sample != 0 || trig_fraction != 0))
       fail($sformatf("record of period %0d: fields not zero without trig_valid", q));
