@@ -150,11 +150,12 @@ foreach entry $detached {
 # Scheduled offsets
 # ============================================================================
 
-# Each sink in the skew schedule moves up its branch, one buffer level at a
-# time, until its arrival at SS is at least as early as its offset from the
-# mean arrival of smp_clk. Only the coefficient macros' read clocks are
-# listed: their loop runs from the read clock pin to the write clock pin of
-# the same macro, with no register between.
+# The skew schedule gives each offset sink its offset from the mean arrival
+# of smp_clk at SS. An early sink moves up its branch one buffer level at a
+# time while that makes it earlier. A late sink gets delay buffers in front
+# of its pin. Only the coefficient macros' clock pins are listed: their loop
+# runs from the read clock pin to the write clock pin of the same macro, with
+# no register between, so only the clocks can give it time.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -166,6 +167,14 @@ proc pin_arrival {name} {
     return [expr {[dict get $arrivals smp_clk ss] * 1e12}]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set delay_cell BUFx4f_ASAP7_75t_SL
 set schedule [open constraints/skew_schedule.csv]
 gets $schedule
 set mean [mean_clock_arrival smp_clk ss]
@@ -173,22 +182,41 @@ while {[gets $schedule line] >= 0} {
     if {[string trim $line] eq ""} continue
     lassign [split $line ,] sink offset
     lassign [split $sink /] inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set levels 0
-    while {[pin_arrival $sink] - $mean > $offset && $levels < 6} {
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set moves 0
+    set arrival [pin_arrival $sink]
+    if {$offset < 0} {
+        while {$arrival - $mean > $offset && $moves < 10} {
+            set lower  [$iterm getNet]
+            set driver [net_driver $lower]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            $iterm disconnect
+            $iterm connect [[$driver findITerm A] getNet]
+            estimate_parasitics -placement
+            set earlier [pin_arrival $sink]
+            if {$earlier >= $arrival} {
+                $iterm disconnect
+                $iterm connect $lower
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $earlier
+            incr moves
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set upper [[$driver findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $upper
-        incr levels
-        estimate_parasitics -placement
+    } else {
+        lassign [$iterm getAvgXY] found x y
+        while {$arrival - $mean < $offset && $moves < 12} {
+            insert_buffer -net [[$iterm getNet] getName] -buffer_cell $delay_cell \
+                -buffer_name clock_offset_[regsub -all {[^A-Za-z0-9]} $sink _]_$moves \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            estimate_parasitics -placement
+            set arrival [pin_arrival $sink]
+            incr moves
+        }
     }
-    puts [format "CTS: %s %d levels up, %.1f ps from the mean (scheduled %s ps)" \
-        $sink $levels [expr {[pin_arrival $sink] - $mean}] $offset]
+    puts [format "CTS: %s %d moves, %.1f ps from the mean (scheduled %s ps)" \
+        $sink $moves [expr {$arrival - $mean}] $offset]
 }
 close $schedule
 
