@@ -6,6 +6,8 @@ DESIGN       := dorsten_acq
 BUILD        := build/$(DESIGN)
 SCRATCH      := build/flowtmp
 NUM_THREADS  ?= 8
+# Detailed routing runs alone and takes most of the flow's time.
+ROUTE_THREADS ?= 12
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE   ?= python3
@@ -108,7 +110,8 @@ $(BUILD)/route.md5: $(BUILD)/7_grt.odb flow/load.tcl flow/route.tcl flow/report_
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/8_route.odb: $(BUILD)/route.md5
-	$(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(BUILD)/route.log 2>&1 \
+	    || { tail -20 $(BUILD)/route.log; exit 1; }
 	@cat $(BUILD)/route_summary.rpt
 
 $(BUILD)/8_route.spef: $(BUILD)/8_route.odb

@@ -36,15 +36,16 @@ report_worst_slack -min
 # Repair on routed estimates
 # ============================================================================
 
-# Cells that repair adds or resizes move in legalization, and only their
-# nets are routed again.
-global_route -start_incremental
+# Repair works on the estimates of the first route. The incremental router
+# stopped here with GRT-0229 on this block, and a whole route takes under a
+# minute, so the block is routed again after legalization. global_route
+# fails on any overflow, so a database written here has none.
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 
 # ============================================================================
