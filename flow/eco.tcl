@@ -81,7 +81,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     puts "eco: $changed nets changed"
 
     global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     if {$violations > 0} {

@@ -14,7 +14,7 @@ read_sdc constraints/flow.sdc
 
 # The guides come from the global route in the database. The kit's rules
 # carry no antenna values, so no diode repair follows.
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 
 set violations [detailed_route_num_drvs]
