@@ -124,11 +124,15 @@ $(BUILD)/9_eco.odb: $(BUILD)/eco.md5
 	$(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@cat $(BUILD)/eco_summary.rpt
 
-$(BUILD)/fill.md5: $(BUILD)/9_eco.odb flow/load.tcl flow/fill.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(shell $(OPENROAD) -version))
+# The final database is filled from the ECO stage, or from routing with
+# FILL_FROM=8_route.
+FILL_FROM ?= 9_eco
+
+$(BUILD)/fill.md5: $(BUILD)/$(FILL_FROM).odb flow/load.tcl flow/fill.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(FILL_FROM) $(shell $(OPENROAD) -version))
 
 $(BUILD)/final.odb: $(BUILD)/fill.md5
-	FILL_INPUT=9_eco.odb $(OPENROAD_RUN) flow/fill.tcl > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
+	FILL_INPUT=$(FILL_FROM).odb $(OPENROAD_RUN) flow/fill.tcl > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
 	@cat $(BUILD)/final_summary.rpt
 
 # ============================================================================
@@ -185,10 +189,10 @@ $(BUILD)/5_1_gplace.odb: $(BUILD)/gplace.md5
 	$(OPENROAD_RUN) flow/gplace.tcl > $(BUILD)/gplace.log 2>&1 || { tail -20 $(BUILD)/gplace.log; exit 1; }
 	@grep "gplace checks" $(BUILD)/gplace.log
 
-# Slack of the loop and divider paths on the placed database
+# Slack of the loop, divider and east port paths on the final database
 .PHONY: loops
-loops: $(BUILD)/5_place.odb
-	CHECK_DB=$(BUILD)/5_place.odb $(OPENROAD_RUN) flow/report_loops.tcl
+loops:
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/report_loops.tcl
 	@cat $(BUILD)/loops.rpt
 
 # Layout picture of the placed block

@@ -59,9 +59,8 @@ proc net_pins {block} {
 if {$setup_before < 0 || $hold_before < 0} {
     set before [net_pins $block]
 
-    global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 20
     detailed_placement
     check_placement -verbose
 
@@ -80,7 +79,10 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
     puts "eco: $changed nets changed"
 
-    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+    # The incremental global router stopped with GRT-0229 on this block, so
+    # the guides are made again by a whole global route. The detailed router
+    # keeps the wires that are left and routes only the nets without them.
+    global_route -congestion_iterations 30 -congestion_report_file $build/eco_congestion.rpt
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"

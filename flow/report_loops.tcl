@@ -1,11 +1,27 @@
 # ----------------------------------------------------------------------------
-# report_loops.tcl : slack of the loop and divider paths
+# report_loops.tcl : loop, divider and east port paths
 # ----------------------------------------------------------------------------
 
 set input $::env(CHECK_DB)
 source flow/load.tcl
+
+# A database with a clock tree is timed with propagated clocks, and a routed
+# one with parasitics extracted from its wires.
+set block [ord::get_db_block]
+set routed 0
+set tree 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1 }
+    if {[string match clknet_* [$net getName]]} { set tree 1 }
+    if {$routed && $tree} break
+}
+if {$tree} { set ::clock_tree_built 1 }
 read_sdc constraints/flow.sdc
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Endpoint groups named by the plan review
 set groups {
@@ -24,7 +40,7 @@ foreach {label pattern} $groups {
     set pins  [get_pins -of_objects $flops -filter "direction == input"]
     set worst ""
     foreach path [find_timing_paths -to $pins -path_delay max -corner ss -group_path_count 1 -sort_by_slack] {
-        set worst [$path slack]
+        if {$worst eq "" || [$path slack] < $worst} { set worst [$path slack] }
     }
     if {$worst eq ""} {
         error "no timed path ends at $pattern"
@@ -34,7 +50,22 @@ foreach {label pattern} $groups {
 
 # Coefficient loop: macro read data through the add into the write data
 set wdata [get_pins u_coef*.u_mem.u_ram/wdata_in*]
-foreach path [find_timing_paths -to $wdata -path_delay max -corner ss -group_path_count 1 -sort_by_slack] {
-    puts $report [format "%-28s %10d %12.1f" "coefficient write data" [llength $wdata] [expr {[$path slack] * 1e12}]]
+set paths [find_timing_paths -to $wdata -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
+puts $report [format "%-28s %10d %12.1f" "coefficient write data" [llength $wdata] [expr {[[lindex $paths 0] slack] * 1e12}]]
+# East port budget: the late clock latency of each acq_* register against
+# the mean arrival that the output delays count from, and the output slack
+set mean [mean_clock_arrival smp_clk ss]
+set spread {}
+sta::worst_slack_cmd max
+foreach pin [get_pins -of_objects [get_cells {acq_sample* acq_valid*}] -filter "name == CLK"] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    lappend spread [expr {[dict get $arrivals smp_clk ss] * 1e12 - $mean}]
 }
+if {[llength $spread] == 0} { error "no acq_* registers found" }
+set outputs [get_ports {acq_sample[*] acq_valid}]
+set paths [find_timing_paths -to $outputs -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
+puts $report [format "%-28s %10d %12.1f" "east outputs (acq_*)" [llength $outputs] [expr {[[lindex $paths 0] slack] * 1e12}]]
+puts $report [format "%d acq_* register clocks against the mean arrival (%.1f ps at SS): %.1f to %.1f ps" \
+    [llength $spread] $mean [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+puts $report "parasitics: [expr {$routed ? {extracted} : {estimated from placement}}], clocks: [expr {$tree ? {propagated} : {ideal}}]"
 close $report

@@ -9,6 +9,20 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 # ============================================================================
+# Clock trunk rule
+# ============================================================================
+
+# At twice the M5 width the trunks left 78 "Rect Only" markers on M5 that
+# the router could not clear in 20 iterations. The trunk rule keeps double
+# spacing on M5 and double width and spacing on M6.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set ndr   [$block findNonDefaultRule clock_trunk]
+if {$ndr eq "NULL"} { error "route: no clock_trunk rule" }
+set m5 [$tech findLayer M5]
+[$ndr getLayerRule $m5] setWidth [$m5 getWidth]
+
+# ============================================================================
 # Detailed routing
 # ============================================================================
 
