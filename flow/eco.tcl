@@ -56,11 +56,14 @@ proc net_pins {block} {
     return $pins
 }
 
-if {$setup_before < 0 || $hold_before < 0} {
+if {$hold_before < 0} {
     set before [net_pins $block]
 
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -max_passes 20
+    # Setup repair on a routed database read from disk stops with RSZ-0074
+    # (it rebuilds changed nets from global routes that are no longer there),
+    # even with buffering and cloning off. This stage repairs hold alone, and
+    # setup misses stay for the RTL and the clock schedule.
     detailed_placement
     check_placement -verbose
 
@@ -97,8 +100,12 @@ if {$setup_before < 0 || $hold_before < 0} {
 
 write_db $build/9_eco.odb
 
-if {$setup_before < 0 || $hold_before < 0} {
+# Extracted in a session with both corners, the parasitics reach only one
+# of them, so they are written out and read back for both.
+if {$hold_before < 0} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/9_eco.spef
+    read_spef $build/9_eco.spef
 }
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]

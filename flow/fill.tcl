@@ -26,6 +26,10 @@ check_placement -verbose
 # database is written first.
 write_db $build/final.odb
 
+# Extracted in a session with both corners, the parasitics reach only one
+# of them, so they are written out and read back for both.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 source flow/report_stage.tcl
 report_stage final

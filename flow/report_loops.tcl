@@ -18,7 +18,11 @@ foreach net [$block getNets] {
 if {$tree} { set ::clock_tree_built 1 }
 read_sdc constraints/flow.sdc
 if {$routed} {
+    # Extracted in a session with both corners, the parasitics reach only
+    # one of them, so they are written out and read back for both.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/loops.spef
+    read_spef $build/loops.spef
 } else {
     estimate_parasitics -placement
 }
