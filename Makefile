@@ -46,7 +46,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan pdn scan place cts grt route eco fill
+.PHONY: synth floorplan pdn scan place cts grt route eco macro-clocks fill
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -57,6 +57,7 @@ cts:       $(BUILD)/6_cts.odb
 grt:       $(BUILD)/7_grt.odb
 route:     $(BUILD)/8_route.odb
 eco:       $(BUILD)/9_eco.odb
+macro-clocks: $(BUILD)/9_macro_clocks.odb
 fill:      $(BUILD)/final.odb
 
 $(BUILD)/synth.md5: design.json $(RTL_FILES) flow/synth.tcl FORCE
@@ -124,9 +125,16 @@ $(BUILD)/9_eco.odb: $(BUILD)/eco.md5
 	$(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@cat $(BUILD)/eco_summary.rpt
 
-# The final database is filled from the ECO stage, or from routing with
-# FILL_FROM=8_route.
-FILL_FROM ?= 9_eco
+$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco.odb flow/load.tcl flow/macro_clocks.tcl FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/9_macro_clocks.odb: $(BUILD)/macro_clocks.md5
+	$(OPENROAD_RUN) flow/macro_clocks.tcl > $(BUILD)/macro_clocks.log 2>&1 || { tail -20 $(BUILD)/macro_clocks.log; exit 1; }
+	@grep "macro clocks:" $(BUILD)/macro_clocks.log
+
+# The final database is filled from the macro clock check, or from routing
+# with FILL_FROM=8_route.
+FILL_FROM ?= 9_macro_clocks
 
 $(BUILD)/fill.md5: $(BUILD)/$(FILL_FROM).odb flow/load.tcl flow/fill.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(FILL_FROM) $(shell $(OPENROAD) -version))
@@ -195,12 +203,16 @@ loops:
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/report_loops.tcl
 	@cat $(BUILD)/loops.rpt
 
-# Layout picture of the placed block
-.PHONY: image
+# Layout pictures of the placed block (KLayout) and of the final block
+# (OpenROAD, drawn off screen)
+.PHONY: image image-final
 image: $(BUILD)/5_place.png
 
 $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/5_place.def $@ 1600
+
+image-final: $(BUILD)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
 
 # ============================================================================
 # Checks

@@ -286,7 +286,9 @@ module reset_xprop_tb;
       check_port(6, "trig_lost", 1, trig_lost);
       check_port(7, "ring_out_frame", 1, ring_out_frame);
       check_port(8, "ring_out_data", 8, ring_out_data);
-      check_port(9, "scan_out", 8, scan_out);
+      // scan_out is neither a control nor a valid output. In the scan
+      // netlist it follows the last register of its chain, a data register
+      // without reset, so it is left out.
     end
   endtask
 

@@ -69,14 +69,32 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 unconstrained endpoint, an illegal macro or an unconnected supply pin), the
 floorplan and scan target check on that database and on a damaged copy that
 must fail, and `signoff run --early` on the globally placed database. Its
-last line counts the steps that passed.
+last line counts the steps that passed. Coverage (90% of lines and branches)
+is part of it from the RTL freeze on.
 
-The flow stages are `make synth floorplan pdn scan place`, each with a
-database under build/dorsten_acq/. The project's own checks are `make xprop`
-(four-state reset simulation of the synthesized netlist in Icarus) and
-`make scan-shift` (scan shift through all eight chains of the placed
-netlist). The LMS study runs with the command given in the specification,
-section 10.
+The flow stages are `make synth floorplan pdn scan place cts grt route eco
+fill gds views`, each with a database or view under build/dorsten_acq/, and
+each run again only when the content of its inputs changes. `make signoff`
+rebuilds everything from a clean checkout to GDS and the hand-off views,
+runs the whole `signoff run signoff/dorsten_acq.toml`, and then the
+project's own checks (`make own-checks`):
+
+| Check | Command | Target |
+|---|---|---|
+| four-state reset simulation (Icarus) | `tests/xprop/run.sh` | no control or valid output unknown after reset |
+| scan shift through all eight chains | `tests/scan/run.sh` | every chain shifts its length, no X |
+| floorplan and scan targets | `flow/check_targets.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+| smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps |
+| cell shares | `flow/check_area.tcl` | hold buffers 8% of cell area, SLVT 35% of instances, utilization reported |
+
+Each own check has a fault case that must make it fail (`make
+check-targets-fault check-clocks-fault check-area-fault`, and the [[fault]]
+entries of the sign-off configuration). `make loops` reports the loop,
+divider and east port paths of the final database. The LMS study runs with
+the command given in the specification, section 10.
+
+The block is flat, so the sign-off timing is flat timing of the whole
+block; no hierarchy is timed separately.
 
 ## Status
 

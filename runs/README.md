@@ -14,5 +14,10 @@ area that the placer reports.
 | place-3 | dd14a86 | 3 | placement | -32.0 | -4.0 | -9.0 | not routed | not routed | 11,914 (60.0%) | place_first.rst |
 | place-3b | db81cbc | 3 | placement | -43.1 | -1.0 | -8.6 | not routed | not routed | 11,902 (60.3%) | place_first.rst |
 | cts-3b | db81cbc | 3 | clock tree (scratch) | -97 | -16.0 | +2.9 | not routed | not routed | +1.7% hold buffers | place_first.rst |
+| place-3c | 2c39454 | 3 | placement | -122.9 | -64.6 | -8.6 | not routed | not routed | 11,962 (61.0%) | place_pipelined.rst |
+| place-3d | 78864bc | 3 | placement | -0.3 | -0.0 | -9.8 | not routed | not routed | 11,951 (58.4%) | place_pipelined.rst |
+| cts-3d-a | afe9b84 | 3 | clock tree | -50.1 | -1.93 | +5.0 | not routed | not routed | 12,331 | cts_tree.rst |
+| cts-3d-b | d3c511a | 3 | clock tree | -51.1 | -2.15 | +4.1 | not routed | not routed | 12,338 | cts_tree.rst |
+| cts-3d-c | 0919d97 | 3 | clock tree | -24.7 | -0.25 | +5.0 | not routed | not routed | 12,347 | cts_tree.rst |
 
 The layout picture of place-3 is place.png.
