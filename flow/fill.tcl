@@ -12,9 +12,11 @@ read_sdc constraints/flow.sdc
 # Filler
 # ============================================================================
 
-# Filler of the library's low-Vt flavour, as the taps are. Decap cells are
-# left out: the grid's own drop is judged without them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes a filler of its neighbours' Vt flavour, so all three are
+# offered. Decap cells are left out: the grid's own drop is judged without
+# them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
