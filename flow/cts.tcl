@@ -93,7 +93,7 @@ repair_clock_nets
 
 # Each pin joins the leaf net of its own clock whose buffer is nearest. The
 # walk up from a leaf ends at a net whose root was found before the tree was
-# built.
+# built, or at a clock gate, whose leaves are never candidates.
 proc tree_root {net} {
     global root_of_net
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -103,6 +103,7 @@ proc tree_root {net} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} { return [clock_root $net 0] }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return gated }
         set input [$driver findITerm A]
         if {$input eq "NULL"} { return [clock_root $net 0] }
         set net [$input getNet]
@@ -151,9 +152,9 @@ foreach entry $detached {
 # ============================================================================
 
 # The skew schedule gives each offset sink its offset from the mean arrival
-# of smp_clk at SS. An early sink moves up its branch one buffer level at a
-# time while that makes it earlier. A late sink gets delay buffers in front
-# of its pin. Only the coefficient macros' clock pins are listed: their loop
+# of smp_clk at SS. An early sink gets a buffer of its own next to its pin,
+# whose input moves up the branch one level at a time while that makes the
+# sink earlier. A late sink gets delay buffers in front of its pin. Only the coefficient macros' clock pins are listed: their loop
 # runs from the read clock pin to the write clock pin of the same macro, with
 # no register between, so only the clocks can give it time.
 set ::clock_tree_built 1
@@ -175,7 +176,10 @@ proc net_driver {net} {
 }
 
 set delay_cell BUFx4f_ASAP7_75t_SL
-set schedule [open constraints/skew_schedule.csv]
+set early_cell BUFx16f_ASAP7_75t_SL
+set schedule_file constraints/skew_schedule.csv
+if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE) }
+set schedule [open $schedule_file]
 gets $schedule
 set mean [mean_clock_arrival smp_clk ss]
 while {[gets $schedule line] >= 0} {
@@ -187,17 +191,26 @@ while {[gets $schedule line] >= 0} {
     set moves 0
     set arrival [pin_arrival $sink]
     if {$offset < 0} {
+        # The sink gets a buffer of its own next to its pin, whose input
+        # then climbs its branch while that makes the sink earlier.
+        lassign [$iterm getAvgXY] found x y
+        set name clock_offset_[regsub -all {[^A-Za-z0-9]} $sink _]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $sink] -buffer_cell $early_cell \
+            -buffer_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set input [[net_driver [$iterm getNet]] findITerm A]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $sink]
         while {$arrival - $mean > $offset && $moves < 10} {
-            set lower  [$iterm getNet]
+            set lower  [$input getNet]
             set driver [net_driver $lower]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            $iterm disconnect
-            $iterm connect [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect [[$driver findITerm A] getNet]
             estimate_parasitics -placement
             set earlier [pin_arrival $sink]
             if {$earlier >= $arrival} {
-                $iterm disconnect
-                $iterm connect $lower
+                $input disconnect
+                $input connect $lower
                 estimate_parasitics -placement
                 break
             }

@@ -43,8 +43,11 @@ check_antennas -report_file $build/route_antennas.rpt
 # database is written first.
 write_db $build/8_route.odb
 
+# Extracted in a session with both corners, the parasitics reach only one
+# of them, so they are written out and read back for both.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_route.spef
+read_spef $build/8_route.spef
 source flow/report_stage.tcl
 report_stage route
 

@@ -100,6 +100,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Output pins with no net at all, such as the tree builder's dummy loads
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { incr dangling }
+    }
+}
+
 if {$mode eq "func"} {
     if {$unrouted} {
         error "views: $unrouted nets have no detailed route, so nothing can be extracted"

@@ -70,4 +70,58 @@ leaf walk is corrected for the next run.
 3 Sign-off
 ==========
 
-SIGNOFF_RESULT
+The second whole run (``signoff run signoff/dorsten_acq.toml -j 8
+--record``) ended as below, with the figures of its report recorded in
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dorsten_acq (not signed off): 25 passed; failed: slack,
+   clocks, electrical, faults; not applicable: frozen, antenna, rebuilt,
+   levels, record
+
+The checks that failed are listed below with their figures. Each has a row
+in signoff/pending.
+
+==========  ================================================================
+Check       Figure
+==========  ================================================================
+slack       setup/func/SS -52.4 ps (118 endpoints, u_coef2 read data to
+            taps[96]); hold/func/SS -1.7 ps, hold/func/FF -9.2 ps;
+            hold/shift -67.7 ps (scan_in[0] into scan inputs), output
+            hold in shift mode -13.9 ps
+clocks      clock pin slew 71.5 ps at TT on 2 of 7,208 pins (limit 60 ps)
+electrical  25 pins over the 0.32 ns slew limit at SS, 4 at FF
+faults      slow_clock_leaf and offset_beyond_limit: the clock check fails
+            on the clean block
+==========  ================================================================
+
+Among the checks that passed: equiv, rtl and gatesim (24 of 24) on the final
+netlist, crossings, structure, routing (0 router violations, 403,450 um of
+wire), drc (0 violations beyond the stock markers), lvs, power (76.8 mW, of
+which 48.6 mW in the macros) and ir (1.64%, 11.5 mV).
+
+The project's own checks on the final database gave:
+
+.. code-block:: text
+
+   FAIL  insertion_delay  363.5 ps at u_coef0.u_mem.u_ram/wclk (limit 350 ps)
+   PASS  skew             59.1 ps over 6867 balanced sinks, 293.7 to 352.8 ps
+   PASS  offsets          0 of 4 offsets beyond 120 ps of 310.2 ps
+   PASS  hold_buffers     2.25% of standard-cell area, 3038 buffers
+   PASS  slvt_share       13.93% of instances
+   SCAN PASS, XPROP PASS, check_targets: all targets met
+
+The scheduled write-clock offsets of +57 to +60 ps bought the coefficient
+loop its margin (the loop's own paths do not appear among the failing
+endpoints), but they are what puts the write clock pins over 350 ps, and the
+read data into the filter taps still miss by 52 ps. Both go with the early
+read clocks of cts-3d-d in the next run.
+
+4 Not done
+==========
+
+The shift-mode hold misses come from scan_in, which the functional SDC
+leaves without a hold check, so the flow never repairs them. The slew misses
+need design repair after routing, which the ECO stage does not do. The east
+port and loop report (make loops) was not run on this final database.

@@ -8,10 +8,11 @@ dorsten_acq,core_area_um2,20450.6
 dorsten_acq,die_area_um2,21836.7
 dorsten_acq,excepted_endpoints,430
 dorsten_acq,exceptions,23
-dorsten_acq,hold_slack_ns,-0.068259
+dorsten_acq,hold_slack_ns,-0.067671
 dorsten_acq,max_delays_ns,10.8
 dorsten_acq,period_ns,0.8
+dorsten_acq,power_mw,76.8006
 dorsten_acq,setup_slack_ns,-0.05239
 dorsten_acq,synth_cells,66211
 dorsten_acq,timed_endpoints,37073
-dorsten_acq,wire_length_um,403432
+dorsten_acq,wire_length_um,403445

@@ -11,11 +11,13 @@ trigger on, and a trigger record leaves on the north edge on tb_clk. A
 byte-wide register ring on ring_clk configures the block and reads back its
 nine SRAM macros.
 
-![Placed block](runs/place.png)
+![Routed block](runs/final.png)
 
-The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through placement exist at full size. Clock trees,
-routing, GDS and the whole sign-off run are still to come.
+The block is **not signed off**. It is routed to GDS at full size, and the
+whole sign-off run of the routed block (route-1, commit aeef51e) passes 25
+checks and fails slack, clocks, electrical and faults, each listed in
+signoff/pending with its figure and cause. The RTL is frozen at commit
+78864bc (runs/freeze.rst).
 
 ## Targets
 
@@ -24,17 +26,19 @@ listed below. Each figure names the run that made it (records in runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| smp_clk setup at SS, 5% OCV | 0.8 ns, WNS >= 0 | see runs/README.md | place, not routed |
-| hold at FF | WNS >= 0 | see runs/README.md | place, not routed |
-| sample latency | at most 16 cycles | 15 cycles | bench, test=workload |
-| throughput | 4 samples per cycle | 4.000 | bench, test=workload |
-| coefficient update | one cycle | one cycle (RTL assertion) | bench, all runs |
-| smp_clk insertion delay | 350 ps | not measured (no clock tree yet) | |
-| skew among balanced sinks | 80 ps | not measured | |
-| scheduled offsets | 120 ps | not measured | |
-| hold buffers | 8% of cell area | not measured | |
-| SLVT share | 35% of instances | not measured | |
-| static IR drop | 3% per rail | not measured | |
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | -52.4 ps, 118 endpoints (coefficient read data into the filter taps) | route-1, aeef51e, signoff slack |
+| hold, functional mode | WNS >= 0 at SS and FF | -1.7 ps at SS, -9.2 ps at FF | route-1, aeef51e, signoff slack |
+| hold, shift mode | WNS >= 0 | -67.7 ps (scan_in[0] into scan inputs) | route-1, aeef51e, signoff slack |
+| sample latency | at most 16 cycles | 15 cycles | route-1, signoff bench |
+| throughput | 4 samples per cycle | 4.000 | route-1, signoff bench |
+| coefficient update | one cycle | one cycle (RTL assertion) | route-1, signoff bench |
+| smp_clk insertion delay | 350 ps | 363.5 ps at the delayed write clocks, 352.8 ps at the balanced sinks | route-1, flow/check_clocks.tcl |
+| skew among balanced sinks | 80 ps | 59.1 ps | route-1, flow/check_clocks.tcl |
+| scheduled offsets | 120 ps | +57 to +60 ps (4 write clocks) | cts-3d-c, route-1 check_clocks |
+| hold buffers | 8% of cell area | 2.25% (3,038 buffers, 221.8 um2) | route-1, flow/check_area.tcl |
+| SLVT share | 35% of instances | 13.9% | route-1, flow/check_area.tcl |
+| static IR drop | 3% per rail | 1.64% (11.5 mV), at 76.8 mW | route-1, signoff ir |
+| DRC, LVS, routing | no marker | 0 violations, passed | route-1, signoff drc, lvs, routing |
 
 ## Layout of the repository
 
@@ -98,21 +102,32 @@ block; no hierarchy is timed separately.
 
 ## Status
 
-The last runs of this revision gave the following results:
+The last runs of this revision gave the following results (runs/README.md
+lists every run):
 
+- The whole `signoff run signoff/dorsten_acq.toml` on the routed block
+  (route-1): SIGNOFF FAIL with 25 checks passed, among them equiv, rtl,
+  gatesim, crossings, routing, drc, lvs, power (76.8 mW), ir (1.64%) and
+  mutants. It fails slack (setup -52.4 ps at SS, hold misses in shift mode),
+  clocks (71.5 ps clock slew at TT on two pins, limit 60 ps), electrical
+  (25 pins over the 0.32 ns slew limit at SS) and faults (the two clock
+  faults need the clock check to pass on the clean block). The rows of
+  signoff/pending give each figure and its cause (runs/route_first.rst).
+- The project's own checks on the final database: scan shift through all
+  eight chains, the reset X check and the floorplan and scan targets pass,
+  hold buffers are 2.25% and SLVT 13.9%. The clock check fails on insertion
+  delay (363.5 ps).
+- The setup miss and the insertion miss have one cause: the tree of the
+  routed block (cts-3d-c) delays the coefficient macros' write clocks
+  instead of advancing their read clocks. A tree with a buffer of its own at
+  each read clock (cts-3d-d) closed setup to -0.85 ps and needed 846 hold
+  buffers instead of 2,449, but was found after routing had started
+  (runs/cts_tree.rst).
 - `signoff run --only lock,design,bench,coverage,mutants`: every check
-  passed, with all twelve bench runs, latency 15 cycles and 4.000 samples
-  per cycle. Mutants were caught 26 of 30 and 17 of 20. Two of the seven
-  survivors sit in the split gradient accumulator (a carry taken from
-  another phase, and one stuck bit of a sum's upper half).
-- `signoff run --early` on the globally placed database: lock, placement,
-  sdc, constrained and exceptions passed.
-- Placement at TAPS = 3: setup WNS -32.0 ps, and -43.1 ps on later RTL, at SS with ideal clocks, hold
-  -9.0 ps at FF before hold repair (runs/place_first.rst).
+  passed, with all twelve bench runs, latency 15 cycles, 4.000 samples per
+  cycle, lines 98.6% and branches 98.0% covered, and mutants caught 26 of
+  30 and 17 of 20.
 - The LMS estimator does not converge for broadband noise, for full-scale
   tones from about 1.55 to 2.45 GHz, or for full-scale tones locked to fs/4.
   These are open misses of the gradient rule, and the estimator must be
   frozen for such inputs (specification, section 4.6).
-
-Clock trees, routing, GDS, the hand-off views and a whole sign-off run have
-not been made yet.

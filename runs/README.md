@@ -19,5 +19,10 @@ area that the placer reports.
 | cts-3d-a | afe9b84 | 3 | clock tree | -50.1 | -1.93 | +5.0 | not routed | not routed | 12,331 | cts_tree.rst |
 | cts-3d-b | d3c511a | 3 | clock tree | -51.1 | -2.15 | +4.1 | not routed | not routed | 12,338 | cts_tree.rst |
 | cts-3d-c | 0919d97 | 3 | clock tree | -24.7 | -0.25 | +5.0 | not routed | not routed | 12,347 | cts_tree.rst |
+| cts-3d-d | scratch | 3 | clock tree (outside make) | -0.85 | -0.002 | +4.9 | not routed | not routed | 12,345 | cts_tree.rst |
+| grt-1 | e6a6ae4 | 3 | global route | -62.0 | -2.50 | -5.1 | 0 | | 12,399 (60.6%) | route_first.rst |
+| route-1 | aeef51e | 3 | routed, ECO, GDS, sign-off | -52.4 | -1.82 | -9.2 (func), -67.7 (shift) | 0 | 0 router, 0 DRC | 12,411 (60.7%) | route_first.rst |
 
-The layout picture of place-3 is place.png.
+The layout picture of place-3 is place.png, and that of route-1 is final.png.
+Slack after the clock tree is with propagated clocks; route-1's figures are
+the sign-off run's, on its own extraction.
