@@ -89,18 +89,24 @@ run that covers it. Bench runs are named by their plusargs (for example
        below 350 ps.
      - moderate
      - Port budgets count from the mean clock arrival (9.4).
-     - Sign-off port-budget and clock checks on the routed block.
+     - Sign-off port-budget and clock checks on the routed block; the
+       loop report of route-1 gives 307 ps of east output slack, with the
+       acq_* registers 2.5 to 11 ps before the mean arrival.
    * - DR-11
      - 300 ps insertion plus a 100 ps late offset exceeds 350 ps.
      - moderate
      - Offsets are preferably early, and every sink stays within 350 ps
        (9.4).
-     - Insertion and skew script on the routed block.
+     - Insertion and skew script on the routed block. route-1, with the
+       write clocks delayed 57 to 60 ps, misses it (363.5 ps), so the next
+       tree advances the read clocks instead.
    * - DR-12
      - Useful skew cannot help a loop through one register.
      - moderate
      - Such loops close in logic (9.4).
-     - Placed timing of the accumulator and hysteresis paths.
+     - Loop report of the routed block: route-1 leaves the gradient
+       accumulators at -21.3 ps, still open, and the hysteresis state at
+       +58.5 ps.
    * - DR-13
      - An eight-step 1/256 divide does not fit in two cycles.
      - moderate

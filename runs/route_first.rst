@@ -118,10 +118,36 @@ endpoints), but they are what puts the write clock pins over 350 ps, and the
 read data into the filter taps still miss by 52 ps. Both go with the early
 read clocks of cts-3d-d in the next run.
 
-4 Not done
+4 Loops and the east port
+=========================
+
+``make loops`` on the final database (flow constraints, propagated clocks,
+parasitics extracted and read back for both corners, SS) gave the slack of
+the loop and divider paths of the plan review's findings DR-12 and DR-13,
+and the east port of DR-10:
+
+.. code-block:: text
+
+   Path group                    Endpoints   Slack (ps)
+   LMS gradient accumulators           408        -21.3
+   LMS error sums                       88         27.3
+   offset accumulators                 105         19.1
+   hysteresis state                      1         58.5
+   divider remainder                    48         23.4
+   divider quotient                      7         79.7
+   coefficient write data              256        -45.0
+   east outputs (acq_*)                 49        307.0
+   49 acq_* register clocks against the mean arrival (287.8 ps at SS): -11.0 to -2.5 ps
+
+The gradient accumulators, a loop through one register, miss by 21 ps on
+these constraints, so the split add of the pipelined RTL does not yet close
+in logic after routing. The east outputs keep 307 ps against the 320 ps
+budget, and every acq_* register is clocked within 11 ps of the mean
+arrival.
+
+5 Not done
 ==========
 
 The shift-mode hold misses come from scan_in, which the functional SDC
 leaves without a hold check, so the flow never repairs them. The slew misses
-need design repair after routing, which the ECO stage does not do. The east
-port and loop report (make loops) was not run on this final database.
+need design repair after routing, which the ECO stage does not do.
