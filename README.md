@@ -112,7 +112,12 @@ lists every run):
   clocks (71.5 ps clock slew at TT on two pins, limit 60 ps), electrical
   (25 pins over the 0.32 ns slew limit at SS) and faults (the two clock
   faults need the clock check to pass on the clean block). The rows of
-  signoff/pending give each figure and its cause (runs/route_first.rst).
+  signoff/pending give each figure and its cause (runs/route_first.rst),
+  and a later `--only slack,clocks,electrical,faults` run found every one
+  of those failures open on the list.
+- `make views` wrote the abstract LEF, both netlists, the SS and FF SPEF,
+  the SDC of each mode and a Liberty view for each mode and corner, each
+  in its own session.
 - The project's own checks on the final database: scan shift through all
   eight chains, the reset X check and the floorplan and scan targets pass,
   hold buffers are 2.25% and SLVT 13.9%. The clock check fails on insertion
