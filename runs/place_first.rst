@@ -26,7 +26,7 @@ TAPS       SS setup WNS  SS setup TNS  FF hold WNS      Cell area, utilization
 =========  ============  ============  ===============  ======================
 
 tb_clk, ring_clk and scan_clk have positive setup slack of more than 500 ps.
-The ``TAPS = 3`` run meets the milestone bound of about -40 ps (5% of the
+The ``TAPS = 3`` run meets the bound of about -40 ps (5% of the
 period). Its repair log shows the path from 1,101 violating endpoints at
 -180.4 ps after global placement to -32.4 ps.
 
