@@ -90,3 +90,11 @@ min    = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 16
+
+# Outline, from the frozen synthesized area (8,393.2 um2 of cells and
+# 2,442.9 um2 of macros) at 53% starting utilization, 2.5:1 core, plus the
+# core margin: 230.418 x 94.770 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21840
