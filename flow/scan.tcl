@@ -99,45 +99,14 @@ global_placement -density 0.60
 
 source flow/scan_trace.tcl
 
-set flops_of_root [dict create]
-set root_of_flop  [dict create]
+set root_of_flop [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set root [clock_root [[$inst findITerm CLK] getNet] 0]
     if {$root eq ""} {
         error "Scan: no functional clock reaches [$inst getName]"
     }
-    dict lappend flops_of_root $root $inst
     dict set root_of_flop $inst $root
-}
-
-# ============================================================================
-# Chain allocation
-# ============================================================================
-
-# Each clock tree gets its own chains, at least one, and the rest go to the
-# trees with the longest chains. A chain then never changes tree, and no
-# lockup latch is needed unless there are more trees than chains.
-set chains_of_root [dict create]
-dict for {root flops} $flops_of_root {
-    dict set chains_of_root $root 1
-}
-set spare [expr {$chain_count - [dict size $chains_of_root]}]
-while {$spare > 0} {
-    set longest ""
-    set longest_length 0
-    dict for {root flops} $flops_of_root {
-        set length [expr {double([llength $flops]) / [dict get $chains_of_root $root]}]
-        if {$length > $longest_length} {
-            set longest $root
-            set longest_length $length
-        }
-    }
-    dict incr chains_of_root $longest
-    incr spare -1
-}
-if {$spare < 0} {
-    error "Scan: more clock trees than chains"
 }
 
 # ============================================================================
@@ -187,58 +156,193 @@ dict for {inst flag} $in_stage {
 }
 
 # ============================================================================
+# Units
+# ============================================================================
+
+# A unit is a register with the synchronizer stages ahead of it. Units are
+# never split, and each lies at its last register.
+set ahead [dict create]
+foreach inst [dict values $stage_ahead_of] {
+    dict set ahead $inst 1
+}
+set units {}
+set registers_of_root [dict create]
+foreach inst [dict keys $root_of_flop] {
+    if {[dict exists $ahead $inst]} continue
+    set members [list $inst]
+    set current $inst
+    while {[dict exists $stage_ahead_of $current] && [llength $members] < 8} {
+        set current [dict get $stage_ahead_of $current]
+        set members [linsert $members 0 $current]
+    }
+    set root [dict get $root_of_flop $inst]
+    lappend units [list $members $root {*}[location $inst]]
+    dict incr registers_of_root $root [llength $members]
+}
+set total 0
+dict for {root count} $registers_of_root {
+    incr total $count
+    puts "Scan: $root $count registers"
+}
+
+# ============================================================================
+# Chain allocation
+# ============================================================================
+
+# Chains are vertical slices of the whole block, balanced by register count.
+# The tree with the most registers is spread over all chains. Each other tree
+# goes whole, as one run, into the chain whose slice centre lies nearest its
+# median register, so that a chain meets a tree boundary only where it enters
+# and leaves that run. Two such trees never share a chain.
+set main_root ""
+dict for {root count} $registers_of_root {
+    if {$main_root eq "" || $count > [dict get $registers_of_root $main_root]} {
+        set main_root $root
+    }
+}
+if {[dict size $registers_of_root] > $chain_count} {
+    error "Scan: more clock trees than chains"
+}
+
+set quota {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    lappend quota [expr {round(($k + 1) * double($total) / $chain_count) -
+                         round($k * double($total) / $chain_count)}]
+}
+
+# Slice centres of an even cut, for the choice of chain
+set by_x [lsort -integer -index 2 $units]
+set slice_x {}
+set slice_of_rank {}
+set count 0
+set k 0
+foreach unit $by_x {
+    lappend slice_of_rank $k
+    incr count [llength [lindex $unit 0]]
+    if {$count >= round(($k + 1) * double($total) / $chain_count) && $k < $chain_count - 1} {
+        incr k
+    }
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set first [lsearch -exact -integer $slice_of_rank $k]
+    set last  [lsearch -exact -integer -all $slice_of_rank $k]
+    set last  [lindex $last end]
+    lappend slice_x [expr {([lindex $by_x $first 2] + [lindex $by_x $last 2]) / 2}]
+}
+
+set chain_of_root [dict create]
+set taken [dict create]
+set run_roots [lsort -command {apply {{a b} {
+    expr {[dict get $::registers_of_root $b] - [dict get $::registers_of_root $a]}
+}}} [lsearch -all -inline -not -exact [dict keys $registers_of_root] $main_root]]
+foreach root $run_roots {
+    set xs {}
+    foreach unit $units {
+        if {[lindex $unit 1] eq $root} { lappend xs [lindex $unit 2] }
+    }
+    set median [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set best -1
+    for {set k 0} {$k < $chain_count} {incr k} {
+        if {[dict exists $taken $k]} continue
+        if {$best < 0 || abs([lindex $slice_x $k] - $median) < abs([lindex $slice_x $best] - $median)} {
+            set best $k
+        }
+    }
+    dict set chain_of_root $root $best
+    dict set taken $best $root
+    lset quota $best [expr {[lindex $quota $best] - [dict get $registers_of_root $root]}]
+    puts "Scan: $root registers go to chain $best as one run"
+}
+
+# The main tree's units fill the chains west to east, each up to what its
+# quota leaves after its run.
+set main_units [dict create]
+set run_units  [dict create]
+set k 0
+set count 0
+foreach unit $by_x {
+    set root [lindex $unit 1]
+    if {$root ne $main_root} {
+        dict lappend run_units [dict get $chain_of_root $root] $unit
+        continue
+    }
+    set size [llength [lindex $unit 0]]
+    if {$k < $chain_count - 1 && $count + $size / 2.0 > [lindex $quota $k]} {
+        incr k
+        set count 0
+    }
+    dict lappend main_units $k $unit
+    incr count $size
+}
+
+# ============================================================================
 # Ordering
 # ============================================================================
 
-# A tree's registers are cut into as many vertical slices as it has chains.
-# Each chain runs north through the west half of its slice and back south
-# through the east half, so that both ends lie near the scan pins.
-set chains {}
-dict for {root flops} $flops_of_root {
-    set ahead [dict values $stage_ahead_of]
-    set placed {}
-    foreach inst $flops {
-        if {$inst ni $ahead} {
-            lappend placed [list $inst {*}[location $inst]]
-        }
-    }
-    set placed [lsort -integer -index 1 $placed]
-    set count [dict get $chains_of_root $root]
-    set size  [expr {int(ceil(double([llength $placed]) / $count))}]
-    for {set k 0} {$k < $count} {incr k} {
-        set slice [lrange $placed [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
-        set half  [expr {[llength $slice] / 2}]
-        set order {}
-        foreach entry [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]] {
-            lappend order [lindex $entry 0]
-        }
-        foreach entry [lsort -integer -decreasing -index 2 [lrange $slice $half end]] {
-            lappend order [lindex $entry 0]
-        }
+# A slice runs north through its west half and back south through its east
+# half, so that both ends lie at its south end, towards the scan pins.
+proc serpentine {units} {
+    set by_x [lsort -integer -index 2 $units]
+    set half [expr {[llength $by_x] / 2}]
+    return [concat [lsort -integer -index 3 [lrange $by_x 0 [expr {$half - 1}]]] \
+                   [lsort -integer -decreasing -index 3 [lrange $by_x $half end]]]
+}
 
-        # Synchronizer stages go back in ahead of the register that they feed.
-        set chain {}
-        foreach inst $order {
-            set stages {}
-            set current $inst
-            while {[dict exists $stage_ahead_of $current] && [llength $stages] < 8} {
-                set current [dict get $stage_ahead_of $current]
-                set stages [linsert $stages 0 $current]
+proc distance {a b} {
+    return [expr {abs([lindex $a 2] - [lindex $b 2]) + abs([lindex $a 3] - [lindex $b 3])}]
+}
+
+# A synchronizer's first stage samples another tree or a reset chain head.
+proc first_stage {inst} {
+    set driver [flop_driver [[$inst findITerm D] getNet]]
+    if {$driver eq ""} { return 0 }
+    return [expr {[string match DFFASR* [[$driver getMaster] getName]] ||
+                  [clock_root [[$driver findITerm CLK] getNet] 0] ne [dict get $::root_of_flop $inst]}]
+}
+
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set order [serpentine [dict get $main_units $k]]
+
+    # A run goes in, either way round, where it lengthens the chain least,
+    # never at either end.
+    if {[dict exists $run_units $k]} {
+        set run [serpentine [dict get $run_units $k]]
+        set best_cost ""
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set before [lindex $order [expr {$i - 1}]]
+            set after  [lindex $order $i]
+            foreach way {forward reverse} {
+                set segment [expr {$way eq "forward" ? $run : [lreverse $run]}]
+                set cost [expr {[distance $before [lindex $segment 0]] +
+                                [distance [lindex $segment end] $after] - [distance $before $after]}]
+                if {$best_cost eq "" || $cost < $best_cost} {
+                    set best_cost  $cost
+                    set best_index $i
+                    set best_block $segment
+                }
             }
-            lappend chain {*}$stages $inst
         }
-        lappend chains [list $root $chain]
+        set order [linsert $order $best_index {*}$best_block]
     }
-}
 
-# Chains take the scan ports in the order of their first register along x.
-set ranked {}
-foreach entry $chains {
-    lappend ranked [list [lindex [location [lindex [lindex $entry 1] 0]] 0] $entry]
-}
-set chains {}
-foreach entry [lsort -integer -index 0 $ranked] {
-    lappend chains [lindex $entry 1]
+    # No chain ends on a synchronizer's first stage or inside a run.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && ([lindex $order $last 1] ne $main_root ||
+                         [first_stage [lindex $order $last 0 end]])} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set unit  [lindex $order $last]
+        set order [lreplace $order $last $last]
+        lappend order $unit
+    }
+
+    set chain {}
+    foreach unit $order {
+        lappend chain {*}[lindex $unit 0]
+    }
+    lappend chains $chain
 }
 
 # ============================================================================
@@ -264,18 +368,29 @@ proc place_near {inst other} {
 set report [open $build/scan_chains.rpt w]
 set lockups 0
 for {set k 0} {$k < $chain_count} {incr k} {
-    lassign [lindex $chains $k] root chain
+    set chain [lindex $chains $k]
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set previous ""
     foreach inst $chain {
-        if {$previous ne "" && [dict get $root_of_flop $previous] ne [dict get $root_of_flop $inst]} {
-            # Lockup latch, open while the launching clock is low
-            set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_$lockups"]
+        set to   [dict get $root_of_flop $inst]
+        set from [expr {$previous eq "" ? $to : [dict get $root_of_flop $previous]}]
+        if {$from ne $to} {
+            # Lockup latch, open while the launching clock is low. It is named
+            # after the two trees, so that its name does not depend on the
+            # placement while each tree has one run.
+            set name [format "scan_lockup_%s_to_%s" [regsub {_clk$} $from ""] [regsub {_clk$} $to ""]]
+            set suffix 1
+            set base $name
+            while {[$block findInst $name] ne "NULL"} {
+                set name ${base}_[incr suffix]
+            }
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] $name]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+            set net [odb::dbNet_create $block "${name}_q"]
             [$latch findITerm Q] connect $net
             place_near $latch $inst
+            puts "Scan: chain $k $name from [$previous getName] to [$inst getName]/SI"
             incr lockups
         }
         set scan_input [$inst findITerm SI]
@@ -296,8 +411,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
     [$buffer findITerm Y] connect $port_net
     place_near $buffer $previous
 
-    puts $report [format "chain %d  %-8s  %5d registers  first %s  last %s" \
-        $k $root [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    set roots {}
+    foreach inst $chain {
+        set root [dict get $root_of_flop $inst]
+        if {[lindex $roots end] ne $root} { lappend roots $root }
+    }
+    puts $report [format "chain %d  %-24s  %5d registers  first %s  last %s" \
+        $k [join $roots +] [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 global_connect
 
