@@ -226,16 +226,22 @@ CHECK_DB ?= $(BUILD)/5_place.odb
 check-targets:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/check_targets.tcl
 
-# The same check on a copy with one pin moved to the wrong edge must fail.
+# The same check must fail on a copy with one pin moved to the wrong edge,
+# and on one whose tb_clk run is split in two.
+TARGET_FAULTS := misplaced_pin split_run
+
 check-targets-fault: $(BUILD)/4_scan.odb
 	@mkdir -p $(SCRATCH)
-	FAULT_IN=$(BUILD)/4_scan.odb FAULT_OUT=$(SCRATCH)/fault.odb \
-	    $(OPENROAD_RUN) tests/faults/misplaced_pin.tcl
-	@if CHECK_DB=$(SCRATCH)/fault.odb $(OPENROAD_RUN) flow/check_targets.tcl; then \
-	    echo "check-targets-fault: the damaged copy passed"; exit 1; \
-	else \
-	    echo "check-targets-fault: the damaged copy failed, as it must"; \
-	fi
+	@for fault in $(TARGET_FAULTS); do \
+	    FAULT_IN=$(BUILD)/4_scan.odb FAULT_OUT=$(SCRATCH)/$$fault.odb \
+	        $(OPENROAD_RUN) tests/faults/$$fault.tcl > $(SCRATCH)/$$fault.log 2>&1 \
+	        || { tail -5 $(SCRATCH)/$$fault.log; echo "check-targets-fault: $$fault not built"; exit 1; }; \
+	    if CHECK_DB=$(SCRATCH)/$$fault.odb $(OPENROAD_RUN) flow/check_targets.tcl >> $(SCRATCH)/$$fault.log 2>&1; then \
+	        echo "check-targets-fault: the $$fault copy passed"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $(SCRATCH)/$$fault.log; \
+	    echo "check-targets-fault: the $$fault copy failed, as it must"; \
+	done
 
 .PHONY: check-clocks check-area check-clocks-fault check-area-fault
 

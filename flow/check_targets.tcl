@@ -21,6 +21,8 @@ set aspect_tolerance      0.1
 set halo_min              2.0
 set channel_min           10.0
 set chain_count           8
+set chain_balance         1.02
+set crossings_max         2
 set top_layer             M7
 set clock_ports           {smp_clk tb_clk ring_clk}
 
@@ -294,11 +296,14 @@ proc next_stage {net depth} {
 
 set seen [dict create]
 set lengths {}
+set crossings {}
 set chain_faults {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set length 0
+    set changes 0
     set previous ""
+    set previous_root ""
     set latched 0
     while {1} {
         lassign [next_stage $net 0] kind next
@@ -322,16 +327,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
             break
         }
         dict set seen $next $k
-        if {$previous ne "" && !$latched && [clock_root [[$previous findITerm CLK] getNet] 0] ne
-            [clock_root [[$next findITerm CLK] getNet] 0]} {
-            lappend chain_faults "chain $k changes tree at [$next getName] without a lockup latch"
+        set root [clock_root [[$next findITerm CLK] getNet] 0]
+        if {$previous ne "" && $root ne $previous_root} {
+            incr changes
+            if {!$latched} {
+                lappend chain_faults "chain $k changes tree at [$next getName] without a lockup latch"
+            }
         }
         set latched 0
         set previous $next
+        set previous_root $root
         incr length
         set net [[$next findITerm QN] getNet]
     }
     lappend lengths $length
+    lappend crossings $changes
 
     # The last register may not be the first stage of a synchronizer.
     if {$previous ne ""} {
@@ -345,6 +355,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
 verdict [expr {[llength $chain_faults] == 0}] chain_structure "lengths $lengths [lrange $chain_faults 0 2]"
 verdict [expr {[dict size $seen] == [llength $scan_flops]}] chain_coverage \
     "[dict size $seen] of [llength $scan_flops] scan registers on the $chain_count chains"
+
+# Registers only, lockup latches not counted
+set mean    [expr {double([tcl::mathop::+ 0 {*}$lengths]) / $chain_count}]
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+verdict [expr {$mean > 0 && $longest <= $chain_balance * $mean}] chain_balance \
+    [format "longest %d registers, mean %.1f, limit %.2f x mean" $longest $mean $chain_balance]
+
+# A chain enters and leaves at most one run of another tree.
+set most [tcl::mathfunc::max 0 {*}$crossings]
+verdict [expr {$most <= $crossings_max}] chain_crossings \
+    "tree boundaries per chain $crossings, at most $crossings_max"
 
 # ============================================================================
 # Verdict
