@@ -498,9 +498,46 @@ built tree, before setup and hold repair.
 --------
 
 Every register except the first stage of each reset chain is a scan flop,
-stitched by location into eight chains from scan_in[7:0] to scan_out[7:0]. A
-chain that passes from one clock tree to another does so through a lockup
-latch, and no chain ends on the first stage of a synchronizer.
+stitched by location into eight chains from scan_in[7:0] to scan_out[7:0].
+The chains are balanced over the whole block: each is a vertical slice of the
+roughly placed block, run north through its west half and back south through
+its east half, so that both of its ends lie at the south end of the slice, on
+the south edge or, where the snapshot macros fill it, just north of them. The
+longest chain may hold at most 2% more registers than the mean of the eight.
+
+The smp_clk registers are spread over all chains. The registers of each other
+clock tree (ring_clk, tb_clk) go into one chain as one contiguous run, and two
+such runs never share a chain, so a chain meets a tree boundary at most twice.
+Every boundary is passed through a lockup latch (DLLx1_ASAP7_75t_L), clocked
+from the clock net of the register ahead of it and open while that clock is
+low. Each latch is named after the two trees (scan_lockup_tb_to_smp for the
+latch from the tb_clk run into the smp_clk register behind it), so its name
+does not depend on the placement, while the register that it feeds does.
+Synchronizer stages stay directly ahead of the register that they feed, and
+no chain ends on the first stage of a synchronizer.
+
+Note that the latch at the end of the tb_clk run opens on the falling edge of
+tb_clk, which is also a rising edge of smp_clk, and the scan input hold check
+of the kit's scan flop has no condition. In functional mode this creates a
+hold check from tb_clk into the smp_clk register behind scan_lockup_tb_to_smp,
+although scan_en is 0 and the scan input is never captured.
+
+The scan stage run on the power-grid database of the first full pass gave the
+chains below (build/dorsten_acq/scan_chains.rpt), with a mean of 900.4
+registers and 4 lockup latches.
+
+=====  ==========================  =========  ==================
+Chain  Trees in order              Registers  Boundaries crossed
+=====  ==========================  =========  ==================
+0      smp_clk                     900        0
+1      smp_clk                     901        0
+2      smp_clk                     900        0
+3      smp_clk, tb_clk, smp_clk    901        2
+4      smp_clk, ring_clk, smp_clk  900        2
+5      smp_clk                     900        0
+6      smp_clk                     901        0
+7      smp_clk                     900        0
+=====  ==========================  =========  ==================
 
 10 Reference model results
 ==========================

@@ -71,8 +71,8 @@ It runs `signoff run signoff/dorsten_acq.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement
 (`make gplace`, which stops on an SDC name that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply pin), the
-floorplan and scan target check on that database and on a damaged copy that
-must fail, and `signoff run --early` on the globally placed database. Its
+floorplan and scan target check on that database and on two damaged copies
+(a pin on the wrong edge, a split tb_clk scan run) that must each fail, and `signoff run --early` on the globally placed database. Its
 last line counts the steps that passed. Coverage (90% of lines and branches)
 is part of it from the RTL freeze on.
 
@@ -87,7 +87,7 @@ project's own checks (`make own-checks`):
 |---|---|---|
 | four-state reset simulation (Icarus) | `tests/xprop/run.sh` | no control or valid output unknown after reset |
 | scan shift through all eight chains | `tests/scan/run.sh` | every chain shifts its length, no X |
-| floorplan and scan targets | `flow/check_targets.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+| floorplan and scan targets | `flow/check_targets.tcl` | utilization, keep-outs, pin sides, macro orientation, chains (longest at most 1.02 times the mean, at most two tree boundaries each), layers |
 | smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps |
 | cell shares | `flow/check_area.tcl` | hold buffers 8% of cell area, SLVT 35% of instances, utilization reported |
 
@@ -122,6 +122,13 @@ lists every run):
   eight chains, the reset X check and the floorplan and scan targets pass,
   hold buffers are 2.25% and SLVT 13.9%. The clock check fails on insertion
   delay (363.5 ps).
+- The scan chains are now balanced over the whole block (specification,
+  section 9.5). The reworked scan stage has been run on the first pass's
+  power-grid database only, and not yet placed or routed: eight chains of
+  900 or 901 registers, 4 lockup latches, at most two tree boundaries a
+  chain, and the scan shift simulation passes on its netlist. The route-1
+  database, stitched per clock tree, fails the new balance target (1,143
+  registers against a mean of 900.4).
 - The setup miss and the insertion miss have one cause: the tree of the
   routed block (cts-3d-c) delays the coefficient macros' write clocks
   instead of advancing their read clocks. A tree with a buffer of its own at
