@@ -352,8 +352,19 @@ module dorsten_acq_tb;
   longint records_lost = 0;
   longint accepted_total = 0;
 
+  // Held copies at their reset values after smp_rst_n, in cycles. The ring
+  // side sees the release on its third ring_clk edge and sends the registers
+  // only after that, so the copies cannot move for two ring_clk periods.
+  longint held_reset_from = 0;
+  longint held_reset_to = -1;
+  bit     model_held_reset = 0;
+
+  function automatic bit held_copies_reset(input longint m);
+    return m >= held_reset_from && m <= held_reset_to;
+  endfunction
+
   function automatic bit settling(input longint e);
-    return e <= settle_until;
+    return e <= settle_until && !held_copies_reset(e);
   endfunction
 
   // Mark a configuration change made now by the ring side
@@ -385,36 +396,40 @@ module dorsten_acq_tb;
   endfunction
 
   // Held configuration as the smp_clk side sees it after settling
+  function automatic logic [15:0] held_value(input int address);
+    return model_held_reset ? reg_reset(address) : reg_value[address];
+  endfunction
+
   function automatic bit cfg_coef();
-    return reg_value[REG_CONTROL][0];
+    return held_value(REG_CONTROL)[0];
   endfunction
 
   function automatic bit cfg_lms();
-    return reg_value[REG_CONTROL][1];
+    return held_value(REG_CONTROL)[1];
   endfunction
 
   function automatic bit cfg_trig();
-    return reg_value[REG_CONTROL][2];
+    return held_value(REG_CONTROL)[2];
   endfunction
 
   function automatic bit cfg_slope();
-    return reg_value[REG_CONTROL][3];
+    return held_value(REG_CONTROL)[3];
   endfunction
 
   function automatic bit cfg_resample();
-    return reg_value[REG_CONTROL][4];
+    return held_value(REG_CONTROL)[4];
   endfunction
 
   function automatic int cfg_set();
-    return int'(reg_value[REG_SET_SELECT][5:0]);
+    return int'(held_value(REG_SET_SELECT)[5:0]);
   endfunction
 
   function automatic int cfg_level();
-    return sign_extend(64'(reg_value[REG_TRIG_LEVEL]), 12);
+    return sign_extend(64'(held_value(REG_TRIG_LEVEL)), 12);
   endfunction
 
   function automatic int cfg_hyst();
-    return int'(reg_value[REG_TRIG_HYST][11:0]);
+    return int'(held_value(REG_TRIG_HYST)[11:0]);
   endfunction
 
   // Filter taps reload from the active set
@@ -575,6 +590,7 @@ module dorsten_acq_tb;
     s = hist(m);
     sp = hist(m - 1);
     sn = hist(m + 1);
+    model_held_reset = held_copies_reset(m);
 
     // Valid windows
     u_hist[s] = and3(v_hist[sp], v_hist[s], v_hist[sn]);
@@ -596,7 +612,7 @@ module dorsten_acq_tb;
       if (cfg_coef()) begin
         for (int j = 0; j < TAPS; j++)
           taps[p][j] = fir_taps[p][j];
-        offsets[p] = (p == 0) ? sign_extend(64'(reg_value[REG_OFFSET0]), 12) : lms_offsets[p];
+        offsets[p] = (p == 0) ? sign_extend(64'(held_value(REG_OFFSET0)), 12) : lms_offsets[p];
         known &= fir_known[p];
       end else begin
         taps_t identity;
@@ -617,6 +633,7 @@ module dorsten_acq_tb;
     trigger_model(m);
     lms_model(m - 1);
     expect_output(m - 1);
+    model_held_reset = 0;
   endfunction
 
   function automatic void trigger_model(input longint m);
@@ -2492,6 +2509,8 @@ module dorsten_acq_tb;
     settle();
     settle_until = edge_count + 2 * settle_edges();
     lms_settle_until = settle_until;
+    held_reset_from = edge_count + 9;
+    held_reset_to = edge_count + 2 * ring_edges() - 12;
   endtask
 
   task automatic smp_reset_pulse();
