@@ -46,7 +46,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=triggers", "+test=gaps", "+test=lms", "+test=ring",
                  "+test=resets", "+test=ring_reset", "+test=triggers +seed=2", "+test=gaps +seed=3",
-                 "+test=resets +seed=4", "+test=lms +seed=5", "+test=ring_stopped"]
+                 "+test=resets +seed=4", "+test=lms +seed=5", "+test=reset_matrix +seed=6"]
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -563,11 +563,13 @@ module dorsten_acq_tb;
     r_hist[s] = word.overrange;
     v_hist[s] = word.valid ? T1 : T0;
 
-    // Words met by the smp_clk reset are ignored, and the edges of the reset are uncertain
+    // Words met by the smp_clk reset are ignored. Release reaches the capture
+    // register on the third edge, so the word of the fourth edge is the first
+    // one taken.
     if (!smp_rst_n)
       v_hist[s] = (m <= smp_reset_from + 4 && word.valid) ? TX : T0;
-    else if (smp_reset_to >= smp_reset_from && m <= smp_reset_to + 5)
-      v_hist[s] = (m > smp_reset_to && word.valid) ? TX : T0;
+    else if (smp_reset_to >= smp_reset_from && m <= smp_reset_to + 3)
+      v_hist[s] = T0;
     driven_word = m;
   endfunction
 
@@ -1099,6 +1101,9 @@ module dorsten_acq_tb;
     end
   end
 
+  event command_taken;
+  event write_taken;
+
   task automatic ring_send(input logic [7:0] frame [8], input int length);
     for (int i = 0; i < length; i++) begin
       @(negedge ring_clk);
@@ -1106,6 +1111,9 @@ module dorsten_acq_tb;
       ring_in_data = frame[i];
       if (i == 3) begin
         ring_write_edge = edge_count;
+        -> write_taken;
+        if (frame[0][3:0] == 0 && frame[1] == {1'b1, REG_REQ_CMD})
+          -> command_taken;
         if (frame[0][7] == 0 && frame[0][3:0] == 0 && frame[1][7] && frame[1][6:0] >= REG_CONTROL &&
             frame[1][6:0] <= REG_OFFSET_LIMIT)
           settle();
@@ -2482,7 +2490,11 @@ module dorsten_acq_tb;
       repeat (smp_edges) @(posedge smp_clk);
       repeat (ring_cycles) @(posedge ring_clk);
     join
-    #(0.05);
+
+    // Release away from an smp_clk edge, so the first word taken is known
+    if (smp_running)
+      @(negedge smp_clk);
+    #(0.1);
   endtask
 
   task automatic smp_reset_begin();
@@ -2693,8 +2705,8 @@ module dorsten_acq_tb;
       wait_edges(settle_edges() + 400);
     end
 
-    // Ring reset released with smp_clk stopped one to three edges later
-    for (int k = 1; k < 4; k++)
+    // Ring reset released with smp_clk stopped zero to three edges later
+    for (int k = 0; k < 4; k++)
       ring_reset_stopped(k);
 
     // Successive held writes after the reset
@@ -2721,6 +2733,179 @@ module dorsten_acq_tb;
     tone_amplitude = 350.0;
     load_set(5, 0);
     ring_reset_stopped(0);
+    configure_traffic();
+    wait_edges(400);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: reset_matrix
+  // ==========================================================================
+
+  // A coefficient read whose transfer meets smp_rst_n, asserted a given number
+  // of smp_clk edges after the ring edge that takes REQ_CMD. The request ends
+  // with error, or with the right word if it was served first.
+  task automatic request_meets_smp_reset(input int delay);
+    logic [63:0] rdata;
+    bit error;
+    int set;
+    set = 20 + delay % 4;
+    request_expect = 3;
+    fork
+      mem_request(0, TARGET_COEF, set % 4, set, '0, rdata, error);
+      begin
+        @(command_taken);
+        wait_edges(delay);
+        smp_reset_begin();
+        hold_reset(4, 4);
+        smp_reset_end();
+      end
+    join
+    request_expect = 0;
+    if (!error)
+      check(rdata == coef_mem[set % 4][set],
+            $sformatf("request met by smp_rst_n %0d edges in: read %h, expected %h", delay, rdata,
+                      coef_mem[set % 4][set]));
+    wait_edges(2 * settle_edges());
+    coef_check((set + 1) % 4, 20 + (set + 1) % 4);
+  endtask
+
+  // A held write whose transfer meets smp_rst_n: the copies take the written
+  // value, either from the transfer or from the resend after the reset.
+  task automatic held_meets_smp_reset(input int delay);
+    fork
+      reg_write(REG_TRIG_LEVEL, 16'(delay % 2 ? 90 : 60));
+      begin
+        @(write_taken);
+        wait_edges(delay);
+        smp_reset_begin();
+        hold_reset(4, 4);
+        smp_reset_end();
+      end
+    join
+    wait_edges(2 * settle_edges() + 100);
+  endtask
+
+  task automatic test_reset_matrix();
+    logic [15:0] value;
+
+    start_up();
+    stim_mode = STIM_TONE;
+    tone_amplitude = 350.0;
+    load_set(5, 0);
+    for (int set = 20; set < 24; set++)
+      coef_write(set % 4, set, pack_set(workload_set(3 - set % 4)));
+    configure_traffic();
+
+    // Each reset at its minimum length in each smp_clk cycle of a trigger
+    // record transfer, from a random start
+    $display("section %s at %0.1f ns", "resets across the record transfer", $realtime);
+    for (int slot = 0; slot < 4; slot++) begin
+      wait_edges(rand_range(40, 120));
+      while (edge_count % 4 != slot)
+        wait_edges(1);
+      smp_reset_pulse();
+      wait_edges(2 * settle_edges());
+      configure_traffic();
+      while (edge_count % 4 != slot)
+        wait_edges(1);
+      tb_reset_pulse();
+      wait_edges(200);
+      while (edge_count % 4 != slot)
+        wait_edges(1);
+      ring_reset_pulse();
+      wait_edges(settle_edges() + 100);
+      configure_traffic();
+    end
+
+    // All three at their minimum lengths together, each from a random edge
+    $display("section %s at %0.1f ns", "all resets together at minimum length", $realtime);
+    for (int i = 0; i < 4; i++) begin
+      wait_edges(rand_range(0, 200));
+      exercise(i % 2 + 1);
+      smp_reset_begin();
+      tb_rst_n = 0;
+      tb_reset_from = edge_count;
+      ring_rst_n = 0;
+      hold_reset(16, 4);
+      ring_rst_n = 1;
+      smp_reset_end();
+      tb_rst_n = 1;
+      tb_reset_to = edge_count;
+      mark_records_unknown(tb_reset_from - 28, tb_reset_to + 48);
+      ring_reset_model();
+      reg_read(REG_ID, value);
+      coef_check(i % 4, 20 + i % 4);
+      wait_edges(2 * settle_edges());
+      configure_traffic();
+    end
+
+    // smp_rst_n in each smp_clk cycle of a request handshake, from the ring
+    // edge that takes REQ_CMD until the answer is back on the ring side
+    $display("section %s at %0.1f ns", "smp_rst_n across a request handshake", $realtime);
+    for (int delay = 0; delay < 3 * ring_edges(); delay++)
+      request_meets_smp_reset(delay);
+
+    // smp_rst_n in each smp_clk cycle of a held-register transfer
+    $display("section %s at %0.1f ns", "smp_rst_n across a held transfer", $realtime);
+    for (int delay = 0; delay < 8; delay++)
+      held_meets_smp_reset(delay);
+    configure_traffic();
+    wait_edges(400);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: held_stopped
+  // ==========================================================================
+
+  // Ring reset asserted and released while smp_clk is stopped, so smp_clk
+  // does not run for the minimum length. The smp_clk side sees the reset only
+  // when its clock restarts, and no toggle marks the ring side's resend.
+  task automatic stopped_ring_reset(input int kind, input int round);
+    logic [63:0] word;
+    $display("section ring reset with smp_clk stopped, case %0d round %0d at %0.1f ns", kind, round, $realtime);
+    configure_traffic();
+    if (round == 1)
+      reg_write(REG_TRIG_HYST, 16'h0020);
+    wait_edges(200);
+    @(negedge smp_clk);
+    smp_running = 0;
+    wait_ring(2);
+    ring_rst_n = 0;
+    wait_ring(4);
+    ring_rst_n = 1;
+    ring_reset_model();
+    wait_ring(2);
+    if (kind == 1) begin
+      reg_write(REG_SET_SELECT, 5);
+      reg_write(REG_CONTROL, CTRL_COEF | CTRL_TRIG);
+    end
+    if (kind == 2) begin
+      word = pack_set(tilted_set(round + 1));
+      fork
+        coef_write(1, 40, word);
+        begin
+          @(command_taken);
+          wait_ring(4);
+          smp_running = 1;
+        end
+      join
+      coef_check(1, 40);
+    end
+    smp_running = 1;
+    wait_edges(settle_edges() + 400);
+  endtask
+
+  task automatic test_held_stopped();
+    start_up();
+    stim_mode = STIM_TONE;
+    tone_amplitude = 350.0;
+    load_set(5, 0);
+    coef_write(1, 40, pack_set(identity_taps()));
+    for (int kind = 0; kind < 3; kind++)
+      for (int round = 0; round < 2; round++)
+        stopped_ring_reset(kind, round);
     configure_traffic();
     wait_edges(400);
     finish_run();
@@ -2804,6 +2989,8 @@ module dorsten_acq_tb;
       "resets":   test_resets();
       "ring_reset": test_ring_reset();
       "ring_stopped": test_ring_stopped();
+      "reset_matrix": test_reset_matrix();
+      "held_stopped": test_held_stopped();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
