@@ -438,6 +438,29 @@ What a reset of one domain alone does is given in the interface document. The
 coefficient memories and the phase table keep their contents through every
 reset, and no write reaches them while smp_clk is in reset.
 
+8.4 Limitation: ring reset with smp_clk stopped
+-----------------------------------------------
+
+A ring_rst_n that is asserted and released while smp_clk is stopped does not
+meet its minimum length, because smp_clk must run for four of its cycles. The
+smp_clk side then sees the ring reset only as a one-cycle pulse of its copy
+of ring_rst_n, on the second edge after smp_clk restarts, long after the ring
+side has left reset. The pulse absorbs every toggle that changed while the
+clock was stopped.
+
+For the held registers the smp_clk side reloads its copies once after the
+pulse, so they take the values that the ring registers hold at that edge,
+written or not. This reload has no toggle behind it. A held write whose ring
+edge falls within two smp_clk cycles of the reload is therefore taken as an
+unsynchronized word, which zero-delay simulation cannot show. The copies are
+right again once the toggle of that write has crossed.
+
+Nothing reloads a memory request. A request issued between the end of such a
+ring reset and the restart of smp_clk completes with ready = 1 and error = 0
+without being executed, and REQ_RDATA holds the previous answer. The host
+must not issue a request after a ring reset until smp_clk has run for four
+cycles, or must check the written word by a read.
+
 9 Floorplan and clocking
 ========================
 

@@ -136,7 +136,7 @@ refers to the plan review and R2-n to the second review.
        reset; a request outstanding at ring_rst_n; all three together;
        smp_clk stopped during smp_rst_n; ring resets after even and odd
        numbers of held writes; ring_rst_n released with smp_clk stopped
-       one to three edges later; held writes after the resets.
+       zero to three edges later; held writes after the resets.
      - DR-6, R2-4
      - pass
    * - ``test=ring_reset``
@@ -148,13 +148,166 @@ refers to the plan review and R2-n to the second review.
      - Triggers, gaps, resets and LMS with other random draws.
      - as above
      - pass
-   * - ``test=ring_stopped``
-     - ring_rst_n released in the cycle in which smp_clk stops, with
-       smp_clk restarted after the ring side has sent the held registers.
+   * - ``test=reset_matrix``, ``seed=6``
+     - Each reset at minimum length in each smp_clk cycle of a trigger
+       record transfer; all three together from random edges after odd and
+       even numbers of requests and held writes; smp_rst_n in each smp_clk
+       cycle of a request handshake (75 positions) and of a held transfer.
      - DR-6
      - pass
+   * - ``test=ring_stopped``
+     - ring_rst_n released in the cycle in which smp_clk stops. The same
+       case now runs inside ``test=resets``, so this run is kept for
+       debugging and is not in the sign-off list.
+     - DR-6
+     - pass, by hand
+   * - ``test=held_stopped``
+     - ring_rst_n asserted and released with smp_clk stopped, at both held
+       toggle values: no write, held writes, and a coefficient write issued
+       before smp_clk restarts (specification, section 8.4).
+     - DR-6
+     - fail, listed miss, not in the sign-off list
 
-3 Results
+3 Reset matrix
+==============
+
+The reset cases of the statement of work are listed below with the runs that
+cover them. A request handshake here runs from the ring_clk edge that takes
+REQ_CMD until the answer toggle is back on the ring side, about three ring_clk
+periods. A held transfer runs from the ring_clk edge that writes the register
+until the smp_clk copies change.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Run
+     - Status
+   * - smp_rst_n alone, mid-traffic
+     - ``test=resets``, seeds 1 and 4
+     - pass
+   * - tb_rst_n alone, mid-traffic
+     - ``test=resets``, seeds 1 and 4
+     - pass
+   * - ring_rst_n alone, mid-traffic, with a request outstanding
+     - ``test=resets``, seeds 1 and 4
+     - pass
+   * - smp_rst_n, word and status request in the first cycle after the
+       reset ends (the word of the fourth smp_clk edge after release is the
+       first one taken, checked exactly at every smp_rst_n)
+     - ``test=resets``, seeds 1 and 4; ``test=reset_matrix``, seed 6
+     - pass
+   * - smp_rst_n, held copies at their reset values until the ring side
+       can have sent them again (two ring_clk periods after release)
+     - ``test=resets``, seeds 1 and 4; ``test=reset_matrix``, seed 6
+     - pass
+   * - tb_rst_n, record in the first period after the reset ends
+     - none: records are not compared for 12 periods after tb_rst_n
+     - miss
+   * - ring_rst_n, access in the first cycle in which the node accepts a
+       frame, and release at each byte of a passing frame
+     - ``test=resets``, seeds 1 and 4; ``test=ring_reset``, seed 1
+     - pass
+   * - Each reset alone at its minimum length
+     - ``test=resets``, seeds 1 and 4; ``test=reset_matrix``, seed 6
+     - pass
+   * - All three together at minimum length from a random edge, after odd
+       and even numbers of requests and held writes
+     - ``test=resets``, seeds 1 and 4 (one case); ``test=reset_matrix``,
+       seed 6 (four cases)
+     - pass
+   * - smp_rst_n, tb_rst_n and ring_rst_n in each smp_clk cycle of a
+       trigger record transfer
+     - ``test=reset_matrix``, seed 6
+     - pass
+   * - smp_rst_n in each smp_clk cycle of a request handshake
+     - ``test=reset_matrix``, seed 6
+     - pass
+   * - smp_rst_n in each smp_clk cycle of a held transfer
+     - ``test=reset_matrix``, seed 6
+     - pass
+   * - ring_rst_n in each cycle of a request handshake and of a held
+       transfer
+     - none: ``test=resets`` asserts it at one point of an outstanding
+       request only
+     - miss
+   * - ring_rst_n with smp_clk stopped (specification, section 8.4)
+     - ``test=held_stopped``, seed 1
+     - fail, listed miss
+
+tb_rst_n has no part in the request handshake or the held transfer, so it is
+not stepped through them. The random start state is a random point of the
+traffic and of the toggle values, since the testbench starts every run from
+the power-up resets. Random register contents at start are left to the
+gate-level simulation of the sign-off command, which was not run here.
+
+The held_stopped run fails on the present RTL as below. Both cases of a
+coefficient write issued after the ring reset and before smp_clk restarts
+complete with ready = 1 and error = 0, and the word is not written. The cases
+without a request, held writes included, pass.
+
+.. code-block:: text
+
+   BENCH FAIL 13468.7 ns edge 13850: coefficient set 40 phase 1: read 0000000000400000, expected 00000000123f1ff2
+   BENCH FAIL 16849.0 ns edge 17151: coefficient set 40 phase 1: read 0000000000400000, expected 000000000d3faff5
+
+4 Mutants
+=========
+
+The survivors of the mutant draw before this revision are listed below. Each
+one was applied by hand to a copy of the RTL outside the repository and run
+through the bench runs of the sign-off list.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Mutant
+     - Outcome
+     - Status
+   * - ring_bridge, held reload enable taken from the inverted copy of
+       ring_rst_n (draw 6)
+     - The copies follow the ring registers in every cycle outside the
+       ring reset. After smp_rst_n they take the ring values at once instead
+       of their reset values, which the held-copy check of the resets runs
+       now catches (``test=resets``, seeds 1 and 4, first failure at
+       8577.2 ns).
+     - caught
+   * - ring_bridge, held_seen forced to 1 while the smp_clk side sees the
+       ring reset (draw 92)
+     - Equivalent. When the copy of ring_rst_n ends, held_reload is set,
+       so the copies reload and held_seen takes held_sync at that edge
+       whatever held_seen was, and every later state is the same.
+     - equivalent
+   * - coef_store, update capture enable inverted (draw 108)
+     - Equivalent. The capture then loads in the cycle before the update
+       pulse. The LMS latches the pass's set when the fill starts and
+       forms the tap steps several cycles before the pulse, so both cycles
+       carry the same set and steps, and the captured words are used only
+       in the write cycle after the pulse.
+     - equivalent
+   * - phase_table, write gate clock inverted (draw 16)
+     - The table write moves half a cycle earlier, so a write meets a
+       trigger read one cycle earlier than in the RTL. This is the RTL with
+       a request crossing one smp_clk cycle shorter, and the interface gives
+       no request latency, so no port check can tell them apart.
+     - equivalent at the ports
+   * - ring_bridge, reload condition of the TRIG_HYST copy forced to 1
+       (draw 107)
+     - The hysteresis copy changes up to two smp_clk cycles before the
+       other copies. The interface bounds a held transfer from above only,
+       and after smp_rst_n the hysteresis acts only once the trig_enable
+       copy loads with the others. It differs only in the case of section
+       8.4 of the specification, outside the minimum reset length.
+     - equivalent at the ports
+   * - lms_gradient, gradient store read data bit 40 stuck at 1 (draw 0)
+       and address constant of grad_low (draw 22)
+     - Not analysed, because the accumulator structure of lms_gradient is
+       being changed and the draw there will move.
+     - open
+
+5 Results
 =========
 
 The figures of the last bench check are listed below.
@@ -167,7 +320,7 @@ samples_per_cycle         4.000     4 min
 simulation, all runs      5.0 s     40 s
 ========================  ========  =========
 
-4 Open items
+6 Open items
 ============
 
 The ring run failed on the first RTL because the target node ORed its header
@@ -182,15 +335,7 @@ smp_clk side still saw the ring reset, so the copies kept the old values. The
 smp_clk side now reloads its copies once after it sees the ring reset end,
 and the run is in the run list and passes.
 
-Two mutants of the last draw cannot be seen at the ports, so no check
-answers them. An inverted clock at the phase table's write gate moves the
-write half a cycle earlier, which at the ports looks like a request crossing
-one smp_clk cycle shorter, and the interface gives no request latency. An
-inverted capture enable for the LMS update words of one phase loads the same
-values, because the LMS holds the set and the tap steps for many cycles
-before the update pulse.
-
 Gate-level simulation, coverage and mutants are run by the sign-off command,
-and their state is recorded in the run records. Resets are asserted at
-arbitrary times with a drifting ring_clk, not stepped through each cycle of
-a transfer between clocks, and pass_busy is checked only with the LMS off.
+and their state is recorded in the run records. ring_rst_n is not stepped
+through the cycles of a request handshake or a held transfer, and pass_busy
+is checked only with the LMS off.
