@@ -274,12 +274,15 @@ through the bench runs of the sign-off list.
        now catches (``test=resets``, seeds 1 and 4, first failure at
        8577.2 ns).
      - caught
-   * - ring_bridge, held_seen forced to 1 while the smp_clk side sees the
-       ring reset (draw 92)
-     - Equivalent. When the copy of ring_rst_n ends, held_reload is set,
-       so the copies reload and held_seen takes held_sync at that edge
-       whatever held_seen was, and every later state is the same.
-     - equivalent
+   * - ring_bridge, held_seen forced to 1 outside smp_rst_n (draw 92)
+     - Caught by ``test=resets`` in the sign-off run (first failure at
+       20918.8 ns, a filter output after smp_rst_n). A hand-made RTL copy
+       that forces held_seen to 1 in both branches passes the resets runs,
+       so it is not an exact copy of the netlist mutant. Forced in the ring
+       reset branch alone the change is equivalent, because held_reload
+       reloads the copies and sets held_seen to held_sync at the edge where
+       the copy of ring_rst_n ends.
+     - caught
    * - coef_store, update capture enable inverted (draw 108)
      - Equivalent. The capture then loads in the cycle before the update
        pulse. The LMS latches the pass's set when the fill starts and
@@ -310,15 +313,25 @@ through the bench runs of the sign-off list.
 5 Results
 =========
 
-The figures of the last bench check are listed below.
+The figures of the last run of the bench, coverage and mutant checks of the
+sign-off command (``--only lock,design,bench,coverage,mutants``) are listed
+below.
 
-========================  ========  =========
-Figure                    Value     Limit
-========================  ========  =========
-latency_cycles            15        16 max
-samples_per_cycle         4.000     4 min
-simulation, all runs      5.0 s     40 s
-========================  ========  =========
+========================  ==============  =========
+Figure                    Value           Limit
+========================  ==============  =========
+bench runs passing        12 of 12
+latency_cycles            15              16 max
+samples_per_cycle         4.000           4 min
+simulation, all runs      3.8 s           40 s
+line coverage             99.0 %          90 % min
+branch coverage           98.4 %          90 % min
+mutants caught, all       27 of 30        26 min
+mutants caught, control   18 of 20        14 min
+========================  ==============  =========
+
+The survivors of that run are draws 0, 16, 22, 107 and 108 of section 4.
+The held_stopped run is not in the list and fails (section 3).
 
 6 Open items
 ============
