@@ -53,9 +53,12 @@ set_load 10 [all_outputs]
 # ============================================================================
 
 # Functional mode: the clock muxes pass the functional roots and scan shift
-# is off.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# is off. The flow constraints leave both free, so that placement and repair
+# see the shift paths as well.
+if {![info exists ::flow_both_modes]} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Port budgets
@@ -132,8 +135,27 @@ set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks ring_clk]
 
 # With scan_en at 0 no register captures scan_in, and scan_out only follows
 # the last register of its chain. Both keep a bound of one scan_clk period
-# towards the functional clocks and have no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# towards the functional clocks and have no hold check. These exceptions are
+# written on ports and would hide the shift paths from repair, so the flow
+# constraints leave them out.
+if {![info exists ::flow_both_modes]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
+
+# ============================================================================
+# Lockup latches
+# ============================================================================
+
+# A lockup latch on one functional tree feeds the scan input of a register
+# on another. The scan input arc of the kit's scan flops has no condition on
+# SE, so these latches make hold checks between smp_clk and tb_clk in
+# functional mode, where scan_en is 0 and the scan input is never captured.
+# Those checks are false. The same latches on scan_clk are timed in shift
+# mode.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    set_false_path -hold -from [get_clocks {smp_clk tb_clk ring_clk}] -through $lockup_outputs
+}
