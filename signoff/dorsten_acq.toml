@@ -151,7 +151,7 @@ command = "make check-clocks"
 says    = "FAIL  skew"
 needs   = ["build/dorsten_acq/final.odb"]
 
-# Schedules an offset of -150 ps on the read clock of coefficient set 0.
+# Schedules an offset of -150 ps on the read clock of coefficient set 1.
 [[fault]]
 name    = "offset_beyond_limit"
 patch   = "tests/faults/offset_beyond_limit.patch"
