@@ -55,7 +55,14 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-puts "CTS: 3 clock muxes by their ports, $gates clock gates resized"
+
+# The tree builder moved route-1's smp_clk mux 45 um away from its port, so
+# the port's weak driver charged the whole wire and the mux saw a 65 ps slope
+# (82 ps from port to mux output at SS). The muxes stay by their ports.
+foreach port $clock_ports {
+    [$block findInst u_clocking.u_${port}_mux.u_mux] setPlacementStatus FIRM
+}
+puts "CTS: 3 clock muxes held by their ports, $gates clock gates resized"
 
 # ============================================================================
 # Macro clock pins off the tree
@@ -83,9 +90,24 @@ puts "CTS: [llength $detached] macro clock pins detached"
 # Trees
 # ============================================================================
 
+# Leaf clusters of at most 30 sinks within 35 um. Route-1's default clusters
+# reached 29 sinks over long leaf wires, with 71.5 ps of clock slew at TT on
+# the farthest pins against the 60 ps limit.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 35 \
+    -apply_ndr none
 repair_clock_nets
+
+# A root buffer beside each mux drives the wire from the port into the
+# block. Added before the tree, it would be taken for a sink.
+foreach port $clock_ports {
+    set mux [$block findInst u_clocking.u_${port}_mux.u_mux]
+    lassign [location $mux] x y
+    insert_buffer -net [[[$mux findITerm Y] getNet] getName] -buffer_cell $root_buffer \
+        -buffer_name clock_root_$port -net_name clock_root_${port}_in \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
 
 # ============================================================================
 # Macro clock pins on the register tree
@@ -154,9 +176,10 @@ foreach entry $detached {
 # The skew schedule gives each offset sink its offset from the mean arrival
 # of smp_clk at SS. An early sink gets a buffer of its own next to its pin,
 # whose input moves up the branch one level at a time while that makes the
-# sink earlier. A late sink gets delay buffers in front of its pin. Only the coefficient macros' clock pins are listed: their loop
-# runs from the read clock pin to the write clock pin of the same macro, with
-# no register between, so only the clocks can give it time.
+# sink earlier. A late sink gets delay buffers in front of its pin. Only the
+# coefficient macros' read clocks are listed. Their read data feeds the
+# update loop back into the same macro and the filter taps, while the write
+# clocks stay balanced, since a late write clock adds to the insertion delay.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
