@@ -14,9 +14,14 @@ set block [ord::get_db_block]
 # Settings
 # ============================================================================
 
-set hold_margin     2
-set setup_margin    0
+set hold_margin     5
+set setup_margin    5
 set max_utilization 85
+
+# Extraction after routing puts slews above the global-route estimates, so
+# electrical repair keeps a margin below the Liberty limits.
+set slew_margin     15
+set cap_margin      10
 
 # ============================================================================
 # Extracted timing
@@ -29,12 +34,16 @@ proc worst {side} {
     return [[lindex $paths 0] slack]
 }
 
-# The routing stage's extraction, read here so that this session's
-# database keeps the router's patches.
+# The routing stage's extraction is read over placement estimates. Nets
+# that repair changes then fall back to the estimates, while the rest keep
+# their extracted parasitics. Estimates from global routes stopped repair
+# with RSZ-0074 on nets whose route reached only one of their pins.
+estimate_parasitics -placement
 read_spef $build/8_route.spef
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
 
 # ============================================================================
 # Repair
@@ -56,35 +65,34 @@ proc net_pins {block} {
     return $pins
 }
 
-if {$hold_before < 0} {
-    set before [net_pins $block]
+set before [net_pins $block]
 
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-    # Setup repair on a routed database read from disk stops with RSZ-0074
-    # (it rebuilds changed nets from global routes that are no longer there),
-    # even with buffering and cloning off. This stage repairs hold alone, and
-    # setup misses stay for the RTL and the clock schedule.
-    detailed_placement
-    check_placement -verbose
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+puts [format "eco: repaired on estimates, setup %.1f ps, hold %.1f ps" [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 
-    # Wires of changed nets go. The router then routes only those.
-    set after [net_pins $block]
-    set changed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed
+# Wires of changed nets go. The router then routes only those.
+set after [net_pins $block]
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    puts "eco: $changed nets changed"
+    incr changed
+}
+puts "eco: $changed nets changed"
 
-    # The incremental global router stopped with GRT-0229 on this block, so
-    # the guides are made again by a whole global route. The detailed router
-    # keeps the wires that are left and routes only the nets without them.
+# The incremental global router stopped with GRT-0229 on this block, so
+# the guides are made again by a whole global route. The detailed router
+# keeps the wires that are left and routes only the nets without them.
+if {$changed > 0} {
     global_route -congestion_iterations 30 -congestion_report_file $build/eco_congestion.rpt
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
@@ -102,11 +110,9 @@ write_db $build/9_eco.odb
 
 # Extracted in a session with both corners, the parasitics reach only one
 # of them, so they are written out and read back for both.
-if {$hold_before < 0} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/9_eco.spef
-    read_spef $build/9_eco.spef
-}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco.spef
+read_spef $build/9_eco.spef
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 source flow/report_stage.tcl

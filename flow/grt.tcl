@@ -13,8 +13,13 @@ read_sdc constraints/flow.sdc
 # ============================================================================
 
 set hold_margin     5
-set setup_margin    0
+set setup_margin    5
 set max_utilization 80
+
+# Extraction after routing puts slews above the global-route estimates, so
+# electrical repair keeps a margin below the Liberty limits.
+set slew_margin     15
+set cap_margin      10
 
 # M2 and M3 carry the cell pin access and the short local nets, so they keep
 # more of their tracks in reserve than the long layers above.
@@ -40,7 +45,7 @@ report_worst_slack -min
 # stopped here with GRT-0229 on this block, and a whole route takes under a
 # minute, so the block is routed again after legalization. global_route
 # fails on any overflow, so a database written here has none.
-repair_design -max_utilization $max_utilization
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
