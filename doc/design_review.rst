@@ -169,3 +169,70 @@ and is now settled in the specification.
      - One record is formed per tb_clk period, and a phase-table ring access
        waits at most two cycles (5.3, interface 5).
      - ``test=triggers``, crossings one cycle apart across a period edge.
+
+3 Review of the changes after the first full pass
+=================================================
+
+The routed first pass (route-1) changed the plan in four places: the
+coefficient loop takes early read clocks only, the loop's add sits at the
+macro pins, the flow constraints carry both modes' port budgets, and the scan
+chains are balanced over the whole block with lockup latches between clock
+trees. These changes were reviewed in the same way, against the requirements,
+the plan and route-1's records. The rows take the prefix R3 because R2 is the
+second review above. No run has covered them yet, so every cover is open
+until the routed closure run exists.
+
+.. list-table:: Findings of the review of the plan's changes
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R3-1
+     - route-1's loop write data missed by 45.0 ps with the write clock
+       53 ps late. Balanced write clocks cost about 73 ps and a read clock
+       60 ps early gains about 107 ps, so the loop still misses by about
+       11 ps at the low end of the planned offsets.
+     - serious
+     - Each read offset is sized from that macro's own routed loop slack, up
+       to 120 ps. Write clock pins stay at or after the mean arrival and
+       never go early behind a clock gate. The add forms its overflow from
+       the top two bits and sits at the macro pins. The schedule is routed
+       once before it is adopted (9.4).
+     - Open: to be covered by the loop report (``make loops``) and the skew
+       schedule report (``make schedule``) of the routed closure run.
+   * - R3-2
+     - Dropping the write offsets does not clear the 350 ps insertion
+       limit, because balanced sinks of route-1 already reached 352.8 ps
+       (mean 310.2 ps).
+     - moderate
+     - Every sink over 350 ps is listed with its branch, and the branch is
+       shortened where it becomes late (9.4).
+     - Open: to be covered by the clock check (``make check-clocks``) on the
+       routed closure run.
+   * - R3-3
+     - The shift constraints time every port on scan_clk with a minimum
+       delay of 0, while phy_* has 40 ps in functional mode, so the flow
+       does not repair the shift-mode hold of the west capture registers.
+       The port-based scan_in and scan_out exceptions cut every clock.
+     - moderate
+     - The flow constraints add every shift budget on scan_clk with
+       -add_delay, and the port-based scan_in and scan_out exceptions stay
+       in the functional constraints only.
+     - Open: to be covered by shift-mode setup and hold at SS and FF in the
+       sign-off run of the closure run.
+   * - R3-4
+     - A lockup latch from the tb_clk tree into an smp_clk scan flop makes
+       a functional-mode hold check on the scan input, which the kit's
+       Liberty does not condition on scan_en. It misses by about 50 ps at
+       FF at each crossing and draws hold buffers that serve no function.
+     - moderate
+     - The tb_clk registers of a chain form one run, so each chain crosses
+       the boundary at most twice. Those checks are met, or excepted in
+       functional mode with a written reason (9.5).
+     - Open: to be covered by functional hold in the sign-off run of the
+       closure run, and by the hold-buffer report (``make holdbuffers``)
+       before and after the new stitching.
