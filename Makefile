@@ -337,3 +337,29 @@ $(BUILD)/final.v: $(BUILD)/final.def
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
+
+# ============================================================================
+# Skew schedule, hold buffers and unit picture
+# ============================================================================
+
+# Reports of the final database into doc/ and runs/, each naming its run:
+# make schedule holdbuffers RUN_NAME=route-2. RUN_NOTE adds a sentence.
+RUN_NAME   ?=
+RUN_NOTE   ?=
+FINAL_SPEF ?= $(basename $(FINAL_DB)).spef
+PLACE_DEF  ?= $(BUILD)/5_place.def
+
+.PHONY: schedule holdbuffers place-units run-name
+run-name:
+	@test -n "$(RUN_NAME)" || { echo "name the run that made $(FINAL_DB): RUN_NAME=..."; exit 1; }
+
+schedule: run-name
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) RUN_NAME="$(RUN_NAME)" RUN_NOTE="$(RUN_NOTE)" \
+	    $(OPENROAD_RUN) flow/report_schedule.tcl
+
+holdbuffers: run-name
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) RUN_NAME="$(RUN_NAME)" RUN_NOTE="$(RUN_NOTE)" \
+	    $(OPENROAD_RUN) flow/report_holdbuffers.tcl
+
+place-units: run-name
+	$(PYTHON_EXE) flow/image_units.py $(PLACE_DEF) runs/place_units.png "$(RUN_NAME)"
