@@ -174,10 +174,6 @@ text_layer = layout.layer(23, 0)
 label_layer = layout.layer(24, 0)
 
 
-def box(x0, y0, x1, y1):
-    return db.DBox(x0, y0, x1, y1)
-
-
 macro_names = {"fakeregfile_64x64": "coef", "fakeram7_256x32": "snapshot", "fakeregfile_32x46": "table"}
 for name, (master, x, y, orientation) in components.items():
     if name not in logic:
@@ -185,7 +181,7 @@ for name, (master, x, y, orientation) in components.items():
     w, h = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
         w, h = h, w
-    shape = box(x, y, x + w, y + h)
+    shape = db.DBox(x, y, x + w, y + h)
     if master in macro_names:
         top.shapes(macro_layer).insert(shape)
         number = re.search(r"(\d+)", name.split(".u_mem")[0].split(".u_snapshot")[0])
@@ -210,7 +206,7 @@ legend_top = y0 - 6.0
 for index, (name, layer, count) in enumerate(entries):
     left = x0 + (index % columns) * step
     bottom = legend_top - 7.0 * (index // columns + 1)
-    top.shapes(layer).insert(box(left, bottom, left + 5.0, bottom + 5.0))
+    top.shapes(layer).insert(db.DBox(left, bottom, left + 5.0, bottom + 5.0))
     top.shapes(text_layer).insert(db.DText(f"{name} ({count})", db.DTrans(left + 7.0, bottom + 0.6), 3.4, -1))
 legend_bottom = legend_top - 7.0 * ((len(entries) + columns - 1) // columns) - 10.0
 title = f"{os.path.basename(definition)}" + (f", run {run_name}" if run_name else "") + ": cells by unit"
@@ -237,7 +233,7 @@ view.clear_layers()
 os.remove(scratch)
 
 
-def add_layer(layer_index, color, fill=True, text_color=None):
+def add_layer(layer_index, color, fill=True):
     node = lay.LayerPropertiesNode()
     node.source = f"{layer_index}/0@1"
     node.fill_color = color
