@@ -24,5 +24,10 @@ area that the placer reports.
 | route-1 | aeef51e | 3 | routed, ECO, GDS, sign-off | -52.4 | -1.82 | -9.2 (func), -67.7 (shift) | 0 | 0 router, 0 DRC | 12,411 (60.7%) | route_first.rst |
 
 The layout picture of place-3 is place.png, and that of route-1 is final.png.
+place_units.png shows route-1's placement (5_place.def) with the cells
+coloured by unit, made by `make place-units RUN_NAME=route-1`. Synthesis
+flattens the hierarchy, so only registers keep a unit's name (7,234 of
+71,365 cells). Every other cell takes the unit of the nearest named cell in
+the netlist, and 295 cells reach none.
 Slack after the clock tree is with propagated clocks; route-1's figures are
 the sign-off run's, on its own extraction.
