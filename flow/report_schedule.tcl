@@ -58,17 +58,17 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 sta::find_timing_cmd 1
 
-set edge_time [[sta::find_clock $clock_name] time rise]
-
-# Rising smp_clk arrival at a clock pin in ps, early (min) or late (max)
-proc arrival {pin corner side} {
+# Rising arrival of a clock at a clock pin in ps, early (min) or late (max)
+proc arrival {pin corner side {clock ""}} {
     global clock_name edge_time
+    if {$clock eq ""} { set clock $clock_name }
+    set edge_time [[sta::find_clock $clock] time rise]
     set found ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
     while {[$paths has_next]} {
         set path [$paths next]
         set tag [$path tag]
-        if {[lindex $tag 1] ne $corner || [lindex $tag 3] ne $clock_name ||
+        if {[lindex $tag 1] ne $corner || [lindex $tag 3] ne $clock ||
             [lindex $tag 4] ne "^" || [lrange $tag 5 6] ne "(clock prop)"} continue
         set time [expr {([$path arrival] - $edge_time) * 1e12}]
         if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} { set found $time }
@@ -128,9 +128,11 @@ foreach macro [[ord::get_db_block] getInsts] {
         if {$pin ne "NULL" && [lsearch -exact $candidates $pin] < 0} { lappend candidates $pin }
     }
 }
+set clock_pins {}
 set sinks {}
 foreach pin $candidates {
     if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    lappend clock_pins $pin
     if {[arrival $pin ss max] eq ""} continue
     lappend sinks $pin
 }
@@ -163,6 +165,35 @@ dict for {name offset} $offsets {
 }
 if {[llength $missing] > 0} {
     error "schedule: [llength $missing] listed sinks are no $clock_name clock pins: [lrange $missing 0 3]"
+}
+
+# ============================================================================
+# Clock ports
+# ============================================================================
+
+# Insertion delay of each functional clock over all of its sinks, offset
+# sinks included, for the block's users. scan_clk reaches no sink in the
+# functional mode.
+set port_clocks {smp_clk tb_clk ring_clk}
+set port_rows {}
+foreach clock $port_clocks {
+    set count 0
+    array set sum {ss 0.0 ff 0.0}
+    set latest ""
+    set earliest ""
+    foreach pin $clock_pins {
+        set late_ss [arrival $pin ss max $clock]
+        if {$late_ss eq ""} continue
+        set late_ff  [arrival $pin ff max $clock]
+        set early_ff [arrival $pin ff min $clock]
+        incr count
+        set sum(ss) [expr {$sum(ss) + $late_ss}]
+        set sum(ff) [expr {$sum(ff) + $late_ff}]
+        if {$latest eq "" || $late_ss > $latest} { set latest $late_ss }
+        if {$earliest eq "" || $early_ff < $earliest} { set earliest $early_ff }
+    }
+    if {$count == 0} { error "schedule: $clock reaches no sink" }
+    lappend port_rows [list $clock $count [expr {$sum(ss) / $count}] $latest [expr {$sum(ff) / $count}] $earliest]
 }
 
 # ============================================================================
@@ -290,7 +321,7 @@ proc cell {value} {
 proc wrap {text} {
     set lines {}
     set line ""
-    foreach word $text {
+    foreach word [regexp -all -inline {\S+} $text] {
         if {$line ne "" && [string length "$line $word"] > 78} {
             lappend lines $line
             set line $word
@@ -375,7 +406,27 @@ puts $output ""
 puts $output "All figures are in ps. The CSV file also splits the slack bought and the hold"
 puts $output "cost into the launched and the captured paths."
 puts $output ""
-puts $output "3 Method"
+puts $output "3 Clock ports"
+puts $output "============="
+puts $output ""
+puts $output "The insertion delay of each functional clock from its port to its sinks"
+puts $output "(register, latch and macro clock pins, offset sinks included) is given below."
+puts $output "Port budgets count from the mean arrival, not from the port."
+puts $output ""
+set widths {10 7 9 9 9 11}
+puts $output [rule $widths]
+puts $output [line $widths {"Clock" "Sinks" "Mean SS" "Latest SS" "Mean FF" "Earliest FF"}]
+puts $output [line $widths {"" "" "(ps)" "(ps)" "(ps)" "(ps)"}]
+puts $output [rule $widths]
+foreach row $port_rows {
+    lassign $row clock count mean_ss latest mean_ff earliest
+    puts $output [line $widths [list $clock $count [cell $mean_ss] [cell $latest] [cell $mean_ff] [cell $earliest]]]
+}
+puts $output [rule $widths]
+puts $output ""
+puts $output "Means and the latest figure are late arrivals, the earliest an early one."
+puts $output ""
+puts $output "4 Method"
 puts $output "========"
 puts $output ""
 puts $output "Arrivals are those of the rising $clock_name edge, with the derates of the"
