@@ -1,0 +1,319 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst : placing Dorsten-ACQ beside the receive PHY
+   ----------------------------------------------------------------------------
+
+=====================================
+Dorsten-ACQ integration notes
+=====================================
+
+Dorsten-ACQ is one flat hard block, and the ASIC carries four instances of
+it, one per channel. Each instance abuts its receive PHY on the west edge,
+sends its corrected samples to the acquisition memory writer on the east
+edge, its trigger record to the timebase on the north edge, and joins the
+register ring and the scan chains on the south edge. The ports, the ring and
+the ordering rules are specified in the interface document, and the
+function in the block specification.
+
+The figures below are those of the first routed block, run route-1 (commit
+aeef51e), unless a section says otherwise. That block is not signed off, and
+section 9 lists what it misses. Every figure will be measured again on the
+routed closure run, whose hand-off views supersede these notes where they
+differ.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The outline is a rectangle of 230.418 x 94.770 um, long from west to east,
+with the core inset by 2.16 um on every side (226.098 x 90.450 um, 20,450.6
+um2). Rows are 0.27 um high. Standard cells and macros fill 60.1% of the core
+in route-1. The block routes signals on M2 to M7 and uses M1 for cell pins
+and rails only. The abstract (LEF) is written with the occupied layers bloated,
+so the top routes over the block on M8 and M9 only.
+
+The nine macros are inside the outline and are not seen by the top. Their
+positions, from the floorplan script, are the coefficient memories along the
+north edge in the west half, the phase table at the north edge east of the
+middle, and the snapshot memories along the south edge in the middle.
+
+1.2 Pins
+--------
+
+Each interface has its own edge, and its pins are placed by the pin placer
+within a span of that edge set by the floorplan script. Pins on the west and
+east edges are on M4, pins on the north and south edges on M5. The spans
+of route-1 are listed below, as pin centres from the lower-left corner of the
+die. The placer may move pins within their span from one run to the next, so
+the LEF of the closure run is the reference for the abutment.
+
+==============================  ======  =====  ======  ========================
+Pins                            Edge    Layer  Count   Span (um)
+==============================  ======  =====  ======  ========================
+phy_sample, phy_overrange,      west    M4     45      y 45.228 to 49.452
+phy_valid
+acq_sample, acq_valid           east    M4     49      y 45.036 to 49.644
+smp_clk, tb_clk, smp_rst_n,     north   M5     4       x 114.828 to 115.116
+tb_rst_n
+trig_*                          north   M5     14      x 119.820 to 121.068
+scan_in                         south   M5     8       x 20.268 to 20.940
+scan_clk, test_mode, scan_out,  south   M5     11      x 64.428 to 65.388
+scan_en
+ring_*, ring_clk, ring_rst_n    south   M5     20      x 95.244 to 97.068
+==============================  ======  =====  ======  ========================
+
+The west and east pins sit at the same height, so the sample stream can pass
+straight from the PHY through the block to the memory writer. The floorplan
+script allows the west and east pins anywhere on their edge, the clock pins
+from 44% to 50% of the core width on the north edge and the trigger record
+from 52% to 62%, the scan pins from 8% to 28% and the ring from 30% to 42% on
+the south edge.
+
+2 Clocks
+========
+
+2.1 Clock ports
+---------------
+
+The block has four clock ports. smp_clk and tb_clk must reach their ports
+with rising edges aligned, because every path between them is timed as
+synchronous in both directions. ring_clk is asynchronous to both, and
+scan_clk is used in scan shift only. Each functional clock passes a clock
+mux at its port that selects scan_clk while test_mode is 1.
+
+The insertion delay of each functional clock, from its port to its sinks,
+was measured on route-1 by the skew schedule report and is listed below. The
+smp_clk figures include the four write clock pins that route-1 delayed by
+about 50 ps. The tb_clk tree is padded at its root so that its mean arrival
+matches that of smp_clk at SS.
+
+==========  ======  ===========  ===========  ===========  ===========
+Clock       Sinks   Mean SS      Latest SS    Mean FF      Earliest FF
+                    (ps)         (ps)         (ps)         (ps)
+==========  ======  ===========  ===========  ===========  ===========
+smp_clk     6,871   310.2        363.5        195.2        156.9
+tb_clk      18      305.3        306.6        175.3        151.7
+ring_clk    333     154.0        158.9        94.4         77.4
+==========  ======  ===========  ===========  ===========  ===========
+
+Means and the latest figure are late arrivals and the earliest an early
+one, each with 5% derates. The specification limits the smp_clk insertion
+delay to 350 ps at SS, which route-1 misses (section 9).
+
+2.2 Mean arrival convention
+---------------------------
+
+The port budgets of section 3 count from the mean arrival of the port's
+clock at the block's registers, not from the clock port. In the block's
+constraints each budget names the register clock pin nearest that mean as its
+reference pin (at_mean_arrival). For the top this means that the block's
+insertion delay does not reduce its budgets. A PHY that launches phy_* must
+be clocked so that its data arrives within 360 ps after the mean smp_clk
+arrival inside the block, which is the block's port arrival plus the mean of
+section 2.1. The top should therefore treat the block's smp_clk pin as a
+branch of its tree with that insertion delay, and balance the PHY's and the
+memory writer's clocks against the mean rather than against the port.
+
+The Liberty views of section 8 are written by write_timing_model from the
+routed block with its propagated clocks. Their port arcs include the
+insertion delay, so top-level timing with them needs no extra latency.
+
+3 Port budgets
+==============
+
+The budgets below are those of the functional constraints, each counted from
+the mean arrival of its clock (section 2.2). Every input is assumed to be
+driven by BUFx4_ASAP7_75t_R and every output to carry 10 fF. The top must
+keep its own part of each path within the rest of the period.
+
+==========================  ========  =============  =============  ===============
+Interface                   Clock     Input (ps)     Output (ps)    Edge
+                                      max / min      max / min
+==========================  ========  =============  =============  ===============
+phy_* (sample stream in)    smp_clk   360 / 40       --             west
+acq_* (corrected samples)   smp_clk   --             320 / 0        east
+trig_* (trigger record)     tb_clk    --             1600 / 0       north
+ring_* (register ring)      ring_clk  8000 / 0       8000 / 0       south
+scan_in, scan_en, scan_out  scan_clk  4000 / 0       4000 / 0       south
+==========================  ========  =============  =============  ===============
+
+In functional mode scan_in and scan_out have no hold check and a bound of one
+scan_clk period, since no register captures scan_in while scan_en is 0. In
+shift mode every port except the clocks and resets is a scan_clk port with
+the budgets of the scan row. The resets are bounded at 800 ps in functional
+mode and 10 ns in shift mode, from the port to the first stage of their
+reset chain, and have no hold check.
+
+4 Resets
+========
+
+Each clock domain has its own active-low reset. Assertion may be
+asynchronous. The block synchronizes release in every domain and applies the
+reset to the logic on clock edges (block specification, section 8.3). The
+minimum lengths below must be met with the named clocks running. What a
+reset of one domain alone does is given in the interface document.
+
+============  ==================================================
+Reset         Minimum length
+============  ==================================================
+smp_rst_n     4 smp_clk cycles and 4 ring_clk cycles (80 ns)
+tb_rst_n      4 tb_clk cycles and 4 smp_clk cycles
+ring_rst_n    4 ring_clk cycles and 4 smp_clk cycles (80 ns)
+============  ==================================================
+
+After power-up the outputs of a domain are undefined until its reset has
+been held for three edges of its clock. A ring node that leaves reset ignores
+the ring until it has seen ring_in_frame low for one cycle. The coefficient memories
+and the phase table keep their contents through every reset, so a reset of
+smp_rst_n alone does not require the sets to be loaded again.
+
+5 Scan
+======
+
+5.1 Protocol
+------------
+
+Scan shift is entered by setting test_mode to 1, which selects scan_clk at
+every clock mux, and holding it for the whole test. scan_en at 1 shifts every
+chain by one bit on each rising scan_clk edge and also opens every clock gate
+through its test enable. The functional clocks may be held low during the
+test. scan_clk runs at up to 100 MHz. Only the shift mode is timed by the
+block's constraints, so capture cycles with scan_en at 0 under test_mode 1 are
+not covered by its sign-off. In functional use test_mode and scan_en must be
+tied or driven to 0.
+
+5.2 Chains
+----------
+
+The block has eight chains, from scan_in[k] to scan_out[k]. Every register
+except the first stage of each reset chain is a scan flop, and a chain that
+passes from one clock tree to another does so through a lockup latch. The
+chains are being balanced over the whole block again, so their lengths are
+not yet final. The lengths of route-1, from its scan report, are listed
+below. They will be replaced by those of the closure run.
+
+=======  ==========  =========  ======================================
+Chain    Clock       Registers  Note
+=======  ==========  =========  ======================================
+0        smp_clk     1143       route-1
+1        smp_clk     1143       route-1
+2        smp_clk     1143       route-1
+3        ring_clk    331        route-1
+4        tb_clk      17         route-1
+5        smp_clk     1143       route-1
+6        smp_clk     1143       route-1
+7        smp_clk     1140       route-1
+=======  ==========  =========  ======================================
+
+Route-1's chains are allotted per clock tree and hold no lockup latch. The
+closure run's chains are balanced over the whole block, and each passes
+between the smp_clk and tb_clk trees at most twice, through a lockup latch
+each time.
+
+6 Power
+=======
+
+6.1 Pins and grid
+-----------------
+
+The block has one supply, VDD and VSS, at 0.7 V nominal. Its power pins are
+the M7 straps of its grid, 21 VDD and 21 VSS straps, each 0.544 um wide,
+running the full height of the core at a pitch of 10.8 um for each net. The
+top connects to them with its M8 grid. Inside the block, M1 and M2 carry the
+follow-pin rails, M5 vertical straps at a pitch of 5.4 um and M6 horizontal
+straps at 5.4 um tie them to M7, and M5 straps at 2.16 um over each macro
+reach the macro's M4 supply pins.
+
+6.2 Power and IR drop
+---------------------
+
+The sign-off run of route-1 measured the power and the static IR drop below,
+with the activity of the testbench's sustained workload. The macro power
+of the IR analysis is the specification's (3.0 mW for each coefficient
+memory, 1.2 mW for each snapshot memory and 0.3 mW for the phase table).
+
+==================================  ============================
+Figure                              route-1
+==================================  ============================
+Power at the workload               76.8 mW, of which 48.6 mW in the macros
+Four instances                      307 mW
+Static IR drop inside the block     1.64% of the supply (11.5 mV)
+==================================  ============================
+
+The specification's limit of 3% applies to each rail from the chip's supply
+pins to the cells, so the chip's own grid drop adds to the block's. With
+the block at 1.64%, the chip's grid must keep its drop at the block's M7 pins
+to 1.36% (about 9.5 mV) or less. The macro figures rest on typical-only
+models (section 7), so the power and the drop are estimates.
+
+7 Macro views
+=============
+
+The nine SRAM macros have typical-only views, so the block's timing carries
+a 10% derate on them at SS and FF, and every figure through a macro (the
+coefficient loop, the snapshot and phase-table paths, the macro power) is an
+estimate. The simulation models of the three macro types are the project's
+own, because the kit's models of the register files have the wrong ports.
+
+8 Hand-off views
+================
+
+The views below are built from the final database by make. Each Liberty
+view is written in its own OpenROAD session with one corner loaded, because
+with both corners loaded the fast view would take the slow corner's
+clock-to-output. The views' constraints leave out set_driving_cell, so the
+top's own cells drive the ports.
+
+===================================  =====================================  ============
+View                                 File (in build/dorsten_acq)             Target
+===================================  =====================================  ============
+Layout                               final.gds                              make gds
+Abstract                             views/dorsten_acq.lef                  make views
+Liberty, functional, SS and FF       views/dorsten_acq_func_{ss,ff}.lib     make views
+Liberty, shift, SS and FF            views/dorsten_acq_shift_{ss,ff}.lib    make views
+Netlist                              views/dorsten_acq.v                    make views
+Netlist with supplies                views/dorsten_acq_pg.v                 make views
+Parasitics, SS and FF                views/dorsten_acq_{ss,ff}.spef         make views
+Constraints, functional and shift    views/dorsten_acq_{func,shift}.sdc     make views
+Skew schedule                        doc/skew_schedule.{rst,csv}            make schedule
+Hold buffers                         doc/hold_buffers.{rst,csv}             make holdbuffers
+===================================  =====================================  ============
+
+The kit's extraction rules hold one RC corner, so the SS and FF parasitics
+come from the same extraction. The netlist without supplies leaves out taps
+and fillers, and the one with supplies keeps every cell, as the GDS does.
+
+9 Known misses and limitations
+==============================
+
+The block is not signed off. The misses of route-1 stand in the sign-off
+pending list, each with its figure and cause, and are summarized below.
+
+================================  ==============================================
+Item                              route-1
+================================  ==============================================
+smp_clk setup at SS               -52.4 ps on 118 endpoints, coefficient read
+                                  data into the filter taps
+Hold at SS and FF, functional     -1.7 ps (phy_sample into the capture
+                                  register) and -9.2 ps (snapshot write data)
+Hold in shift mode                -67.7 ps from scan_in, -13.9 ps at the chain
+                                  ends into ring_out_data and scan_out
+Slew                              25 pins over 0.32 ns at SS, 4 at FF
+Clock pin slew at TT              71.5 ps on 2 pins, limit 60 ps
+smp_clk insertion delay           363.5 ps at a coefficient write clock, limit
+                                  350 ps
+================================  ==============================================
+
+The hold buffers of route-1 take 2.25% of the standard-cell area (3,038
+buffers, 221.8 um2), against the specification's limit of 8% (hold-buffer
+report).
+
+The background LMS estimator has known limits of its gradient rule and of the
+three-tap filter (block specification, section 4.6). It should be frozen
+(lms_enable = 0) for inputs above 1.1 GHz, for a tone at fs/4 and for
+broadband noise. Full-scale tones from about 1.55 to 2.45 GHz make the
+image of mismatched converters grow, and whole-code updates stop the loops
+short of their target. The fixed latency from phy_* to acq_* is 15 smp_clk
+cycles, as the testbench measures it.
