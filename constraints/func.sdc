@@ -150,12 +150,12 @@ if {![info exists ::flow_both_modes]} {
 # ============================================================================
 
 # A lockup latch on one functional tree feeds the scan input of a register
-# on another. The scan input arc of the kit's scan flops has no condition on
-# SE, so these latches make hold checks between smp_clk and tb_clk in
-# functional mode, where scan_en is 0 and the scan input is never captured.
-# Those checks are false. The same latches on scan_clk are timed in shift
-# mode.
+# on another. The scan input arcs of the kit's scan flops have no condition
+# on SE, so these latches make setup and hold checks between smp_clk and
+# tb_clk in functional mode, where scan_en is 0 and the scan input is never
+# captured. Those checks are false. The same latches on scan_clk are timed in
+# shift mode, and by the flow through scan_clk.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-    set_false_path -hold -from [get_clocks {smp_clk tb_clk ring_clk}] -through $lockup_outputs
+    set_false_path -from [get_clocks {smp_clk tb_clk ring_clk}] -through $lockup_outputs
 }
