@@ -220,9 +220,13 @@ be removed. Phase 0's offset (OFFSET0) anchors the common offset.
 
 The taps of all three phases are written in one cycle: the coefficient memory
 of each phase is read at edge N, the update is added with 12-bit saturation,
-and the word is written at edge N+1. An assertion holds each write to exactly
-one cycle after its read. A later update of the same set comes a whole pass
-later.
+and the word is written at edge N+1. The 13-bit difference of the two 12-bit
+words cannot wrap, so it is out of range exactly when its two top bits differ,
+and its sign bit then selects 0x7ff or 0x800. The saturated word goes to the
+memory's write data through one mux and to the FIR tap registers, and nothing
+else lies between the add and the filter. An assertion holds each write to
+exactly one cycle after its read. A later update of the same set comes a whole
+pass later.
 
 4.5 Abort and interaction with the ring
 ---------------------------------------

@@ -116,7 +116,9 @@ refers to the plan review and R2-n to the second review.
        converge to phase 0's; offset skip above OFFSET_LIMIT; full-scale
        1.03 GHz tone with clipped stored errors; passes at step 6 that move
        the taps of phases 1 and 3 in set 3 while set 19 keeps its words;
-       every word of both sets unchanged after 3,000 cycles with the LMS off.
+       centre taps driven into 2047 and -2048, so that the coefficient
+       write-back saturates both ways; every word of both sets unchanged
+       after 3,000 cycles with the LMS off.
      - DR-1, DR-2, DR-4, R2-2
      - pass
    * - ``test=ring``

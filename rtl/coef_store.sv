@@ -52,6 +52,7 @@ module coef_store
   logic [5:0]                       update_set;
   logic [TAPS-1:0][COEF_W-1:0]      update_tap;
   logic [TAPS-1:0][COEF_W-1:0]      updated;
+  logic                             tap_update;
 
   logic                             served;
   logic                             ring_request;
@@ -110,17 +111,18 @@ module coef_store
     end
   end
 
+  // The 13-bit difference of two 12-bit words cannot wrap, so it is out of
+  // range exactly when its top two bits differ. The sign bit then picks the
+  // limit, which keeps the saturation one gate behind the subtraction.
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
-      logic signed [COEF_W:0] difference;
-      difference = (COEF_W+1)'(signed'(read_data[COEF_W*j +: COEF_W]))
-                 - (COEF_W+1)'(signed'(update_tap[j]));
-      if (difference > (COEF_W+1)'(2047))
-        updated[j] = 12'h7ff;
-      else if (difference < -(COEF_W+1)'(2048))
-        updated[j] = 12'h800;
-      else
-        updated[j] = difference[COEF_W-1:0];
+      logic [COEF_W:0] difference;
+      logic            overflow;
+      difference = {read_data[COEF_W*(j+1)-1], read_data[COEF_W*j +: COEF_W]}
+                 - {update_tap[j][COEF_W-1], update_tap[j]};
+      overflow   = difference[COEF_W] ^ difference[COEF_W-1];
+      updated[j] = overflow ? {difference[COEF_W], {(COEF_W-1){~difference[COEF_W]}}}
+                            : difference[COEF_W-1:0];
     end
   end
 
@@ -152,15 +154,19 @@ module coef_store
   // FIR taps
   // --------------------------------------------------------------------------
 
-  // The taps take the written word at the write edge, never a later read of it
+  // The taps take the written word at the write edge, never a later read of
+  // it. The update comes first, with its select formed from registers, so
+  // that the saturated word passes a single mux on its way to the taps.
+  assign tap_update = ~rst & cfg_coef_enable & update_write & (update_set == cfg_set_select);
+
   always_ff @(posedge clk) begin
-    if (rst || !cfg_coef_enable) begin
+    if (tap_update) begin
+      taps      <= updated;
+      taps_live <= 1'b1;
+    end else if (rst || !cfg_coef_enable) begin
       for (int j = 0; j < TAPS; j++)
         taps[j] <= (j == HALF_TAPS) ? COEF_W'(1 << COEF_FRAC) : '0;
       taps_live <= 1'b0;
-    end else if (update_write && update_set == cfg_set_select) begin
-      taps      <= updated;
-      taps_live <= 1'b1;
     end else if (ring_write && req_addr == cfg_set_select) begin
       taps      <= req_wdata;
       taps_live <= 1'b1;

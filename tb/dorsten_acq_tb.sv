@@ -903,6 +903,8 @@ module dorsten_acq_tb;
   logic [63:0]   applied_old_words [PHASES];
   phase_values_t applied_old_offsets;
   bit            outcome_uncertain = 0;
+  int            taps_at_max = 0;
+  int            taps_at_min = 0;
 
   function automatic void lms_apply_update();
     last_apply_edge = lms_apply;
@@ -911,8 +913,11 @@ module dorsten_acq_tb;
       applied_old_words[p] = coef_mem[p][lms_set];
     for (int p = 1; p < PHASES; p++) begin
       taps_t taps;
-      for (int j = 0; j < TAPS; j++)
+      for (int j = 0; j < TAPS; j++) begin
         taps[j] = update_taps[p][j];
+        taps_at_max += int'(taps[j] == 2047);
+        taps_at_min += int'(taps[j] == -2048);
+      end
       if (coef_mem[p][lms_set][63:60] != 4'h0)
         coef_known[p][lms_set] = 0;
       coef_mem[p][lms_set] = pack_set(taps);
@@ -2141,10 +2146,45 @@ module dorsten_acq_tb;
     lms_readback(3);
     lms_readback(19);
 
+    // Centre taps started at 2000 and -2000 are driven into the limits, the
+    // upper one with phase gains of 0.45 and -0.45 and the lower one at unit
+    // gains, so the write-back saturates both ways
+    tone_amplitude = 400.0;
+    tone_cycles = 0.0613;
+    noise_amplitude = 4;
+    taps_at_max = 0;
+    taps_at_min = 0;
+    for (int run = 0; run < 2; run++) begin
+      for (int p = 0; p < PHASES; p++) begin
+        taps_t start_taps;
+        start_taps = identity_taps();
+        if (p == 1)
+          start_taps[HALF_TAPS] = 2000;
+        if (p == 2)
+          start_taps[HALF_TAPS] = -2000;
+        coef_write(p, 21, pack_set(start_taps));
+      end
+      phase_gain = (run == 0) ? '{1.0, 0.45, -0.45, 1.0} : '{1.0, 1.0, 1.0, 1.0};
+      quiet_begin();
+      reg_write(REG_SET_SELECT, 21);
+      reg_write(REG_LMS_STEP, 6);
+      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+      quiet_end();
+      count = passes_seen;
+      wait_passes(count + 4, 8000);
+      quiet_write(REG_CONTROL, CTRL_COEF);
+      lms_readback(21);
+    end
+    $display("note: %0d tap updates at 2047 and %0d at -2048", taps_at_max, taps_at_min);
+    check(taps_at_max > 0 && taps_at_min > 0,
+          $sformatf("taps reached the limits %0d and %0d times in the reference, both needed",
+                    taps_at_max, taps_at_min));
+
     // No coefficient changes while no pass runs
     wait_edges(3000);
     lms_readback(3);
     lms_readback(19);
+
     finish_run();
   endtask
 
