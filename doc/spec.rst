@@ -193,6 +193,16 @@ The sums use the corrected sample at each tap position, not the raw one. With
 the raw sample, a phase with gain error g is driven to a corrected gain of
 1/g rather than 1, because its tap then settles where ``c g^2 = 1``.
 
+Each sum is a loop through one register, which clock skew cannot help, so the
+add is cut into blocks. A gradient sum is held in blocks of 12, 12 and 10 bits
+and an error sum in two blocks of 11 bits. In every cycle each block adds its
+slice of the operand and the carry that the block below registered in the
+previous cycle, and all blocks of a sum share one clock gate. After the last
+operand the blocks add zeros until no carry is left, one cycle per block
+boundary. The gradient sums are therefore complete two cycles after their last
+operand and the error sums one cycle after, and the update reads them only
+then. The values are the exact 34-bit and 22-bit sums given above.
+
 4.4 Update
 ----------
 

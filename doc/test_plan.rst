@@ -118,7 +118,8 @@ refers to the plan review and R2-n to the second review.
        the taps of phases 1 and 3 in set 3 while set 19 keeps its words;
        centre taps driven into 2047 and -2048, so that the coefficient
        write-back saturates both ways; every word of both sets unchanged
-       after 3,000 cycles with the LMS off.
+       after 3,000 cycles with the LMS off; constant levels per phase whose
+       steps of taps 0 and 2 lie within 512 of a rounding boundary.
      - DR-1, DR-2, DR-4, R2-2
      - pass
    * - ``test=ring``

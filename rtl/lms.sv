@@ -52,7 +52,7 @@ module lms
   // write cycle m_f+300 at E(m_f)+308, in the slot after LAST_SLOT.
   localparam int FILL_WRITE_EDGE = 8;
   localparam int READ_SLOTS      = SNAP_DEPTH;
-  localparam int SUMS_SLOT       = READ_SLOTS + 7;
+  localparam int SUMS_SLOT       = READ_SLOTS + 8;
   localparam int UPDATE_SLOT     = UPDATE_DELAY - FILL_WRITE_EDGE - 1;
   localparam int LAST_SLOT       = UPDATE_DELAY - 2;
 

@@ -23,8 +23,10 @@ module lms_gradient
   localparam int PART_W     = ERROR_W + DIGIT + 1;
   localparam int PAIR_W     = PART_W + DIGIT + 1;
   localparam int PRODUCT_W  = ERROR_W + CORR_W;
-  localparam int GRAD_LOW   = GRAD_W / 2;
+  localparam int BLOCK_W    = 12;
+  localparam int GRAD_TOP   = GRAD_W - 2 * BLOCK_W;
   localparam int ERROR_LOW  = ERRSUM_W / 2;
+  localparam int ERROR_TOP  = ERRSUM_W - ERROR_LOW;
 
   logic                        window_clk;
   logic                        error_clk;
@@ -32,7 +34,7 @@ module lms_gradient
   logic                        pair_clk;
   logic                        product_clk;
   logic                        sum_clk;
-  logic                        carry_clk;
+  logic                        error_sum_clk;
 
   logic [1:0]                  words_seen;
   logic signed [CORR_W-1:0]    window [WINDOW];
@@ -57,17 +59,17 @@ module lms_gradient
   logic                        product_valid;
   logic                        product_first;
 
-  logic [GRAD_LOW-1:0]                  grad_low [PHASES][TAPS];
-  logic [GRAD_W-GRAD_LOW-1:0]           grad_high [PHASES][TAPS];
-  logic [GRAD_W-GRAD_LOW-1:0]           grad_top [PHASES][TAPS];
-  logic                                 grad_carry [PHASES][TAPS];
-  logic                                 sum_valid;
-  logic                                 sum_first;
+  logic [BLOCK_W-1:0]          grad_low [PHASES][TAPS];
+  logic [BLOCK_W-1:0]          grad_middle [PHASES][TAPS];
+  logic [GRAD_TOP-1:0]         grad_high [PHASES][TAPS];
+  logic                        grad_low_carry [PHASES][TAPS];
+  logic                        grad_middle_carry [PHASES][TAPS];
+  logic                        sum_valid;
+  logic                        settle_valid;
 
-  logic [ERROR_LOW-1:0]                 error_low [PHASES];
-  logic [ERRSUM_W-ERROR_LOW-1:0]        error_high [PHASES];
-  logic [ERRSUM_W-ERROR_LOW-1:0]        error_top [PHASES];
-  logic                                 error_carry [PHASES];
+  logic [ERROR_LOW-1:0]        error_low [PHASES];
+  logic [ERROR_TOP-1:0]        error_high [PHASES];
+  logic                        error_carry [PHASES];
 
   // ---------------------------------------------------------------------------
   // Stage valids and clock gates
@@ -90,7 +92,7 @@ module lms_gradient
       product_valid <= 1'b0;
       product_first <= 1'b0;
       sum_valid     <= 1'b0;
-      sum_first     <= 1'b0;
+      settle_valid  <= 1'b0;
     end else begin
       window_valid  <= word_valid && !word_first && words_seen >= 2'd2;
       window_first  <= word_valid && !word_first && words_seen == 2'd2;
@@ -103,7 +105,7 @@ module lms_gradient
       product_valid <= pair_valid;
       product_first <= pair_first;
       sum_valid     <= product_valid;
-      sum_first     <= product_first;
+      settle_valid  <= sum_valid;
       if (word_valid && word_first) begin
         words_seen <= 2'd1;
       end else if (word_valid && words_seen != 2'd3) begin
@@ -147,18 +149,20 @@ module lms_gradient
     .gclk    (product_clk)
   );
 
+  // The sums stay clocked for the cycles that their block carries need to
+  // settle after the last operand.
   clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (product_valid),
+    .enable  (product_valid | sum_valid | settle_valid),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
 
-  clock_gate u_carry_gate (
+  clock_gate u_error_sum_gate (
     .clk     (clk),
-    .enable  (sum_valid),
+    .enable  (error_valid | part_valid),
     .scan_en (scan_en),
-    .gclk    (carry_clk)
+    .gclk    (error_sum_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -229,30 +233,38 @@ module lms_gradient
   // Accumulators
   // ---------------------------------------------------------------------------
 
-  // Each sum is a loop through one register, so it keeps one add per cycle.
-  // The add is split in halves with the carry registered between them, and
-  // the upper half runs one cycle behind with its operand held. A sum is
-  // therefore complete one cycle after its last operand, and only then read.
+  // Each sum is a loop through one register, so its add is cut into blocks of
+  // at most BLOCK_W bits. Every block adds its slice of the operand and the
+  // carry that the block below registered in the previous cycle. After the
+  // last operand the blocks add zeros until the carries have settled, which
+  // takes one cycle per block boundary: a gradient is complete two cycles
+  // after its last operand and an error sum one cycle after. A carry enters
+  // as the low bit of both operands of a block, so that each block is one
+  // adder with a carry input rather than two adders.
   always_ff @(posedge sum_clk) begin
     for (int p = 0; p < PHASES; p++) begin
       for (int j = 0; j < TAPS; j++) begin
-        logic signed [GRAD_W-1:0] operand;
-        logic [GRAD_LOW:0]        low;
-        operand          = GRAD_W'($signed(product[p][j]));
-        low              = product_first ? (GRAD_LOW + 1)'(operand[GRAD_LOW-1:0])
-                                         : grad_low[p][j] + (GRAD_LOW + 1)'(operand[GRAD_LOW-1:0]);
-        grad_low[p][j]   <= low[GRAD_LOW-1:0];
-        grad_carry[p][j] <= low[GRAD_LOW];
-        grad_top[p][j]   <= operand[GRAD_W-1:GRAD_LOW];
-      end
-    end
-  end
-
-  always_ff @(posedge carry_clk) begin
-    for (int p = 0; p < PHASES; p++) begin
-      for (int j = 0; j < TAPS; j++) begin
-        grad_high[p][j] <= sum_first ? grad_top[p][j]
-                                     : grad_high[p][j] + grad_top[p][j] + (GRAD_W - GRAD_LOW)'(grad_carry[p][j]);
+        logic [GRAD_W-1:0]   operand;
+        logic [BLOCK_W:0]    low;
+        logic [BLOCK_W+1:0]  middle;
+        logic [GRAD_TOP:0]   high;
+        operand = product_valid ? GRAD_W'($signed(product[p][j])) : '0;
+        if (product_first) begin
+          low    = (BLOCK_W + 1)'(operand[BLOCK_W-1:0]);
+          middle = {1'b0, operand[2*BLOCK_W-1:BLOCK_W], 1'b0};
+          high   = {operand[GRAD_W-1:2*BLOCK_W], 1'b0};
+        end else begin
+          low    = grad_low[p][j] + (BLOCK_W + 1)'(operand[BLOCK_W-1:0]);
+          middle = {1'b0, grad_middle[p][j], grad_low_carry[p][j]}
+                 + {1'b0, operand[2*BLOCK_W-1:BLOCK_W], grad_low_carry[p][j]};
+          high   = {grad_high[p][j], grad_middle_carry[p][j]}
+                 + {operand[GRAD_W-1:2*BLOCK_W], grad_middle_carry[p][j]};
+        end
+        grad_low[p][j]          <= low[BLOCK_W-1:0];
+        grad_middle[p][j]       <= middle[BLOCK_W:1];
+        grad_high[p][j]         <= high[GRAD_TOP:1];
+        grad_low_carry[p][j]    <= low[BLOCK_W];
+        grad_middle_carry[p][j] <= middle[BLOCK_W+1];
       end
     end
   end
@@ -260,28 +272,27 @@ module lms_gradient
   always_comb begin
     for (int p = 0; p < PHASES; p++) begin
       for (int j = 0; j < TAPS; j++) begin
-        grad[p][j] = {grad_high[p][j], grad_low[p][j]};
+        grad[p][j] = {grad_high[p][j], grad_middle[p][j], grad_low[p][j]};
       end
     end
   end
 
-  always_ff @(posedge part_clk) begin
+  always_ff @(posedge error_sum_clk) begin
     for (int p = 0; p < PHASES; p++) begin
-      logic signed [ERRSUM_W-1:0] operand;
-      logic [ERROR_LOW:0]         low;
-      operand        = ERRSUM_W'(error[p]);
-      low            = error_first ? (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0])
-                                   : error_low[p] + (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0]);
+      logic [ERRSUM_W-1:0]  operand;
+      logic [ERROR_LOW:0]   low;
+      logic [ERROR_TOP:0]   high;
+      operand = error_valid ? ERRSUM_W'(error[p]) : '0;
+      if (error_first) begin
+        low  = (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0]);
+        high = {operand[ERRSUM_W-1:ERROR_LOW], 1'b0};
+      end else begin
+        low  = error_low[p] + (ERROR_LOW + 1)'(operand[ERROR_LOW-1:0]);
+        high = {error_high[p], error_carry[p]} + {operand[ERRSUM_W-1:ERROR_LOW], error_carry[p]};
+      end
       error_low[p]   <= low[ERROR_LOW-1:0];
+      error_high[p]  <= high[ERROR_TOP:1];
       error_carry[p] <= low[ERROR_LOW];
-      error_top[p]   <= operand[ERRSUM_W-1:ERROR_LOW];
-    end
-  end
-
-  always_ff @(posedge pair_clk) begin
-    for (int p = 0; p < PHASES; p++) begin
-      error_high[p] <= part_first ? error_top[p]
-                                  : error_high[p] + error_top[p] + (ERRSUM_W - ERROR_LOW)'(error_carry[p]);
     end
   end
 

@@ -2051,6 +2051,30 @@ module dorsten_acq_tb;
   // Test: lms
   // ==========================================================================
 
+  // Whether constant levels put the step of a tap within 512 of a rounding
+  // boundary, with bit 9 of phase 0's sum at 0
+  function automatic bit near_boundary(input int levels [PHASES], input int tap, input int step);
+    int     y [PHASES];
+    longint error [PHASES];
+    longint reference;
+    for (int p = 0; p < PHASES; p++)
+      y[p] = 4 * levels[p] + ((p == 0) ? sign_extend(64'(reg_value[REG_OFFSET0]), 12) : lms_offsets[p]);
+    for (int p = 0; p < PHASES; p++)
+      error[p] = longint'(lms_error(y[(p + 3) % 4], y[p], y[(p + 1) % 4]));
+    reference = longint'(SNAP_DEPTH - 2) * error[0] * longint'(y[(tap + 3) % 4]);
+    if (reference[9])
+      return 0;
+    for (int p = 1; p < PHASES; p++) begin
+      longint difference;
+      longint rounded;
+      difference = longint'(SNAP_DEPTH - 2) * error[p] * longint'(y[(p + tap + 3) % 4]) - reference;
+      rounded = rne(difference, step + GRAD_SHIFT);
+      if (rounded != rne(difference - 512, step + GRAD_SHIFT) && rounded < 500 && rounded > -500)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic test_lms();
     logic [15:0] value;
     int target;
@@ -2185,6 +2209,36 @@ module dorsten_acq_tb;
     lms_readback(3);
     lms_readback(19);
 
+    // A constant level per phase makes every sum exact. Levels are drawn until
+    // the step of tap 0, then of tap 2, lies within 512 of a rounding
+    // boundary, so that an error in the low bits of phase 0's sums changes a
+    // written tap.
+    tone_amplitude = 0.0;
+    noise_amplitude = 0;
+    for (int tap = 0; tap < TAPS; tap += 2) begin
+      int levels [PHASES];
+      int draws;
+      draws = 0;
+      do begin
+        foreach (levels[p])
+          levels[p] = rand_range(-200, 200);
+        draws++;
+      end while (!near_boundary(levels, tap, 4) && draws < 1000000);
+      check(draws < 1000000, $sformatf("no levels near a rounding boundary for tap %0d", tap));
+      load_set(22, 1);
+      dc_offset = levels;
+      wait_edges(50);
+      quiet_begin();
+      reg_write(REG_SET_SELECT, 22);
+      reg_write(REG_LMS_STEP, 4);
+      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+      quiet_end();
+      count = passes_seen;
+      wait_passes(count + 1, 4000);
+      quiet_write(REG_CONTROL, CTRL_COEF);
+      lms_readback(22);
+    end
+    dc_offset = '{0, 0, 0, 0};
     finish_run();
   endtask
 
