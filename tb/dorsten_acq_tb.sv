@@ -922,6 +922,8 @@ module dorsten_acq_tb;
   logic [63:0]   applied_old_words [PHASES];
   phase_values_t applied_old_offsets;
   bit            outcome_uncertain = 0;
+  int            taps_at_max = 0;
+  int            taps_at_min = 0;
 
   function automatic void lms_apply_update();
     last_apply_edge = lms_apply;
@@ -930,8 +932,11 @@ module dorsten_acq_tb;
       applied_old_words[p] = coef_mem[p][lms_set];
     for (int p = 1; p < PHASES; p++) begin
       taps_t taps;
-      for (int j = 0; j < TAPS; j++)
+      for (int j = 0; j < TAPS; j++) begin
         taps[j] = update_taps[p][j];
+        taps_at_max += int'(taps[j] == 2047);
+        taps_at_min += int'(taps[j] == -2048);
+      end
       if (coef_mem[p][lms_set][63:60] != 4'h0)
         coef_known[p][lms_set] = 0;
       coef_mem[p][lms_set] = pack_set(taps);
@@ -2071,6 +2076,30 @@ module dorsten_acq_tb;
   // Test: lms
   // ==========================================================================
 
+  // Whether constant levels put the step of a tap within 512 of a rounding
+  // boundary, with bit 9 of phase 0's sum at 0
+  function automatic bit near_boundary(input int levels [PHASES], input int tap, input int step);
+    int     y [PHASES];
+    longint error [PHASES];
+    longint reference;
+    for (int p = 0; p < PHASES; p++)
+      y[p] = 4 * levels[p] + ((p == 0) ? sign_extend(64'(reg_value[REG_OFFSET0]), 12) : lms_offsets[p]);
+    for (int p = 0; p < PHASES; p++)
+      error[p] = longint'(lms_error(y[(p + 3) % 4], y[p], y[(p + 1) % 4]));
+    reference = longint'(SNAP_DEPTH - 2) * error[0] * longint'(y[(tap + 3) % 4]);
+    if (reference[9])
+      return 0;
+    for (int p = 1; p < PHASES; p++) begin
+      longint difference;
+      longint rounded;
+      difference = longint'(SNAP_DEPTH - 2) * error[p] * longint'(y[(p + tap + 3) % 4]) - reference;
+      rounded = rne(difference, step + GRAD_SHIFT);
+      if (rounded != rne(difference - 512, step + GRAD_SHIFT) && rounded < 500 && rounded > -500)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic test_lms();
     logic [15:0] value;
     int target;
@@ -2166,10 +2195,75 @@ module dorsten_acq_tb;
     lms_readback(3);
     lms_readback(19);
 
+    // Centre taps started at 2000 and -2000 are driven into the limits, the
+    // upper one with phase gains of 0.45 and -0.45 and the lower one at unit
+    // gains, so the write-back saturates both ways
+    tone_amplitude = 400.0;
+    tone_cycles = 0.0613;
+    noise_amplitude = 4;
+    taps_at_max = 0;
+    taps_at_min = 0;
+    for (int run = 0; run < 2; run++) begin
+      for (int p = 0; p < PHASES; p++) begin
+        taps_t start_taps;
+        start_taps = identity_taps();
+        if (p == 1)
+          start_taps[HALF_TAPS] = 2000;
+        if (p == 2)
+          start_taps[HALF_TAPS] = -2000;
+        coef_write(p, 21, pack_set(start_taps));
+      end
+      phase_gain = (run == 0) ? '{1.0, 0.45, -0.45, 1.0} : '{1.0, 1.0, 1.0, 1.0};
+      quiet_begin();
+      reg_write(REG_SET_SELECT, 21);
+      reg_write(REG_LMS_STEP, 6);
+      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+      quiet_end();
+      count = passes_seen;
+      wait_passes(count + 4, 8000);
+      quiet_write(REG_CONTROL, CTRL_COEF);
+      lms_readback(21);
+    end
+    $display("note: %0d tap updates at 2047 and %0d at -2048", taps_at_max, taps_at_min);
+    check(taps_at_max > 0 && taps_at_min > 0,
+          $sformatf("taps reached the limits %0d and %0d times in the reference, both needed",
+                    taps_at_max, taps_at_min));
+
     // No coefficient changes while no pass runs
     wait_edges(3000);
     lms_readback(3);
     lms_readback(19);
+
+    // A constant level per phase makes every sum exact. Levels are drawn until
+    // the step of tap 0, then of tap 2, lies within 512 of a rounding
+    // boundary, so that an error in the low bits of phase 0's sums changes a
+    // written tap.
+    tone_amplitude = 0.0;
+    noise_amplitude = 0;
+    for (int tap = 0; tap < TAPS; tap += 2) begin
+      int levels [PHASES];
+      int draws;
+      draws = 0;
+      do begin
+        foreach (levels[p])
+          levels[p] = rand_range(-200, 200);
+        draws++;
+      end while (!near_boundary(levels, tap, 4) && draws < 1000000);
+      check(draws < 1000000, $sformatf("no levels near a rounding boundary for tap %0d", tap));
+      load_set(22, 1);
+      dc_offset = levels;
+      wait_edges(50);
+      quiet_begin();
+      reg_write(REG_SET_SELECT, 22);
+      reg_write(REG_LMS_STEP, 4);
+      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+      quiet_end();
+      count = passes_seen;
+      wait_passes(count + 1, 4000);
+      quiet_write(REG_CONTROL, CTRL_COEF);
+      lms_readback(22);
+    end
+    dc_offset = '{0, 0, 0, 0};
     finish_run();
   endtask
 
