@@ -29,8 +29,8 @@ if {$routed} {
 
 # Endpoint groups named by the plan review
 set groups {
-    "LMS gradient accumulators"   {u_lms.grad*}
-    "LMS error sums"              {u_lms.error_sum*}
+    "LMS gradient accumulators"   {u_lms.grad* u_lms.u_gradient.grad_*_carry*}
+    "LMS error sums"              {u_lms.error_sum* u_lms.u_gradient.error_carry*}
     "offset accumulators"         {u_lms.u_update.offset_sum*}
     "hysteresis state"            {u_trigger.armed*}
     "divider remainder"           {u_trigger.remainder*}
