@@ -23,13 +23,15 @@ proc instances_of {master_name} {
 # Outline
 # ============================================================================
 
-# The core holds the synthesized cells and the macros at 53% and is 2.5 times
-# as wide as it is tall.
-set utilization 0.53
-set aspect      2.5
-set site_width  0.054
-set row_height  0.270
+# The outline was fixed at the RTL freeze: the frozen synthesized area
+# (8,393.2 um2 of cells, 2,442.9 um2 of macros) at 53% in a core 2.5 times
+# as wide as it is tall, which gives a core of 226.098 x 90.450 um. Later
+# RTL changes keep that outline and report their utilization.
+set core_width  226.098
+set core_height 90.450
 set margin      2.16
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -42,15 +44,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
-
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$utilization * 100}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
