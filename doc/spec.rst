@@ -515,21 +515,25 @@ The smp_clk tree is balanced over all registers and macro clock pins, the
 macro pins hung on the register tree. Port budgets count from the mean clock
 arrival at the registers, and registers on port paths stay within 30 ps of it.
 Useful skew is used only between two different clock pins, and every sink
-stays within 350 ps of insertion delay. The coefficient loop runs from the
-read clock pin of a coefficient macro to the write clock pin of the same
-macro, so its write clock is scheduled 55 ps after the mean arrival by delay
-buffers between its clock gate and the pin. An early read clock was tried
-first and could not be reached without a long, slow wire to the pin, as
-the clock-tree run record shows. The offset sinks are listed in
-constraints/skew_schedule.csv. Loops through one register (the LMS
-accumulators, the offset accumulators and the hysteresis state) close in
-logic. The tb_clk tree is matched to the smp_clk mean arrival by buffers at
-its root.
+stays within 350 ps of insertion delay. The coefficient update loop starts at
+the read clock pin of a coefficient macro, passes the saturating subtraction
+and ends at the write data of the same macro, and the read data also feeds
+the filter taps. The read clocks of coefficient sets 1 to 3 are therefore
+scheduled early, each by a buffer of its own driven from higher up its
+branch, while every write clock stays balanced at or after the mean. A late
+write clock would add to the insertion delay and gives the taps nothing.
+Set 0 never adapts, so its read clock stays balanced. The offset sinks are
+listed in constraints/skew_schedule.csv, at most 120 ps from the mean. Loops
+through one register (the LMS sums, the offset accumulators and the
+hysteresis state) close in logic. The tb_clk tree is matched to the smp_clk
+mean arrival by buffers at its root.
 
-The clock muxes are sized to AO22x2 and placed by their ports, the clock
-gates to ICGx4, and the trees are built from SLVT buffers. The flow re-reads
-the constraints once the trees exist, so that the port budgets count from the
-built tree, before setup and hold repair.
+The clock muxes are sized to AO22x2 and held by their ports, each followed
+by a root buffer that drives the wire into the block. The clock gates are
+sized to ICGx4, and the trees are built from SLVT buffers with leaf clusters
+of at most 30 sinks within 35 um. The flow re-reads the constraints once the
+trees exist, so that the port budgets count from the built tree, before
+setup and hold repair.
 
 9.5 Scan
 --------
