@@ -128,14 +128,14 @@ and is now settled in the specification.
      - Severity
      - Fix
      - Cover
-   * - R2-1
+   * - SR-1
      - Phase 1 with gain 1.02 under white noise: with the raw sample in the
        gradient the tap settles where c g^2 = 1, a corrected gain of 0.98.
      - serious
      - The gradient multiplies the error by the corrected sample at each tap
        position (4.3).
      - Model study, residual gain mismatch after convergence.
-   * - R2-2
+   * - SR-2
      - A tone locked to 1.25 GHz is constant per phase, and the offset loop
        flattens it.
      - serious
@@ -143,26 +143,26 @@ and is now settled in the specification.
        difference exceeds it leaves the offset alone (4.4). lms_enable = 0
        keeps the learned corrections.
      - Model study, locked-tone case.
-   * - R2-3
+   * - SR-3
      - A clipping input restarts the fill forever, and a ring request that
        waits for the pass never completes.
      - moderate
      - A coefficient or snapshot request cancels a fill and is served first
        (4.5).
      - ``test=ring``, request during a fill under constant overrange.
-   * - R2-4
+   * - SR-4
      - An asynchronous reset assertion reaches synchronous reset logic
        inside its setup window.
      - serious
      - The reset chain adds two plain flops after the async-cleared first
        stage, so assertion is synchronous too (8.3).
      - Four-state reset simulation; ``test=resets`` at minimum length.
-   * - R2-5
+   * - SR-5
      - A trigger armed before a gap fires on a small step after it.
      - moderate
      - An unsearched cycle disarms the trigger (5.1).
      - ``test=gaps``.
-   * - R2-6
+   * - SR-6
      - Accepted crossings in the last cycle of one period and the first of
        the next are one cycle apart, and a single record register loses one.
      - moderate
@@ -178,8 +178,8 @@ coefficient loop takes early read clocks only, the loop's add sits at the
 macro pins, the flow constraints carry both modes' port budgets, and the scan
 chains are balanced over the whole block with lockup latches between clock
 trees. These changes were reviewed in the same way, against the requirements,
-the plan and route-1's records. The rows take the prefix R3 because R2 is the
-second review above. No run has covered them yet, so every cover is open
+the plan and route-1's records. The rows of the second reading above carry
+the prefix SR. No run has covered these rows yet, so every cover is open
 until the routed closure run exists.
 
 .. list-table:: Findings of the review of the plan's changes
@@ -191,7 +191,7 @@ until the routed closure run exists.
      - Severity
      - Fix
      - Cover
-   * - R3-1
+   * - R2-1
      - route-1's loop write data missed by 45.0 ps with the write clock
        53 ps late. Balanced write clocks cost about 73 ps and a read clock
        60 ps early gains about 107 ps, so the loop still misses by about
@@ -204,7 +204,7 @@ until the routed closure run exists.
        once before it is adopted (9.4).
      - Open: to be covered by the loop report (``make loops``) and the skew
        schedule report (``make schedule``) of the routed closure run.
-   * - R3-2
+   * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
        (mean 310.2 ps).
@@ -213,7 +213,7 @@ until the routed closure run exists.
        shortened where it becomes late (9.4).
      - Open: to be covered by the clock check (``make check-clocks``) on the
        routed closure run.
-   * - R3-3
+   * - R2-3
      - The shift constraints time every port on scan_clk with a minimum
        delay of 0, while phy_* has 40 ps in functional mode, so the flow
        does not repair the shift-mode hold of the west capture registers.
@@ -224,7 +224,7 @@ until the routed closure run exists.
        in the functional constraints only.
      - Open: to be covered by shift-mode setup and hold at SS and FF in the
        sign-off run of the closure run.
-   * - R3-4
+   * - R2-4
      - A lockup latch from the tb_clk tree into an smp_clk scan flop makes
        a functional-mode hold check on the scan input, which the kit's
        Liberty does not condition on scan_en. It misses by about 50 ps at

@@ -103,13 +103,13 @@ refers to the plan review and R2-n to the second review.
        slopes; every slot and position; two crossings in a cycle and in a
        period; accepted crossings one cycle apart across a period edge; one
        per period; hysteresis 0 and 600; trigger disabled.
-     - DR-3, R2-6
+     - DR-3, SR-6
      - pass
    * - ``test=gaps``
      - phy_valid gaps of 1 to 3 cycles at every slot; a trigger armed before
        a gap; overrange and gaps during fills; snapshot readback after a
        pass aborted by lms_enable.
-     - DR-8, R2-5
+     - DR-8, SR-5
      - pass
    * - ``test=lms``
      - Matched converter (no tap moves beyond 1 LSB); per-phase offsets
@@ -120,7 +120,7 @@ refers to the plan review and R2-n to the second review.
        write-back saturates both ways; every word of both sets unchanged
        after 3,000 cycles with the LMS off; constant levels per phase whose
        steps of taps 0 and 2 lie within 512 of a rounding boundary.
-     - DR-1, DR-2, DR-4, R2-2
+     - DR-1, DR-2, DR-4, SR-2
      - pass
    * - ``test=ring``
      - Every register, read-only and unmapped access; hop above 0, done set,
@@ -131,7 +131,7 @@ refers to the plan review and R2-n to the second review.
        14 data patterns on each memory; coefficient writes held by a pass;
        reloads of a set with phase 0 off identity; parity_error set by a
        bad entry, sticky and cleared.
-     - DR-5, DR-9, R2-3
+     - DR-5, DR-9, SR-3
      - pass
    * - ``test=resets``
      - Each reset alone at minimum length in mid-traffic after odd and even
@@ -140,7 +140,7 @@ refers to the plan review and R2-n to the second review.
        smp_clk stopped during smp_rst_n; ring resets after even and odd
        numbers of held writes; ring_rst_n released with smp_clk stopped
        zero to three edges later; held writes after the resets.
-     - DR-6, R2-4
+     - DR-6, SR-4
      - pass
    * - ``test=ring_reset``
      - ring_rst_n released and asserted at each byte of a passing 8-byte
