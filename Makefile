@@ -203,6 +203,12 @@ loops:
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/report_loops.tcl
 	@cat $(BUILD)/loops.rpt
 
+# smp_clk latency of the median and the latest register, stage by stage
+.PHONY: clock-path
+clock-path:
+	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/report_clock_path.tcl
+	@head -1 $(BUILD)/clock_path.rpt
+
 # Layout pictures of the placed block (KLayout) and of the final block
 # (OpenROAD, drawn off screen)
 .PHONY: image image-final

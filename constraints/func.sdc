@@ -151,11 +151,13 @@ if {![info exists ::flow_both_modes]} {
 
 # A lockup latch on one functional tree feeds the scan input of a register
 # on another. The scan input arcs of the kit's scan flops have no condition
-# on SE, so these latches make setup and hold checks between smp_clk and
-# tb_clk in functional mode, where scan_en is 0 and the scan input is never
-# captured. Those checks are false. The same latches on scan_clk are timed in
-# shift mode, and by the flow through scan_clk.
+# on SE, so these latches make paths between smp_clk, tb_clk and ring_clk in
+# functional mode, where scan_en is 0 and the scan input is never captured.
+# They keep the bound of the other crossings, one smp_clk period, and have
+# no hold check. A latch opens half a scan_clk period after the edge that
+# captures its output, so shift mode needs no hold check there either.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-    set_false_path -from [get_clocks {smp_clk tb_clk ring_clk}] -through $lockup_outputs
+    set_max_delay 800 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
 }
