@@ -155,9 +155,13 @@ if {![info exists ::flow_both_modes]} {
 # functional mode, where scan_en is 0 and the scan input is never captured.
 # They keep the bound of the other crossings, one smp_clk period, and have
 # no hold check. A latch opens half a scan_clk period after the edge that
-# captures its output, so shift mode needs no hold check there either.
+# captures its output, so shift mode needs no hold check there either. The
+# latch's D to Q arc is disabled here, because under the bound the timer
+# counts the time that the latch borrows into the path (-672 ps on the
+# routed closure-1 block), while the path into D is timed to the latch.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
+    set_disable_timing -from D -to Q [get_cells scan_lockup_*]
     set_max_delay 800 -ignore_clock_latency -through $lockup_outputs
     set_false_path -hold -through $lockup_outputs
 }
