@@ -50,7 +50,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ec
 # ============================================================================
 
 # The cells and pins of every net before repair, so that the nets whose
-# pins changed or moved can be found afterwards.
+# pins changed, moved or were resized can be found afterwards. A resized
+# cell keeps its origin, and its old wires missed the new pins (DRT-0206 on
+# closure-1).
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -58,7 +60,7 @@ proc net_pins {block} {
         set list {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrigin][$inst getOrient]"
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrigin][$inst getOrient][[$inst getMaster] getName]"
         }
         dict set pins [$net getName] [lsort $list]
     }
