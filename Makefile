@@ -46,7 +46,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan pdn scan place cts grt route eco macro-clocks fill
+.PHONY: synth floorplan pdn scan place cts grt route eco eco2 macro-clocks fill
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -57,6 +57,7 @@ cts:       $(BUILD)/6_cts.odb
 grt:       $(BUILD)/7_grt.odb
 route:     $(BUILD)/8_route.odb
 eco:       $(BUILD)/9_eco.odb
+eco2:      $(BUILD)/9_eco2.odb
 macro-clocks: $(BUILD)/9_macro_clocks.odb
 fill:      $(BUILD)/final.odb
 
@@ -122,10 +123,21 @@ $(BUILD)/eco.md5: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/load.tcl flow/
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/9_eco.odb: $(BUILD)/eco.md5
-	$(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	ECO_FROM=8_route ECO_TO=9_eco $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@cat $(BUILD)/eco_summary.rpt
 
-$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco.odb flow/load.tcl flow/macro_clocks.tcl FORCE
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb
+	@test -f $@
+
+# A second round repairs what the first round's routing left.
+$(BUILD)/eco2.md5: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/load.tcl flow/eco.tcl flow/report_stage.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/9_eco2.odb: $(BUILD)/eco2.md5
+	ECO_FROM=9_eco ECO_TO=9_eco2 $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2.log; exit 1; }
+	@cat $(BUILD)/eco2_summary.rpt
+
+$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb flow/load.tcl flow/macro_clocks.tcl FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/9_macro_clocks.odb: $(BUILD)/macro_clocks.md5

@@ -2,7 +2,11 @@
 # eco.tcl : timing repair on the routed block
 # ----------------------------------------------------------------------------
 
-set input $::env(BUILD_DIR)/8_route.odb
+# The first round repairs the routed block, and a second round repairs what
+# the first round's routing left.
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+set input $::env(BUILD_DIR)/$eco_from.odb
 source flow/load.tcl
 
 set ::clock_tree_built 1
@@ -39,11 +43,11 @@ proc worst {side} {
 # their extracted parasitics. Estimates from global routes stopped repair
 # with RSZ-0074 on nets whose route reached only one of their pins.
 estimate_parasitics -placement
-read_spef $build/8_route.spef
+read_spef $build/$eco_from.spef
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${eco_to}_electrical_before.rpt
 
 # ============================================================================
 # Repair
@@ -95,12 +99,12 @@ puts "eco: $changed nets changed"
 # the guides are made again by a whole global route. The detailed router
 # keeps the wires that are left and routes only the nets without them.
 if {$changed > 0} {
-    global_route -congestion_iterations 30 -congestion_report_file $build/eco_congestion.rpt
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    global_route -congestion_iterations 30 -congestion_report_file $build/${eco_to}_congestion.rpt
+    detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     if {$violations > 0} {
-        error "eco: $violations router violations remain, see $build/eco_drc.rpt"
+        error "eco: $violations router violations remain, see $build/${eco_to}_drc.rpt"
     }
 }
 
@@ -108,14 +112,14 @@ if {$changed > 0} {
 # Checkpoint and reports
 # ============================================================================
 
-write_db $build/9_eco.odb
+write_db $build/$eco_to.odb
 
 # Extracted in a session with both corners, the parasitics reach only one
 # of them, so they are written out and read back for both.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
+write_spef $build/$eco_to.spef
+read_spef $build/$eco_to.spef
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 source flow/report_stage.tcl
-report_stage eco
+report_stage [string range $eco_to 2 end]

@@ -2,7 +2,7 @@
 # macro_clocks.tcl : macro clock pins against their clock gates
 # ----------------------------------------------------------------------------
 
-set input $::env(BUILD_DIR)/9_eco.odb
+set input $::env(BUILD_DIR)/9_eco2.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]
