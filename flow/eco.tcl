@@ -74,7 +74,14 @@ proc net_pins {block} {
 set before [net_pins $block]
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# Setup repair on the database of a first round stopped with a crash in the
+# global router's net callback (signal 11 in addDirtyNet, closure-1), so a
+# round whose setup is met repairs hold alone.
+if {$setup_before < 0 || $eco_from eq "8_route"} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+} else {
+    puts "eco: setup met at [format %.1f [expr {$setup_before * 1e12}]] ps, hold repair only"
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
