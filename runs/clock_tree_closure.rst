@@ -1,0 +1,116 @@
+..
+   ----------------------------------------------------------------------------
+   clock_tree_closure.rst : smp_clk latency, skew, offsets and clock slew
+   ----------------------------------------------------------------------------
+
+=====================================
+Clock tree closure
+=====================================
+
+1 Where route-1's latency went
+==============================
+
+Route-1's balanced sinks reached 352.8 ps at SS on extracted parasitics
+(flow/check_clocks.tcl), against the 350 ps limit, and its write-clock offsets
+reached 363.5 ps. ``make clock-path`` (flow/report_clock_path.tcl) was run on
+route-1's final database and shows the clock path of its latest register,
+stage by stage (late arrival at SS, 5% derate):
+
+.. code-block:: text
+
+     1   12.49   59.79   30.70   30.70 ^ smp_clk (in)
+     2   11.93   76.81   51.64   82.35 ^ u_clocking.u_smp_clk_mux.u_mux/Y (AO22x2_ASAP7_75t_SL)
+     1    5.97   18.57   36.52  118.87 ^ delaybuf_7_smp_clk/Y (BUFx24_ASAP7_75t_SL)
+     1    2.49   11.58   26.17  145.03 ^ clkbuf_regs_0_smp_clk/Y (BUFx24_ASAP7_75t_SL)
+     2   21.23   21.34   24.73  169.77 ^ clkbuf_0_clk_smp_regs/Y (BUFx24_ASAP7_75t_SL)
+     4   18.36   22.31   29.41  199.18 ^ clkbuf_1_1_0_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+     2    8.62   14.06   30.63  229.81 ^ clkbuf_3_5_0_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+    14   54.99   41.55   35.63  265.44 ^ clkbuf_4_11__f_clk_smp_regs/Y (BUFx24_ASAP7_75t_SL)
+    29   43.75   39.28   45.80  311.24 ^ clkbuf_leaf_166_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+                 77.90   22.48  333.72 ^ u_lms.fill_word[73]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The first 82 ps, before any tree buffer, were the port and the mux. The
+tree builder had moved the mux from its port on the north edge to the middle
+of the block (x 80.3, y 49.1 um, 45 um from the pin), so the port's BUFx4
+driver charged 12.5 fF of wire, and the mux saw a 60 ps slope and gave 77 ps.
+The leaf of 29 sinks carried 44 fF and its farthest pin 78 ps of slew at SS,
+which is where route-1's 71.5 ps at TT came from. The two delay buffers
+after the mux balance the register tree against the clock-gate branches and
+were left in place.
+
+2 Fix
+=====
+
+flow/cts.tcl now holds each clock mux by its port (placement status FIRM)
+and, after the tree is built, drives the mux output with a BUFx24 root buffer
+beside it. Added before the tree, that buffer was taken for a sink and the
+tree was built below it alone (tree-x runs, 4.2 ns latency). Leaf clusters
+are limited to 30 sinks within 35 um. On route-1's placement, outside make,
+the tree alone gave these estimated smp_clk arrivals at SS:
+
+====================================  ============  ============  ==========
+Tree (route-1 placement, estimates)   Mean (ps)     Latest (ps)   Buffers
+====================================  ============  ============  ==========
+Stock settings of route-1             284.7         about 307     458
+-balance_levels                       282.8         about 307     280
+-dont_use_dummy_load                  283.0         about 307     458
+clusters of 30 within 35 um           282.9         307.2         339
+Mux held, root buffer, 30 in 35 um    267.2         about 291     340
+====================================  ============  ============  ==========
+
+The read clocks of coefficient sets 1 to 3 are scheduled early
+(constraints/skew_schedule.csv: -80, -80, -65 ps) and the write clocks stay
+balanced. Each read clock gets a BUFx16f of its own whose input climbs its
+branch, which reached -90.2, -88.2 and -71.8 ps against the mean at the tree
+stage (cts.log of closure-1).
+
+3 Result
+========
+
+closure-1's routed block, first ECO round, on extracted parasitics
+(flow/check_clocks.tcl, ``make check-clocks``):
+
+.. code-block:: text
+
+   PASS  insertion_delay  308.6 ps at u_lms.g_snapshot\[1\].u_snapshot.u_ram/clk (limit 350 ps, 6777 sinks, extracted)
+   PASS  skew             45.6 ps over 6762 balanced sinks, 263.0 to 308.6 ps, mean 283.7 ps (limit 80 ps, extracted)
+   PASS  offsets          0 of 3 offsets beyond 120 ps of the balanced latency 283.7 ps (extracted)
+
+The latest register of closure-1 (``make clock-path`` on its routed
+database, before the ECO):
+
+.. code-block:: text
+
+     1    1.04   14.63    2.34    2.34 ^ smp_clk (in)
+     1    2.39   24.18   24.94   27.28 ^ u_clocking.u_smp_clk_mux.u_mux/Y (AO22x2_ASAP7_75t_SL)
+     2   22.84   16.52   26.35   53.63 ^ clock_root_smp_clk19669/Y (BUFx24_ASAP7_75t_SL)
+     1    5.46   14.55   37.55   91.18 ^ delaybuf_5_smp_clk/Y (BUFx24_ASAP7_75t_SL)
+     3   23.81   16.20   26.76  117.93 ^ clkbuf_regs_0_smp_clk/Y (BUFx24_ASAP7_75t_SL)
+     3   25.32   24.12   28.50  146.44 ^ clkbuf_0_clk_smp_regs/Y (BUFx24_ASAP7_75t_SL)
+     4   16.68   20.85   29.29  175.72 ^ clkbuf_1_1_0_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+     2    8.57   14.00   30.07  205.79 ^ clkbuf_3_4_0_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+    10   42.55   35.40   33.58  239.38 ^ clkbuf_4_9__f_clk_smp_regs/Y (BUFx24_ASAP7_75t_SL)
+    25   48.58   40.77   39.27  278.65 ^ clkbuf_leaf_117_clk_smp_regs/Y (BUFx16f_ASAP7_75t_SL)
+                 84.14   24.66  303.31 ^ corrected[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Port and mux now take 27 ps instead of 82, and the root buffer 26 ps, so the
+head of the tree is 29 ps shorter. The rest of the branch is unchanged in
+depth. Leaf 117 still drives 48.6 fF with 84 ps of slew at its farthest pin
+at SS, so the 35 um cluster limit did not bound the leaf wire.
+
+The figures before and after are compared in the table below.
+
+================================  ============  ============  ======  ======
+Figure (SS, extracted)            route-1       closure-1     Limit   Plan
+================================  ============  ============  ======  ======
+Mean, balanced sinks              310.2 ps      283.7 ps              300 ps
+Latest balanced sink              352.8 ps      308.6 ps      350 ps
+Latest sink, offsets included     363.5 ps      308.6 ps      350 ps
+Skew, balanced sinks              59.1 ps       45.6 ps       80 ps   60 ps
+Offsets                           +46 to +53    -92 to -104   120 ps
+Port to mux output                82.4 ps       27.3 ps
+================================  ============  ============  ======  ======
+
+The measured offsets are larger than scheduled because the tree stage
+judges them on estimates. The clock pin slew at TT is judged by the sign-off
+run (section 4 of closure_hold.rst lists its figure).
