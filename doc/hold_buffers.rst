@@ -8,7 +8,7 @@ Hold buffers
 =====================================
 
 This file and hold_buffers.csv are written by flow/report_holdbuffers.tcl
-(``make holdbuffers``). The figures below are those of run **route-1**,
+(``make holdbuffers``). The figures below are those of run **closure-1**,
 measured on ``build/dorsten_acq/final.odb`` and the stage databases beside it, with the
 parasitics of ``build/dorsten_acq/final.spef`` read for both corners and the flow
 constraints (both modes) with propagated clocks.
@@ -16,7 +16,7 @@ constraints (both modes) with propagated clocks.
 1 Area
 ======
 
-The block holds 3038 hold buffers of 221.8 um2, 2.25% of the 9853.0 um2 of
+The block holds 2577 hold buffers of 187.9 um2, 1.90% of the 9867.1 um2 of
 standard cells. The specification's limit is 8%, and the plan allows 6%.
 
 2 By stage
@@ -30,10 +30,11 @@ the buffers' delay.
 Stage                       Buffers   Area       Share     Before     After
                                       (um2)      (%)       (ps)       (ps)
 ==========================  ========  =========  ========  =========  =========
-tree stage (6_cts)          2447      178.7      1.81      -260.2     -9.1
-global route (7_grt)        420       30.6       0.31      -107.4     -1.2
-routed ECO (9_eco)          171       12.5       0.13      -107.4     -1.9
-all                         3038      221.8      2.25      -260.2     -9.1
+tree stage (6_cts)          1871      136.4      1.38      -75.9      2.4
+global route (7_grt)        256       18.7       0.19      -63.0      5.0
+routed ECO (9_eco)          401       29.2       0.30      -66.9      2.5
+second routed ECO (9_eco2)  49        3.6        0.04      -63.8      2.8
+all                         2577      187.9      1.90      -75.9      2.4
 ==========================  ========  =========  ========  =========  =========
 
 3 By path class
@@ -46,11 +47,11 @@ same slack figures.
 Path class                    Buffers   Area       Share     Before     After
                                         (um2)      (%)       (ps)       (ps)
 ============================  ========  =========  ========  =========  =========
-west inputs (phy_*)           10        0.7        0.01      -12.4      -0.5
-macro inputs                  486       35.4       0.36      -92.9      -9.1
-crossings between clocks      1         0.1        0.00      -6.4       11.1
-scan paths                    1590      116.2      1.18      -260.2     -6.4
-other                         951       69.3       0.70      -107.4     -0.2
+west inputs (phy_*)           214       15.6       0.16      -47.0      11.0
+macro inputs                  450       32.8       0.33      -62.2      2.8
+crossings between clocks      2         0.1        0.00      -22.9      9.0
+scan paths                    1199      87.4       0.89      -66.9      2.4
+other                         712       51.9       0.53      -75.9      5.2
 ============================  ========  =========  ========  =========  =========
 
 The buffers of each stage and class are counted in hold_buffers.csv.
@@ -60,8 +61,8 @@ The buffers of each stage and class are counted in hold_buffers.csv.
 
 A hold buffer is a buffer named hold<N>, the name that repair_timing -hold
 gives and resizing keeps. Its stage is the first of the stage databases
-(5_place, 6_cts, 7_grt, 8_route, 9_eco, 9_macro_clocks) that holds it. The stage databases held these counts:
-5_place 0, 6_cts 2449, 7_grt 2867, 8_route 2867, 9_eco 3038, 9_macro_clocks 3038.
+(5_place, 6_cts, 7_grt, 8_route, 9_eco, 9_eco2, 9_macro_clocks) that holds it. The stage databases held these counts:
+5_place 0, 6_cts 1871, 7_grt 2127, 8_route 2127, 9_eco 2528, 9_eco2 2577, 9_macro_clocks 2577.
 
 The endpoints that a buffer feeds are found forward from its output through
 further cells to the first register, latch, clock gate or macro input, or

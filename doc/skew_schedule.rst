@@ -8,32 +8,27 @@ Skew schedule
 =====================================
 
 This file and skew_schedule.csv are written by flow/report_schedule.tcl
-(``make schedule``). The figures below are those of run **route-1**,
+(``make schedule``). The figures below are those of run **closure-1**,
 measured on ``build/dorsten_acq/final.odb`` with the parasitics of
 ``build/dorsten_acq/final.spef`` read for both corners and the
 functional constraints with propagated clocks.
-
-These are route-1 figures. Route-1 was built with the write-clock schedule of
-that run (each coefficient macro's write clock 55 ps late), and the file will
-be regenerated from the routed closure run.
 
 1 Offset sinks
 ==============
 
 Each offset sink of the schedule (constraints/skew_schedule.csv) is listed below with
 its scheduled offset, its achieved late arrival against the balanced mean at
-SS and its insertion delay. The balanced mean is that of 6867 register,
+SS and its insertion delay. The balanced mean is that of 6762 register,
 latch and macro clock pins on smp_clk without an offset:
-310.2 ps late at SS and 195.2 ps late at FF.
+283.7 ps late at SS and 192.4 ps late at FF.
 
 ============================================  =========  =========  =========  =========
 Sink                                          Offset     Achieved   At FF      Insertion
                                               (ps)       (ps)       (ps)       (ps)
 ============================================  =========  =========  =========  =========
-u_coef0.u_mem.u_ram/wclk                      55         53.3       26.3       363.5
-u_coef1.u_mem.u_ram/wclk                      55         48.3       21.0       358.5
-u_coef2.u_mem.u_ram/wclk                      55         46.4       19.6       356.6
-u_coef3.u_mem.u_ram/wclk                      55         52.0       22.7       362.2
+u_coef1.u_mem.u_ram/rclk                      -80        -102.9     -65.7      180.8
+u_coef2.u_mem.u_ram/rclk                      -80        -104.0     -66.7      179.7
+u_coef3.u_mem.u_ram/rclk                      -65        -92.3      -63.3      191.4
 ============================================  =========  =========  =========  =========
 
 2 Slack bought and hold cost
@@ -48,10 +43,9 @@ launches or captures no timed path.
 Sink                                          Setup      Setup      Bought     Hold       Hold       Hold
                                               launch     capture               launch     capture    cost
 ============================================  =========  =========  =========  =========  =========  =========
-u_coef0.u_mem.u_ram/wclk                      none       231.4      52.7       none       16.7       26.3
-u_coef1.u_mem.u_ram/wclk                      none       -45.0      47.7       none       16.6       21.0
-u_coef2.u_mem.u_ram/wclk                      none       -41.8      46.3       none       9.0        19.6
-u_coef3.u_mem.u_ram/wclk                      none       -24.7      51.4       none       15.7       22.7
+u_coef1.u_mem.u_ram/rclk                      56.5       24.6       63.4       116.4      84.6       -65.7
+u_coef2.u_mem.u_ram/rclk                      64.1       28.0       67.9       105.1      80.5       -66.7
+u_coef3.u_mem.u_ram/rclk                      30.2       38.4       89.7       101.9      68.1       -63.3
 ============================================  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The CSV file also splits the slack bought and the hold
@@ -68,9 +62,9 @@ Port budgets count from the mean arrival, not from the port.
 Clock       Sinks    Mean SS    Latest SS  Mean FF    Earliest FF
                      (ps)       (ps)       (ps)       (ps)
 ==========  =======  =========  =========  =========  ===========
-smp_clk     6871     310.2      363.5      195.2      156.9
-tb_clk      18       305.3      306.6      175.3      151.7
-ring_clk    333      154.0      158.9      94.4       77.4
+smp_clk     6765     283.7      308.7      192.4      108.7
+tb_clk      19       284.1      285.0      168.4      145.2
+ring_clk    334      162.5      166.7      110.3      92.6
 ==========  =======  =========  =========  =========  ===========
 
 Means and the latest figure are late arrivals, the earliest an early one.

@@ -14,7 +14,7 @@ set run_name [string trim $::env(RUN_NAME)]
 source flow/load.tcl
 
 set stage_dir [file dirname $input]
-set stages {5_place 6_cts 7_grt 8_route 9_eco 9_macro_clocks}
+set stages {5_place 6_cts 7_grt 8_route 9_eco 9_eco2 9_macro_clocks}
 set out_dir doc
 if {[info exists ::env(HOLDBUFFERS_OUT)]} { set out_dir $::env(HOLDBUFFERS_OUT) }
 set csv_file $out_dir/hold_buffers.csv
@@ -316,7 +316,8 @@ proc cell {value} {
 set stage_title [dict create \
     6_cts   "tree stage (6_cts)" \
     7_grt   "global route (7_grt)" \
-    9_eco   "routed ECO (9_eco)"]
+    9_eco   "routed ECO (9_eco)" \
+    9_eco2  "second routed ECO (9_eco2)"]
 proc stage_name {stage} {
     global stage_title
     if {[dict exists $stage_title $stage]} { return [dict get $stage_title $stage] }
