@@ -89,24 +89,27 @@ run that covers it. Bench runs are named by their plusargs (for example
        below 350 ps.
      - moderate
      - Port budgets count from the mean clock arrival (9.4).
-     - Sign-off port-budget and clock checks on the routed block; the
-       loop report of route-1 gives 307 ps of east output slack, with the
-       acq_* registers 2.5 to 11 ps before the mean arrival.
+     - Sign-off port-budget and clock checks on the routed block. The loop
+       report of closure-1 gives 298.5 ps of east output slack at SS, with
+       the acq_* register clocks 8.1 ps before to 8.5 ps after the mean
+       arrival.
    * - DR-11
      - 300 ps insertion plus a 100 ps late offset exceeds 350 ps.
      - moderate
      - Offsets are preferably early, and every sink stays within 350 ps
        (9.4).
      - Insertion and skew script on the routed block. route-1, with the
-       write clocks delayed 57 to 60 ps, misses it (363.5 ps), so the next
-       tree advances the read clocks instead.
+       write clocks delayed 46 to 53 ps, missed it (363.5 ps). closure-1
+       offsets only read clocks, all early, and its latest sink is 308.6 ps
+       at SS on extracted parasitics.
    * - DR-12
      - Useful skew cannot help a loop through one register.
      - moderate
      - Such loops close in logic (9.4).
-     - Loop report of the routed block: route-1 leaves the gradient
-       accumulators at -21.3 ps, still open, and the hysteresis state at
-       +58.5 ps.
+     - Loop report of the routed block. closure-1 closes the gradient
+       accumulators at +22.1 ps (route-1: -21.3 ps), the offset
+       accumulators at +22.6 ps and the hysteresis state at +78.9 ps, at SS
+       on extracted parasitics.
    * - DR-13
      - An eight-step 1/256 divide does not fit in two cycles.
      - moderate
@@ -179,8 +182,9 @@ macro pins, the flow constraints carry both modes' port budgets, and the scan
 chains are balanced over the whole block with lockup latches between clock
 trees. These changes were reviewed in the same way, against the requirements,
 the plan and route-1's records. The rows of the second reading above carry
-the prefix SR. No run has covered these rows yet, so every cover is open
-until the routed closure run exists.
+the prefix SR. The covers below are those of the routed closure run
+closure-1, from its own reports and its sign-off run on extracted
+parasitics.
 
 .. list-table:: Findings of the review of the plan's changes
    :header-rows: 1
@@ -202,8 +206,16 @@ until the routed closure run exists.
        never go early behind a clock gate. The add forms its overflow from
        the top two bits and sits at the macro pins. The schedule is routed
        once before it is adopted (9.4).
-     - Open: to be covered by the loop report (``make loops``) and the skew
-       schedule report (``make schedule``) of the routed closure run.
+     - Loop covered by closure-1. The 256 write data endpoints of the loop
+       have +30.2 ps at SS (route-1: -45.0 ps). The read clocks of sets 1
+       to 3 are measured 102.8, 104.0 and 92.3 ps before the balanced mean
+       (scheduled 80, 80 and 65 ps), within 120 ps, and the skew schedule
+       report gives them 63.4, 67.9 and 89.7 ps of setup slack bought, with
+       68.1 ps or more of FF hold slack on their paths. The write clocks
+       carry no offset and stay balanced sinks, but those of sets 1 and 0
+       are the two earliest, 20.7 and 17.8 ps before the mean, so the rule
+       that write pins stay at or after the mean is not met. The loop
+       meets setup with them there.
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
@@ -211,8 +223,12 @@ until the routed closure run exists.
      - moderate
      - Every sink over 350 ps is listed with its branch, and the branch is
        shortened where it becomes late (9.4).
-     - Open: to be covered by the clock check (``make check-clocks``) on the
-       routed closure run.
+     - Covered by closure-1. The clock check on extracted parasitics lists
+       no sink over 350 ps. The latest is 308.6 ps (a snapshot macro's
+       clock pin), and the balanced sinks span 263.0 to 308.6 ps at SS,
+       with a mean of 283.7 ps and 45.6 ps of skew. The cause was the port
+       and clock mux, which took 82.4 ps on route-1 and 27.3 ps on
+       closure-1 with the mux held by its port.
    * - R2-3
      - The shift constraints time every port on scan_clk with a minimum
        delay of 0, while phy_* has 40 ps in functional mode, so the flow
@@ -222,8 +238,11 @@ until the routed closure run exists.
      - The flow constraints add every shift budget on scan_clk with
        -add_delay, and the port-based scan_in and scan_out exceptions stay
        in the functional constraints only.
-     - Open: to be covered by shift-mode setup and hold at SS and FF in the
-       sign-off run of the closure run.
+     - Covered by closure-1's sign-off run. In shift mode the worst setup
+       slack is +4,685 ps at SS and +4,788 ps at FF, and the worst hold
+       slack +12.8 ps at SS and +0.3 ps at FF, every port included
+       (route-1: -67.7 ps of hold from scan_in and -13.9 ps at the chain
+       ends).
    * - R2-4
      - A lockup latch from the tb_clk tree into an smp_clk scan flop makes
        a functional-mode hold check on the scan input, which the kit's
@@ -233,6 +252,10 @@ until the routed closure run exists.
      - The tb_clk registers of a chain form one run, so each chain crosses
        the boundary at most twice. Those checks are met, or excepted in
        functional mode with a written reason (9.5).
-     - Open: to be covered by functional hold in the sign-off run of the
-       closure run, and by the hold-buffer report (``make holdbuffers``)
-       before and after the new stitching.
+     - Covered by closure-1. Only chains 4 and 5 cross between clock
+       trees, twice each, through four lockup latches, and the paths
+       through the latches are excepted from hold in the functional
+       constraints with a written reason. Functional hold in the sign-off run is
+       +18.4 ps at SS and +4.3 ps at FF. The hold-buffer report counts 2,577
+       buffers (1.90% of the cell area), 1,199 of them on scan paths,
+       against 3,038 and 1,590 on route-1.
