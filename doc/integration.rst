@@ -15,11 +15,13 @@ register ring and the scan chains on the south edge. The ports, the ring and
 the ordering rules are specified in the interface document, and the
 function in the block specification.
 
-The figures below are those of the first routed block, run route-1 (commit
-aeef51e), unless a section says otherwise. That block is not signed off, and
-section 9 lists what it misses. Every figure will be measured again on the
-routed closure run, whose hand-off views supersede these notes where they
-differ.
+The figures below are those of the routed closure run, closure-1, whose
+commit is given in the README. Every figure of the first routed block, run
+route-1 (commit aeef51e), has been measured again on closure-1, and the few
+route-1 figures left in these notes are comparisons, named as such.
+Closure-1 is not signed off, and section 9 lists what its sign-off run
+misses. The hand-off views of closure-1 (section 8) are the
+reference where they differ from these notes.
 
 1 Outline and pins
 ==================
@@ -29,10 +31,10 @@ differ.
 
 The outline is a rectangle of 230.418 x 94.770 um, long from west to east,
 with the core inset by 2.16 um on every side (226.098 x 90.450 um, 20,450.6
-um2). Rows are 0.27 um high. Standard cells and macros fill 60.1% of the core
-in route-1. The block routes signals on M2 to M7 and uses M1 for cell pins
-and rails only. The abstract (LEF) is written with the occupied layers bloated,
-so the top routes over the block on M8 and M9 only.
+um2). Rows are 0.27 um high. Standard cells and macros fill 60.8% of the core
+in closure-1 (12,425.2 um2). The block routes signals on M2 to M7 and uses
+M1 for cell pins and rails only. The abstract (LEF) is written with the
+occupied layers bloated, so the top routes over the block on M8 and M9 only.
 
 The nine macros are inside the outline and are not seen by the top. Their
 positions, from the floorplan script, are the coefficient memories along the
@@ -45,9 +47,10 @@ middle, and the snapshot memories along the south edge in the middle.
 Each interface has its own edge, and its pins are placed by the pin placer
 within a span of that edge set by the floorplan script. Pins on the west and
 east edges are on M4, pins on the north and south edges on M5. The spans
-of route-1 are listed below, as pin centres from the lower-left corner of the
-die. The placer may move pins within their span from one run to the next, so
-the LEF of the closure run is the reference for the abutment.
+of closure-1 are listed below, as pin centres from the lower-left corner of
+the die, and every pin is at the same place as in route-1. The placer may
+move pins within their span from one run to the next, so the LEF of the
+hand-off views is the reference for the abutment.
 
 ==============================  ======  =====  ======  ========================
 Pins                            Edge    Layer  Count   Span (um)
@@ -84,23 +87,27 @@ scan_clk is used in scan shift only. Each functional clock passes a clock
 mux at its port that selects scan_clk while test_mode is 1.
 
 The insertion delay of each functional clock, from its port to its sinks,
-was measured on route-1 by the skew schedule report and is listed below. The
-smp_clk figures include the four write clock pins that route-1 delayed by
-about 50 ps. The tb_clk tree is padded at its root so that its mean arrival
-matches that of smp_clk at SS.
+was measured on closure-1 by the skew schedule report and is listed below.
+The smp_clk figures include the read clock pins of coefficient sets 1 to 3,
+which are scheduled about 100 ps ahead of the mean, so the earliest FF
+arrival is that of a read clock. The tb_clk tree is padded at its root so
+that its mean arrival matches that of smp_clk at SS.
 
 ==========  ======  ===========  ===========  ===========  ===========
 Clock       Sinks   Mean SS      Latest SS    Mean FF      Earliest FF
                     (ps)         (ps)         (ps)         (ps)
 ==========  ======  ===========  ===========  ===========  ===========
-smp_clk     6,871   310.2        363.5        195.2        156.9
-tb_clk      18      305.3        306.6        175.3        151.7
-ring_clk    333     154.0        158.9        94.4         77.4
+smp_clk     6,765   283.7        308.7        192.4        108.7
+tb_clk      19      284.1        285.0        168.4        145.2
+ring_clk    334     162.5        166.7        110.3        92.6
 ==========  ======  ===========  ===========  ===========  ===========
 
 Means and the latest figure are late arrivals and the earliest an early
-one, each with 5% derates. The specification limits the smp_clk insertion
-delay to 350 ps at SS, which route-1 misses (section 9).
+one, each with 5% derates. The smp_clk mean is that of the balanced sinks.
+The specification limits the smp_clk insertion delay to 350 ps at SS and the
+skew among balanced sinks to 80 ps. The project's clock check on its own
+extraction of closure-1 gives 308.6 ps at the latest sink and 45.6 ps of
+skew over 6,762 balanced sinks.
 
 2.2 Mean arrival convention
 ---------------------------
@@ -188,29 +195,48 @@ tied or driven to 0.
 ----------
 
 The block has eight chains, from scan_in[k] to scan_out[k]. Every register
-except the first stage of each reset chain is a scan flop, and a chain that
-passes from one clock tree to another does so through a lockup latch. The
-chains are being balanced over the whole block again, so their lengths are
-not yet final. The lengths of route-1, from its scan report, are listed
-below. They will be replaced by those of the closure run.
+except the first stage of each reset chain is a scan flop. The chains are
+stitched over the whole block in eight slices of equal register count, and
+each runs north and back south, so both of its ends lie near the scan pins.
+The ring_clk registers form one run inside chain 4 and the tb_clk registers
+one run inside chain 5. The chains of closure-1, from its scan report, are
+listed below.
 
-=======  ==========  =========  ======================================
-Chain    Clock       Registers  Note
-=======  ==========  =========  ======================================
-0        smp_clk     1143       route-1
-1        smp_clk     1143       route-1
-2        smp_clk     1143       route-1
-3        ring_clk    331        route-1
-4        tb_clk      17         route-1
-5        smp_clk     1143       route-1
-6        smp_clk     1143       route-1
-7        smp_clk     1140       route-1
-=======  ==========  =========  ======================================
+=======  ===========================  =========
+Chain    Clock trees, in shift order  Registers
+=======  ===========================  =========
+0        smp_clk                      887
+1        smp_clk                      887
+2        smp_clk                      887
+3        smp_clk                      887
+4        smp_clk, ring_clk, smp_clk   886
+5        smp_clk, tb_clk, smp_clk     887
+6        smp_clk                      887
+7        smp_clk                      887
+=======  ===========================  =========
 
-Route-1's chains are allotted per clock tree and hold no lockup latch. The
-closure run's chains are balanced over the whole block, and each passes
-between the smp_clk and tb_clk trees at most twice, through a lockup latch
-each time.
+A chain passes from one clock tree to another only through a lockup latch
+(DLLx1, transparent while its clock is low), clocked from the tree that
+launches into it. The four latches of closure-1 are listed below.
+
+=========================  =====  =========  =========
+Latch                      Chain  From tree  To tree
+=========================  =====  =========  =========
+scan_lockup_smp_to_ring    4      smp_clk    ring_clk
+scan_lockup_ring_to_smp    4      ring_clk   smp_clk
+scan_lockup_smp_to_tb      5      smp_clk    tb_clk
+scan_lockup_tb_to_smp      5      tb_clk     smp_clk
+=========================  =====  =========  =========
+
+The scan-input arcs of the kit's scan flops are not conditioned on scan_en,
+so each latch makes a timed path between two clock trees in functional mode
+as well, although no register captures its scan input there. The functional
+constraints bound the paths through the latches at one smp_clk period
+(800 ps) with no hold check, and disable the latch's D to Q arc, because
+under that bound the timer would count the time that the latch borrows into
+the path. In shift mode every tree carries scan_clk, and a latch opens half
+a scan_clk period after the edge that captures its output, so these paths
+need no hold check in that mode either.
 
 6 Power
 =======
@@ -229,24 +255,25 @@ reach the macro's M4 supply pins.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off run of route-1 measured the power and the static IR drop below,
-with the activity of the testbench's sustained workload. The macro power
-of the IR analysis is the specification's (3.0 mW for each coefficient
+The sign-off run of closure-1 measured the power and the static IR drop
+below, with the activity of the testbench's sustained workload. The macro
+power of the IR analysis is the specification's (3.0 mW for each coefficient
 memory, 1.2 mW for each snapshot memory and 0.3 mW for the phase table).
 
-==================================  ============================
-Figure                              route-1
-==================================  ============================
-Power at the workload               76.8 mW, of which 48.6 mW in the macros
-Four instances                      307 mW
-Static IR drop inside the block     1.64% of the supply (11.5 mV)
-==================================  ============================
+==================================  ========================================
+Figure                              closure-1
+==================================  ========================================
+Power at the workload               75.2 mW, of which 48.6 mW in the macros
+Four instances                      301 mW
+Static IR drop inside the block     1.24% of the supply on VDD (8.7 mV),
+                                    1.18% on VSS (8.3 mV)
+==================================  ========================================
 
 The specification's limit of 3% applies to each rail from the chip's supply
 pins to the cells, so the chip's own grid drop adds to the block's. With
-the block at 1.64%, the chip's grid must keep its drop at the block's M7 pins
-to 1.36% (about 9.5 mV) or less. The macro figures rest on typical-only
-models (section 7), so the power and the drop are estimates.
+the block at 1.24%, the chip's grid must keep its drop at the block's M7 pins
+to 1.76% (about 12.3 mV) or less on each rail. The macro figures rest on
+typical-only models (section 7), so the power and the drop are estimates.
 
 7 Macro views
 =============
@@ -288,27 +315,48 @@ and fillers, and the one with supplies keeps every cell, as the GDS does.
 9 Known misses and limitations
 ==============================
 
-The block is not signed off. The misses of route-1 stand in the sign-off
-pending list, each with its figure and cause, and are summarized below.
+The block is not signed off. The sign-off run of closure-1 ended in SIGNOFF
+FAIL, although every setup and hold slack in both modes at every corner is
+positive, and no data pin exceeds its slew or capacitance limit. The worst
+slacks of that run, on its own extraction, are listed below.
+
+=======================  ===========  ===========
+Check                    SS (ps)      FF (ps)
+=======================  ===========  ===========
+Functional setup         +4.5         +230.7
+Functional hold          +18.4        +4.3
+Shift setup              +4,685       +4,788
+Shift hold               +12.8        +0.3
+=======================  ===========  ===========
+
+The checks that the run failed or left open are summarized below. The miss
+of the design itself stands in the sign-off pending list with its figure.
 
 ================================  ==============================================
-Item                              route-1
+Item                              closure-1
 ================================  ==============================================
-smp_clk setup at SS               -52.4 ps on 118 endpoints, coefficient read
-                                  data into the filter taps
-Hold at SS and FF, functional     -1.7 ps (phy_sample into the capture
-                                  register) and -9.2 ps (snapshot write data)
-Hold in shift mode                -67.7 ps from scan_in, -13.9 ps at the chain
-                                  ends into ring_out_data and scan_out
-Slew                              25 pins over 0.32 ns at SS, 4 at FF
-Clock pin slew at TT              71.5 ps on 2 pins, limit 60 ps
-smp_clk insertion delay           363.5 ps at a coefficient write clock, limit
-                                  350 ps
+Clock pin slew at TT              78.6 ps on 22 of 7,104 clock pins (worst
+                                  lms_rdata[19]), limit 60 ps. Route-1 had
+                                  71.5 ps on 2 pins.
+Register comparison with the RTL  231 of 7,436 registers' next states differ,
+                                  the first listed in the resampler's
+                                  partial-product array (u_resampler.part).
+                                  The equivalence check of the same netlist
+                                  passes.
+Latches                           The four lockup latches are not listed as
+                                  allowed latches in the sign-off
+                                  configuration.
+Pending list and record           The pending rows for setup, hold, slew and
+                                  two fault cases are route-1's and have
+                                  nothing failing under them, and the recorded
+                                  figures (setup and hold slack, power, wire
+                                  length, exception counts) are route-1's.
 ================================  ==============================================
 
-The hold buffers of route-1 take 2.25% of the standard-cell area (3,038
-buffers, 221.8 um2), against the specification's limit of 8% (hold-buffer
-report).
+The hold buffers of closure-1 take 1.90% of the standard-cell area (2,577
+buffers, 187.9 um2), against the specification's limit of 8% (hold-buffer
+report). Of these, 1,199 serve scan paths. Route-1 had 3,038 hold buffers,
+1,590 of them on scan paths.
 
 The background LMS estimator has known limits of its gradient rule and of the
 three-tap filter (block specification, section 4.6). It should be frozen
