@@ -92,7 +92,7 @@ run that covers it. Bench runs are named by their plusargs (for example
      - Sign-off port-budget and clock checks on the routed block. The loop
        report of closure-1 gives 298.5 ps of east output slack at SS, with
        the acq_* register clocks 8.1 ps before to 8.5 ps after the mean
-       arrival.
+       arrival that the report uses (263.0 ps at SS).
    * - DR-11
      - 300 ps insertion plus a 100 ps late offset exceeds 350 ps.
      - moderate
@@ -255,7 +255,7 @@ parasitics.
      - Covered by closure-1. Only chains 4 and 5 cross between clock
        trees, twice each, through four lockup latches, and the paths
        through the latches are excepted from hold in the functional
-       constraints with a written reason. Functional hold in the sign-off run is
-       +18.4 ps at SS and +4.3 ps at FF. The hold-buffer report counts 2,577
-       buffers (1.90% of the cell area), 1,199 of them on scan paths,
-       against 3,038 and 1,590 on route-1.
+       constraints with a written reason. Functional hold in the sign-off
+       run is +18.4 ps at SS and +4.3 ps at FF. The hold-buffer report
+       counts 2,577 buffers (1.90% of the cell area), 1,199 of them on scan
+       paths, against 3,038 and 1,590 on route-1.
