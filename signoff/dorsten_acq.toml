@@ -119,6 +119,15 @@ reason = "with scan_en at 0 each scan_out only follows the last register of its 
 # Registers renamed by synthesis
 # ============================================================================
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains where a chain passes from one clock tree to another, open while the launching clock is low"
+
+[[retimed]]
+registers = ["u_resampler.part"]
+reason    = "Yosys turns the resampler's partial-product array into a memory and, in the synthesis of the closure runs, packs it as two words of 354 bits (netlist part[0] and part[1]) instead of four of 177, so the netlist's names do not follow the RTL's phases"
+
 [[retimed]]
 registers = ["u_lms.u_gradient.window"]
 reason    = "Yosys turns the LMS window shift into a memory of three 48-bit words, so the netlist's window[1][0..11] and window[2][0..11] hold RTL entries 4 and 8, not 1 and 2"
