@@ -113,4 +113,4 @@ Port to mux output                82.4 ps       27.3 ps
 
 The measured offsets are larger than scheduled because the tree stage
 judges them on estimates. The clock pin slew at TT is judged by the sign-off
-run (section 4 of closure_hold.rst lists its figure).
+run (closure_hold.rst, section 4, lists its figure).

@@ -13,32 +13,43 @@ nine SRAM macros.
 
 ![Routed block](runs/final.png)
 
-The block is **not signed off**. It is routed to GDS at full size, and the
-whole sign-off run of the routed block (route-1, commit aeef51e) passes 25
-checks and fails slack, clocks, electrical and faults, each listed in
-signoff/pending with its figure and cause. The RTL is frozen at commit
-78864bc (runs/freeze.rst).
+The block is **not signed off**. The figures below come from run closure-1,
+whose database was built from commits 5d7e282 to b18d81d (runs/README.md
+names the commit of each stage) and signed off with the configuration of
+commit 2d1eee7. Its whole sign-off run gave SIGNOFF OPEN: 28 checks passed,
+among them slack in both modes at SS and FF, electrical, equiv, rtl,
+gatesim, crossings, drc, lvs, power and ir, and one check is open, the clock
+pin slew at TT (78.6 ps on 22 of 7,104 clock pins, limit 60 ps), which
+stands in signoff/pending. The project's own checks pass on the same
+database.
 
 ## Targets
 
-The targets of the statement of work and the figures measured so far are
-listed below. Each figure names the run that made it (records in runs/).
+The targets of the statement of work and the figures measured on closure-1
+are listed below. Each figure names the run that made it (records in runs/).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | -52.4 ps, 118 endpoints (coefficient read data into the filter taps) | route-1, aeef51e, signoff slack |
-| hold, functional mode | WNS >= 0 at SS and FF | -1.7 ps at SS, -9.2 ps at FF | route-1, aeef51e, signoff slack |
-| hold, shift mode | WNS >= 0 | -67.7 ps (scan_in[0] into scan inputs) | route-1, aeef51e, signoff slack |
-| sample latency | at most 16 cycles | 15 cycles | route-1, signoff bench |
-| throughput | 4 samples per cycle | 4.000 | route-1, signoff bench |
-| coefficient update | one cycle | one cycle (RTL assertion) | route-1, signoff bench |
-| smp_clk insertion delay | 350 ps | 363.5 ps at the delayed write clocks, 352.8 ps at the balanced sinks | route-1, flow/check_clocks.tcl |
-| skew among balanced sinks | 80 ps | 59.1 ps | route-1, flow/check_clocks.tcl |
-| scheduled offsets | 120 ps | +57 to +60 ps (4 write clocks) | cts-3d-c, route-1 check_clocks |
-| hold buffers | 8% of cell area | 2.25% (3,038 buffers, 221.8 um2) | route-1, flow/check_area.tcl |
-| SLVT share | 35% of instances | 13.9% | route-1, flow/check_area.tcl |
-| static IR drop | 3% per rail | 1.64% (11.5 mV), at 76.8 mW | route-1, signoff ir |
-| DRC, LVS, routing | no marker | 0 violations, passed | route-1, signoff drc, lvs, routing |
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +4.5 ps (functional), +4,685 ps (shift) | closure-1, signoff slack | closed |
+| hold at SS and FF, both modes | WNS >= 0 | +18.4 / +4.3 ps functional, +12.8 / +0.3 ps shift | closure-1, signoff slack | closed |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation at either corner | closure-1, signoff electrical | closed |
+| clock pin slew at TT | 60 ps | 78.6 ps on 22 of 7,104 pins | closure-1, signoff clocks | open |
+| smp_clk insertion delay at SS | 350 ps | 308.6 ps, mean 283.7 ps (plan 300 ps) | closure-1, flow/check_clocks.tcl | closed |
+| skew among balanced sinks | 80 ps | 45.6 ps (plan 60 ps) | closure-1, flow/check_clocks.tcl | closed |
+| scheduled offsets | 120 ps | -92.3 to -104.0 ps (3 read clocks) | closure-1, flow/check_clocks.tcl, doc/skew_schedule.rst | closed |
+| sample latency | at most 16 cycles | 15 cycles | closure-1, signoff bench | closed |
+| throughput | 4 samples per cycle | 4.000 | closure-1, signoff bench | closed |
+| hold buffers | 8% of cell area | 1.90% (2,577 buffers, 187.9 um2) | closure-1, doc/hold_buffers.rst | closed |
+| SLVT share | 35% of instances | 14.4% (10,950 of 76,113) | closure-1, flow/check_area.tcl | closed |
+| die area | at most 21,840 um2 | 21,837 um2 (230.418 x 94.770 um) | closure-1, signoff goals | closed |
+| placed standard cells | reported | 76,113 instances without 236,779 fill and 3,948 tap cells, 9 macros | closure-1, final.odb | |
+| scan chains | longest at most 1.02 x mean | 887 x 7 and 886, 4 lockup latches | closure-1, flow/check_targets.tcl | closed |
+| power at the workload | reported | 75.2 mW | closure-1, signoff power | |
+| static IR drop | 3% per rail | 1.24% VDD, 1.18% VSS | closure-1, signoff ir | closed |
+| DRC, LVS, routing | no marker | 0 violations, passed | closure-1, signoff drc, lvs, routing | closed |
+
+The figures of the SRAM macros rest on their typical-only timing views and
+are estimates.
 
 ## Layout of the repository
 
@@ -105,40 +116,34 @@ block; no hierarchy is timed separately.
 The last runs of this revision gave the following results (runs/README.md
 lists every run):
 
-- The whole `signoff run signoff/dorsten_acq.toml` on the routed block
-  (route-1): SIGNOFF FAIL with 25 checks passed, among them equiv, rtl,
-  gatesim, crossings, routing, drc, lvs, power (76.8 mW), ir (1.64%) and
-  mutants. It fails slack (setup -52.4 ps at SS, hold misses in shift mode),
-  clocks (71.5 ps clock slew at TT on two pins, limit 60 ps), electrical
-  (25 pins over the 0.32 ns slew limit at SS) and faults (the two clock
-  faults need the clock check to pass on the clean block). The rows of
-  signoff/pending give each figure and its cause (runs/route_first.rst),
-  and a later `--only slack,clocks,electrical,faults` run found every one
-  of those failures open on the list.
+- closure-1 (runs/clock_tree_closure.rst, closure_setup.rst,
+  closure_hold.rst, scan_balance.rst): the early read clocks of coefficient
+  sets 1 to 3, the saturation from the top two bits and the LMS sums in
+  12-bit blocks closed setup (coefficient write data +30.2 ps, LMS
+  gradient sums +22.1 ps in `make loops`). The clock muxes held by their
+  ports cut the path from port to mux output from 82 to 27 ps. The flow
+  constraints time both modes, and two routed ECO rounds closed hold.
+- The clock slew at TT is the one open sign-off item. Route-1 (default
+  leaf clusters) and closure-1 (clusters of 30 sinks within 35 um) both
+  missed it, so two attempts are recorded. A split of the long leaves has
+  not been run.
+- The write clocks of coefficient sets 0 and 1 are the earliest balanced
+  sinks, about 18 and 21 ps before the mean, which the plan's review asks to
+  avoid (doc/design_review.rst, R2-1). Setup closed regardless.
 - `make views` wrote the abstract LEF, both netlists, the SS and FF SPEF,
-  the SDC of each mode and a Liberty view for each mode and corner, each
-  in its own session.
-- The project's own checks on the final database: scan shift through all
-  eight chains, the reset X check and the floorplan and scan targets pass,
-  hold buffers are 2.25% and SLVT 13.9%. The clock check fails on insertion
-  delay (363.5 ps).
-- The scan chains are now balanced over the whole block (specification,
-  section 9.5). The reworked scan stage has been run on the first pass's
-  power-grid database only, and not yet placed or routed: eight chains of
-  900 or 901 registers, 4 lockup latches, at most two tree boundaries a
-  chain, and the scan shift simulation passes on its netlist. The route-1
-  database, stitched per clock tree, fails the new balance target (1,143
-  registers against a mean of 900.4).
-- The setup miss and the insertion miss have one cause: the tree of the
-  routed block (cts-3d-c) delays the coefficient macros' write clocks
-  instead of advancing their read clocks. A tree with a buffer of its own at
-  each read clock (cts-3d-d) closed setup to -0.85 ps and needed 846 hold
-  buffers instead of 2,449, but was found after routing had started
-  (runs/cts_tree.rst).
-- `signoff run --only lock,design,bench,coverage,mutants`: every check
-  passed, with all twelve bench runs, latency 15 cycles, 4.000 samples per
-  cycle, lines 98.6% and branches 98.0% covered, and mutants caught 26 of
-  30 and 17 of 20.
+  the SDC of each mode and a Liberty view for each mode and corner, each in
+  its own session (doc/integration.rst).
+- The stages of closure-1 up to global route were built before the
+  functional exception through the lockup latches took its final form, and
+  the ECO script changed during the run, so `make` from the current files
+  builds those stages again. A `make signoff` from a clean checkout of the
+  current commit has not been run.
+- In closure-1's sign-off run the bench (18 runs), coverage, mutants and
+  gate-level simulation (24 runs) passed. The test work added the reset
+  matrix and tests for the earlier mutant survivors (doc/test_plan.rst).
+- A ring reset while smp_clk is stopped can lose a coefficient write without
+  an error (specification, section 8.4). The bench run `test=held_stopped`
+  shows it and is a listed miss, outside the sign-off bench list.
 - The LMS estimator does not converge for broadband noise, for full-scale
   tones from about 1.55 to 2.45 GHz, or for full-scale tones locked to fs/4.
   These are open misses of the gradient rule, and the estimator must be

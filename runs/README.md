@@ -22,12 +22,29 @@ area that the placer reports.
 | cts-3d-d | scratch | 3 | clock tree (outside make) | -0.85 | -0.002 | +4.9 | not routed | not routed | 12,345 | cts_tree.rst |
 | grt-1 | e6a6ae4 | 3 | global route | -62.0 | -2.50 | -5.1 | 0 | | 12,399 (60.6%) | route_first.rst |
 | route-1 | aeef51e | 3 | routed, ECO, GDS, sign-off | -52.4 | -1.82 | -9.2 (func), -67.7 (shift) | 0 | 0 router, 0 DRC | 12,411 (60.7%) | route_first.rst |
+| tree-x (5 trees) | scratch | 3 | clock tree only, on route-1's placement (outside make) | | | | not routed | not routed | 282.8 to 292.6 ps mean smp_clk arrival (estimates) | clock_tree_closure.rst |
+| tree-x-firm30 | 14ae794 | 3 | clock tree only, on route-1's placement (outside make) | | | | not routed | not routed | 267.2 ps mean, 291 ps latest balanced (estimates) | clock_tree_closure.rst |
+| cts-r1p | 14ae794 | 3 | clock tree with repair, on route-1's placement (outside make) | -0.66 | -0.002 | +4.0 | not routed | not routed | 12,267 | clock_tree_closure.rst |
+| eco-x | fc00214 | 3 | ECO repair on route-1's routed database, not rerouted | -58.1 | | +2.0 | | | 153 hold buffers, 9 slew repairs | closure_setup.rst |
+| place-c0 | ef4061b | 3 | placement, frozen RTL, balanced chains | -536.2 (lockup latch) | -0.54 | -9.1 | not routed | not routed | 11,927 (58.3%) | closure_setup.rst |
+| closure-1 place | 5d7e282 | 3 | placement, changed RTL, balanced chains | -5.1 | -0.017 | -9.5 | not routed | not routed | 12,048 (58.9%) | closure_setup.rst |
+| closure-1 cts | 5d7e282 | 3 | clock tree, early read clocks | -1.75 | -0.002 | +4.8 | not routed | not routed | 12,332 | clock_tree_closure.rst |
+| closure-1 grt | 5d7e282 | 3 | global route | -23.7 | -0.067 | -3.8 | 0 | | 12,391 (60.6%) | closure_setup.rst |
+| closure-1 route | 6b22f91 | 3 | detailed route | -1.95 | about 0 | -16.3 | 0 | 0 router | 12,391 (60.6%) | closure_setup.rst |
+| closure-1 eco | 76b1ab8 | 3 | routed ECO round 1 (a first try at 6b22f91 stopped with DRT-0206) | +4.5 | 0 | -4.7 | 0 | 0 router | 12,421.6 (60.7%) | closure_hold.rst |
+| closure-1 eco2 | b18d81d | 3 | routed ECO round 2 (a first try crashed in setup repair), fill, GDS, views, sign-off | +4.5 | 0 | +0.3 (shift, FF) | 0 | 0 router, 0 DRC | 12,425.2 (60.8%) | closure_hold.rst |
 
-The layout picture of place-3 is place.png, and that of route-1 is final.png.
-place_units.png shows route-1's placement (5_place.def) with the cells
-coloured by unit, made by `make place-units RUN_NAME=route-1`. Synthesis
-flattens the hierarchy, so only registers keep a unit's name (7,234 of
-71,365 cells). Every other cell takes the unit of the nearest named cell in
-the netlist, and 295 cells reach none.
-Slack after the clock tree is with propagated clocks; route-1's figures are
-the sign-off run's, on its own extraction.
+The layout picture of place-3 is place.png, and that of closure-1 is final.png
+(`make image-final`, resized to 1400 pixels with ImageMagick's convert).
+place_units.png shows closure-1's placement (5_place.def) with the cells
+coloured by unit, made by `make place-units RUN_NAME=closure-1`. Synthesis
+flattens the hierarchy, so only registers keep a unit's name (7,126 of
+72,808 cells). Every other cell takes the unit of the nearest named cell in
+the netlist, and 306 cells reach none.
+Slack after the clock tree is with propagated clocks; the figures of
+route-1 and of closure-1's last row are the sign-off run's, on its own
+extraction. Closure-1's sign-off run used the configuration of 2d1eee7.
+The stages of closure-1 up to global route were built with the lockup
+latches' functional paths cut; 6b22f91 and 337af98 bounded them and
+disabled the latch's D to Q arc, so `make` would build those stages again
+from the current files.
