@@ -21,7 +21,10 @@ among them slack in both modes at SS and FF, electrical, equiv, rtl,
 gatesim, crossings, drc, lvs, power and ir, and one check is open, the clock
 pin slew at TT (78.6 ps on 22 of 7,104 clock pins, limit 60 ps), which
 stands in signoff/pending. The project's own checks pass on the same
-database.
+database. The RTL was frozen at commit 78864bc (runs/freeze.rst). Two
+changes after the freeze, the coefficient saturation (5adcfb7) and the LMS
+sum blocks (f7c823c), give route-1's loop report as their reason
+(runs/closure_setup.rst), and the outline stayed that of the freeze.
 
 ## Targets
 
