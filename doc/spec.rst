@@ -558,26 +558,26 @@ Synchronizer stages stay directly ahead of the register that they feed, and
 no chain ends on the first stage of a synchronizer.
 
 Note that the latch at the end of the tb_clk run opens on the falling edge of
-tb_clk, which is also a rising edge of smp_clk, and the scan input hold check
-of the kit's scan flop has no condition. In functional mode this creates a
-hold check from tb_clk into the smp_clk register behind scan_lockup_tb_to_smp,
-although scan_en is 0 and the scan input is never captured.
+tb_clk, which is also a rising edge of smp_clk, and the scan input arcs of
+the kit's scan flop have no condition. In functional mode, where scan_en is
+0 and the scan input is never captured, the paths through the latches are
+therefore bounded at one smp_clk period with no hold check, and the latch's
+D to Q arc is disabled (constraints/func.sdc).
 
-The scan stage run on the power-grid database of the first full pass gave the
-chains below (build/dorsten_acq/scan_chains.rpt), with a mean of 900.4
-registers and 4 lockup latches.
+The closure-1 run stitched the chains below (scan_chains.rpt of its build),
+with a mean of 886.9 registers and 4 lockup latches.
 
 =====  ==========================  =========  ==================
 Chain  Trees in order              Registers  Boundaries crossed
 =====  ==========================  =========  ==================
-0      smp_clk                     900        0
-1      smp_clk                     901        0
-2      smp_clk                     900        0
-3      smp_clk, tb_clk, smp_clk    901        2
-4      smp_clk, ring_clk, smp_clk  900        2
-5      smp_clk                     900        0
-6      smp_clk                     901        0
-7      smp_clk                     900        0
+0      smp_clk                     887        0
+1      smp_clk                     887        0
+2      smp_clk                     887        0
+3      smp_clk                     887        0
+4      smp_clk, ring_clk, smp_clk  886        2
+5      smp_clk, tb_clk, smp_clk    887        2
+6      smp_clk                     887        0
+7      smp_clk                     887        0
 =====  ==========================  =========  ==================
 
 10 Reference model results
