@@ -94,7 +94,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.md5
 	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/place_summary.rpt
 
-$(BUILD)/cts.md5: $(BUILD)/5_place.odb flow/load.tcl flow/scan_trace.tcl flow/cts.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
+$(BUILD)/cts.md5: $(BUILD)/5_place.odb flow/load.tcl flow/scan_trace.tcl flow/cts.tcl flow/report_stage.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.md5

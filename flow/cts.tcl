@@ -148,6 +148,7 @@ foreach net [$block getNets] {
     lappend leaves [list $net $driver [tree_root $net]]
 }
 
+set attached {}
 foreach entry $detached {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -167,7 +168,53 @@ foreach entry $detached {
         error "CTS: no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect $nearest
+    lappend attached [list $iterm $nearest]
 }
+
+# A macro clock pin loads its leaf like some 40 register clock pins (25 fF
+# against about 0.6 fF). Hung on a leaf of up to 30 registers, it gave
+# closure-1's leaves 47, 53 and 117 clock slews of 69 to 82 ps at TT at
+# sign-off (limit 60 ps). Each pin therefore gets a leaf buffer of its own,
+# of the same size as the leaf buffer that it was hung on, placed beside that
+# buffer and driven by its input net, so that it stays at the level of the
+# register leaves. Placed at the pin instead, it drew the wire to the macro
+# onto the input net, whose slew then rose at every leaf buffer that it
+# drives. A pin with a scheduled offset gets its own buffer
+# in the offset step below and is left on the leaf here.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set scheduled {}
+set schedule_file constraints/skew_schedule.csv
+if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE) }
+set schedule [open $schedule_file]
+gets $schedule
+while {[gets $schedule line] >= 0} {
+    if {[string trim $line] ne ""} { lappend scheduled [lindex [split $line ,] 0] }
+}
+close $schedule
+set macro_leaves 0
+foreach entry $attached {
+    lassign $entry iterm leaf
+    set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$sink in $scheduled} continue
+    set leaf_driver [net_driver $leaf]
+    set parent [[$leaf_driver findITerm A] getNet]
+    lassign [location $leaf_driver] x y
+    insert_buffer -net [$leaf getName] -load_pins [get_pins $sink] \
+        -buffer_cell [[$leaf_driver getMaster] getName] \
+        -buffer_name clock_macro_[regsub -all {[^A-Za-z0-9]} $sink _] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set input [[net_driver [$iterm getNet]] findITerm A]
+    $input disconnect
+    $input connect $parent
+    incr macro_leaves
+    puts "CTS: $sink on a leaf buffer of its own beside [$leaf_driver getName], driven from [$parent getName]"
+}
+puts "CTS: $macro_leaves macro clock pins on leaf buffers of their own"
 
 # ============================================================================
 # Scheduled offsets
@@ -191,17 +238,8 @@ proc pin_arrival {name} {
     return [expr {[dict get $arrivals smp_clk ss] * 1e12}]
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 set delay_cell BUFx4f_ASAP7_75t_SL
 set early_cell BUFx16f_ASAP7_75t_SL
-set schedule_file constraints/skew_schedule.csv
-if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE) }
 set schedule [open $schedule_file]
 gets $schedule
 set mean [mean_clock_arrival smp_clk ss]
@@ -255,6 +293,87 @@ while {[gets $schedule line] >= 0} {
         $sink $moves [expr {$arrival - $mean}] $offset]
 }
 close $schedule
+
+# ============================================================================
+# Leaf split
+# ============================================================================
+
+# Extraction puts the routed leaf wires well above the placement estimate:
+# closure-1's leaf 32 (31 registers over 51 um) read 38 ps of clock slew at
+# SS here and 61 ps after routing, and the ratio reached 1.65 among the
+# leaves. The sign-off limit is 60 ps at TT, where routed slews read about
+# 0.93 of those at SS. A leaf whose estimated slew at SS exceeds
+# $leaf_slew_limit is split in two along its longer side: the far half of its
+# pins gets a leaf buffer of the same size at its centroid, driven by the
+# same input net, and the leaf buffer moves to the centroid of the half that
+# it keeps. Both stay at the level of the other leaves. The split follows
+# the offset step, which takes the read clock pins off their leaves. A leaf drives
+# registers, latches, macros and the tree builder's dummy loads, never
+# another tree cell.
+set leaf_slew_limit 35
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set loads {}
+    set worst 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|ICG|AO22)} [$master getName]]} { set leaf 0 }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew > $worst} { set worst $slew }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {!$leaf || [llength $loads] < 4 || $worst <= $leaf_slew_limit} continue
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set kept  [lrange $loads 0 [expr {$half - 1}]]
+    set moved [lrange $loads $half end]
+    set centroid {}
+    foreach group [list $kept $moved] {
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            set sx [expr {$sx + [lindex $load 1]}]
+            set sy [expr {$sy + [lindex $load 2]}]
+        }
+        lappend centroid [list [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]]
+    }
+    # One get_pins a pin: a list of escaped names loses its pins.
+    set pins {}
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set parent [[$driver findITerm A] getNet]
+    insert_buffer -net [$net getName] -load_pins $pins \
+        -buffer_cell [[$driver getMaster] getName] -buffer_name clock_split_[$driver getName] \
+        -location [lindex $centroid 1]
+    set clone [net_driver [[lindex [lindex $moved 0] 0] getNet]]
+    if {$clone eq $driver} { error "CTS: [$net getName] was not split" }
+    set input [$clone findITerm A]
+    $input disconnect
+    $input connect $parent
+    lassign [lindex $centroid 0] kx ky
+    $driver setLocation [expr {round($kx * $dbu)}] [expr {round($ky * $dbu)}]
+    incr split
+    puts [format "CTS: %s split, %.1f ps estimated at SS, %d + %d pins" \
+        [$net getName] $worst [llength $kept] [llength $moved]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "CTS: $split leaves split at an estimated clock slew over $leaf_slew_limit ps at SS"
 
 # ============================================================================
 # Trunk rule
@@ -354,6 +473,10 @@ report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fi
     -format full_clock_expanded > $build/cts_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
     -format full_clock_expanded > $build/cts_hold_ff.rpt
+source flow/report_stage.tcl
+set slews [open $build/cts_clock_slew.rpt w]
+puts $slews [join [clock_pin_slews 20] \n]
+close $slews
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -31,6 +31,27 @@ proc clock_slacks {side corner} {
     return $lines
 }
 
+# Worst clock pin slews of the registers, latches and macros at SS, from the
+# parasitics loaded (sign-off limit 60 ps at TT)
+proc clock_pin_slews {count} {
+    set slews {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![regexp {^(SDF|DFF|DLL)} [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            lappend slews [list [get_property $pin slew_max] [get_full_name $pin] [$net getName]]
+        }
+    }
+    set lines [list [format "clock pin slew at SS, worst %d of %d pins" $count [llength $slews]]]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 [expr {$count - 1}]] {
+        lappend lines [format "  %6.1f ps  %s  (%s)" {*}$entry]
+    }
+    return $lines
+}
+
 proc report_stage {stage} {
     global build
     set summary [open $build/${stage}_summary.rpt w]
@@ -48,6 +69,9 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.rpt
     report_clock_skew -setup -corner ss > $build/${stage}_skew.rpt
     report_clock_skew -hold -corner ff >> $build/${stage}_skew.rpt
+    set slews [open $build/${stage}_clock_slew.rpt w]
+    puts $slews [join [clock_pin_slews 20] \n]
+    close $slews
     report_design_area
     puts [exec cat $build/${stage}_summary.rpt]
 }
