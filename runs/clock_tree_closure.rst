@@ -114,3 +114,56 @@ Port to mux output                82.4 ps       27.3 ps
 The measured offsets are larger than scheduled because the tree stage
 judges them on estimates. The clock pin slew at TT is judged by the sign-off
 run (closure_hold.rst, section 4, lists its figure).
+
+Clock pin slew
+==============
+
+The sign-off run of closure-1 found 78.6 ps of clock pin slew at TT on
+lms_rdata[19] (22 of 7,104 pins over the 60 ps limit). Route-1 had 71.5 ps
+with the tree builder's default clusters, and closure-1's limit of 30 sinks
+within 35 um per cluster did not bound it; these are the first two attempts.
+
+Cause
+-----
+
+The leaves of closure-1's final database were read one by one with the TT
+libraries and the sign-off run's TT parasitics (OpenROAD, outside make).
+The three worst leaves, 47, 53 and 117, each carried a snapshot memory clock
+pin besides 25 to 32 registers. flow/cts.tcl hung every macro clock pin that
+the tree builder had left undriven on the nearest register leaf, and a
+macro clock pin of the 256x32 memory is about 25 fF, the load of some
+40 register clock pins. Worst register pins at TT on the routed block:
+78.6 ps on leaf 47 (lms_rdata[19]), 77.4 ps on leaf 117 (corrected[18]),
+up to 63 ps on leaf 53.
+
+The tree stage judged the leaves on placement estimates (clock wires on
+M5). Against the routed parasitics the estimate fell short by up to 1.65
+times (leaf 32: 38 ps estimated, 61 ps routed at SS), and the routed slew
+at TT was about 0.93 of that at SS.
+
+Fix (third attempt)
+-------------------
+
+flow/cts.tcl now gives each macro clock pin that is not in the skew schedule
+a buffer of its own, of the leaf buffer's cell, beside the leaf buffer and
+driven from the leaf buffer's input net, so that the pin keeps its level in
+the tree and no register leaf carries a macro. After the offsets of the
+schedule, every register leaf whose estimated slew at SS exceeds 35 ps
+(about 60 ps routed, by the ratio above) is split along its longer side:
+the far half gets a clone of the leaf buffer at its centroid, driven from
+the same net, and the original buffer moves to the centroid of the half it
+keeps. The stage fails if a leaf over the target cannot be split. Each stage
+from the tree on writes the worst 20 clock pin slews at SS
+(``<stage>_clock_slew.rpt``, flow/report_stage.tcl), and the tree stage
+writes the leaf splits to cts_clock_slew.rpt.
+
+On closure-1's placement, outside make (tree and global route only, run
+xs): 6 macro pins got their own buffers and 4 leaves were split. The worst
+register clock pin slew at SS went from 67 ps (closure-1's tree stage,
+estimated) to 32.3 ps estimated after the tree and 44.7 ps on global-route
+parasitics. The memory write clocks, driven by their clock gates, stayed at
+56 to 67 ps at SS on global-route parasitics; closure-1 had about 56 ps at
+TT on them after routing, under the limit, and they were left alone, since
+a faster gate output would make the write clocks earlier (review case
+R2-1). Global route of xs ended at -44.7 ps of smp_clk setup before the
+routed ECO (closure-1: -23.7 ps).
