@@ -8,7 +8,7 @@ Skew schedule
 =====================================
 
 This file and skew_schedule.csv are written by flow/report_schedule.tcl
-(``make schedule``). The figures below are those of run **closure-1**,
+(``make schedule``). The figures below are those of run **release-1**,
 measured on ``build/dorsten_acq/final.odb`` with the parasitics of
 ``build/dorsten_acq/final.spef`` read for both corners and the
 functional constraints with propagated clocks.
@@ -20,15 +20,15 @@ Each offset sink of the schedule (constraints/skew_schedule.csv) is listed below
 its scheduled offset, its achieved late arrival against the balanced mean at
 SS and its insertion delay. The balanced mean is that of 6762 register,
 latch and macro clock pins on smp_clk without an offset:
-283.7 ps late at SS and 192.4 ps late at FF.
+281.5 ps late at SS and 190.3 ps late at FF.
 
 ============================================  =========  =========  =========  =========
 Sink                                          Offset     Achieved   At FF      Insertion
                                               (ps)       (ps)       (ps)       (ps)
 ============================================  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      -80        -102.9     -65.7      180.8
-u_coef2.u_mem.u_ram/rclk                      -80        -104.0     -66.7      179.7
-u_coef3.u_mem.u_ram/rclk                      -65        -92.3      -63.3      191.4
+u_coef1.u_mem.u_ram/rclk                      -80        -105.7     -68.0      175.8
+u_coef2.u_mem.u_ram/rclk                      -80        -107.4     -69.5      174.1
+u_coef3.u_mem.u_ram/rclk                      -65        -92.3      -63.2      189.2
 ============================================  =========  =========  =========  =========
 
 2 Slack bought and hold cost
@@ -43,9 +43,9 @@ launches or captures no timed path.
 Sink                                          Setup      Setup      Bought     Hold       Hold       Hold
                                               launch     capture               launch     capture    cost
 ============================================  =========  =========  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      56.5       24.6       63.4       116.4      84.6       -65.7
-u_coef2.u_mem.u_ram/rclk                      64.1       28.0       67.9       105.1      80.5       -66.7
-u_coef3.u_mem.u_ram/rclk                      30.2       38.4       89.7       101.9      68.1       -63.3
+u_coef1.u_mem.u_ram/rclk                      59.2       5.9        44.9       115.9      83.5       -68.0
+u_coef2.u_mem.u_ram/rclk                      66.9       13.1       46.2       103.9      80.2       -69.5
+u_coef3.u_mem.u_ram/rclk                      32.0       33.4       83.2       106.1      64.4       -63.2
 ============================================  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The CSV file also splits the slack bought and the hold
@@ -62,9 +62,9 @@ Port budgets count from the mean arrival, not from the port.
 Clock       Sinks    Mean SS    Latest SS  Mean FF    Earliest FF
                      (ps)       (ps)       (ps)       (ps)
 ==========  =======  =========  =========  =========  ===========
-smp_clk     6765     283.7      308.7      192.4      108.7
-tb_clk      19       284.1      285.0      168.4      145.2
-ring_clk    334      162.5      166.7      110.3      92.6
+smp_clk     6765     281.5      298.4      190.3      104.5
+tb_clk      19       284.4      285.1      168.8      145.8
+ring_clk    334      162.5      165.4      110.6      92.8
 ==========  =======  =========  =========  =========  ===========
 
 Means and the latest figure are late arrivals, the earliest an early one.
