@@ -90,25 +90,25 @@ run that covers it. Bench runs are named by their plusargs (for example
      - moderate
      - Port budgets count from the mean clock arrival (9.4).
      - Sign-off port-budget and clock checks on the routed block. The loop
-       report of closure-1 gives 298.5 ps of east output slack at SS, with
-       the acq_* register clocks 8.1 ps before to 8.5 ps after the mean
-       arrival that the report uses (263.0 ps at SS).
+       report of release-1 gives 292.3 ps of east output slack at SS, with
+       the acq_* register clocks 7.8 ps before to 9.0 ps after the mean
+       arrival that the report uses (261.1 ps at SS).
    * - DR-11
      - 300 ps insertion plus a 100 ps late offset exceeds 350 ps.
      - moderate
      - Offsets are preferably early, and every sink stays within 350 ps
        (9.4).
      - Insertion and skew script on the routed block. route-1, with the
-       write clocks delayed 46 to 53 ps, missed it (363.5 ps). closure-1
-       offsets only read clocks, all early, and its latest sink is 308.6 ps
-       at SS on extracted parasitics.
+       write clocks delayed 46 to 53 ps, missed it (363.5 ps). Closure-1 and release-1
+       offset only read clocks, all early; release-1's latest sink is
+       298.4 ps at SS on extracted parasitics.
    * - DR-12
      - Useful skew cannot help a loop through one register.
      - moderate
      - Such loops close in logic (9.4).
-     - Loop report of the routed block. closure-1 closes the gradient
-       accumulators at +22.1 ps (route-1: -21.3 ps), the offset
-       accumulators at +22.6 ps and the hysteresis state at +78.9 ps, at SS
+     - Loop report of the routed block. release-1 closes the gradient
+       accumulators at +13.7 ps (route-1: -21.3 ps), the offset
+       accumulators at +23.2 ps and the hysteresis state at +57.7 ps, at SS
        on extracted parasitics.
    * - DR-13
      - An eight-step 1/256 divide does not fit in two cycles.
@@ -182,9 +182,9 @@ macro pins, the flow constraints carry both modes' port budgets, and the scan
 chains are balanced over the whole block with lockup latches between clock
 trees. These changes were reviewed in the same way, against the requirements,
 the plan and route-1's records. The rows of the second reading above carry
-the prefix SR. The covers below are those of the routed closure run
-closure-1, from its own reports and its sign-off run on extracted
-parasitics.
+the prefix SR. The covers below are those of the release run release-1
+(a clean checkout of commit 9493593 built by ``make signoff``), from its
+own reports and its sign-off run on extracted parasitics.
 
 .. list-table:: Findings of the review of the plan's changes
    :header-rows: 1
@@ -206,16 +206,16 @@ parasitics.
        never go early behind a clock gate. The add forms its overflow from
        the top two bits and sits at the macro pins. The schedule is routed
        once before it is adopted (9.4).
-     - Loop covered by closure-1. The 256 write data endpoints of the loop
-       have +30.2 ps at SS (route-1: -45.0 ps). The read clocks of sets 1
-       to 3 are measured 102.8, 104.0 and 92.3 ps before the balanced mean
+     - Loop covered by release-1. The 256 write data endpoints of the loop
+       have +32.0 ps at SS (route-1: -45.0 ps). The read clocks of sets 1
+       to 3 are measured 105.7, 107.4 and 92.3 ps before the balanced mean
        (scheduled 80, 80 and 65 ps), within 120 ps, and the skew schedule
-       report gives them 63.4, 67.9 and 89.7 ps of setup slack bought, with
-       68.1 ps or more of FF hold slack on their paths. The write clocks
+       report gives them 44.9, 46.2 and 83.2 ps of setup slack bought, with
+       64.4 ps or more of FF hold slack on their paths. The write clocks
        carry no offset and stay balanced sinks, but those of sets 1 and 0
-       are the two earliest, 20.7 and 17.8 ps before the mean, so the rule
-       that write pins stay at or after the mean is not met. The loop
-       meets setup with them there.
+       are the two earliest, 22.2 and 19.4 ps before the mean, so the rule
+       that write pins stay at or after the mean is not met; this stays
+       open. The loop meets setup with them there.
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
@@ -223,12 +223,12 @@ parasitics.
      - moderate
      - Every sink over 350 ps is listed with its branch, and the branch is
        shortened where it becomes late (9.4).
-     - Covered by closure-1. The clock check on extracted parasitics lists
-       no sink over 350 ps. The latest is 308.6 ps (a snapshot macro's
-       clock pin), and the balanced sinks span 263.0 to 308.6 ps at SS,
-       with a mean of 283.7 ps and 45.6 ps of skew. The cause was the port
-       and clock mux, which took 82.4 ps on route-1 and 27.3 ps on
-       closure-1 with the mux held by its port.
+     - Covered by release-1. The clock check on extracted parasitics lists
+       no sink over 350 ps. The latest is 298.4 ps
+       (u_resampler.sample_taps[58]), and the balanced sinks span 259.3 to
+       298.4 ps at SS, with a mean of 281.5 ps and 39.0 ps of skew. The
+       cause was the port and clock mux, which took 82.4 ps on route-1 and
+       27.3 ps on closure-1 with the mux held by its port.
    * - R2-3
      - The shift constraints time every port on scan_clk with a minimum
        delay of 0, while phy_* has 40 ps in functional mode, so the flow
@@ -238,9 +238,9 @@ parasitics.
      - The flow constraints add every shift budget on scan_clk with
        -add_delay, and the port-based scan_in and scan_out exceptions stay
        in the functional constraints only.
-     - Covered by closure-1's sign-off run. In shift mode the worst setup
-       slack is +4,685 ps at SS and +4,788 ps at FF, and the worst hold
-       slack +12.8 ps at SS and +0.3 ps at FF, every port included
+     - Covered by release-1's sign-off run. In shift mode the worst setup
+       slack is +4,699 ps at SS and +4,803 ps at FF, and the worst hold
+       slack +18.4 ps at SS and +4.3 ps at FF, every port included
        (route-1: -67.7 ps of hold from scan_in and -13.9 ps at the chain
        ends).
    * - R2-4
@@ -252,10 +252,10 @@ parasitics.
      - The tb_clk registers of a chain form one run, so each chain crosses
        the boundary at most twice. Those checks are met, or excepted in
        functional mode with a written reason (9.5).
-     - Covered by closure-1. Only chains 4 and 5 cross between clock
+     - Covered by release-1. Only chains 4 and 5 cross between clock
        trees, twice each, through four lockup latches, and the paths
        through the latches are excepted from hold in the functional
        constraints with a written reason. Functional hold in the sign-off
        run is +18.4 ps at SS and +4.3 ps at FF. The hold-buffer report
-       counts 2,577 buffers (1.90% of the cell area), 1,199 of them on scan
+       counts 2,415 buffers (1.79% of the cell area), 1,152 of them on scan
        paths, against 3,038 and 1,590 on route-1.

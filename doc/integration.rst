@@ -15,13 +15,13 @@ register ring and the scan chains on the south edge. The ports, the ring and
 the ordering rules are specified in the interface document, and the
 function in the block specification.
 
-The figures below are those of the routed closure run, closure-1, whose
-commit is given in the README. Every figure of the first routed block, run
-route-1 (commit aeef51e), has been measured again on closure-1, and the few
-route-1 figures left in these notes are comparisons, named as such.
-Closure-1 is not signed off, and section 9 lists what its sign-off run
-misses. The hand-off views of closure-1 (section 8) are the
-reference where they differ from these notes.
+The figures below are those of the release run, release-1, a clean
+checkout of commit 9493593 built by ``make signoff`` (the README and the
+release record name both commits of release 1.0). Figures of the earlier
+routed runs route-1 (commit aeef51e) and closure-1 that are left in these
+notes are comparisons, named as such. Release-1 is signed off; section 9
+lists the limitations that remain. The hand-off views of release-1
+(section 8) are the reference where they differ from these notes.
 
 1 Outline and pins
 ==================
@@ -31,8 +31,8 @@ reference where they differ from these notes.
 
 The outline is a rectangle of 230.418 x 94.770 um, long from west to east,
 with the core inset by 2.16 um on every side (226.098 x 90.450 um, 20,450.6
-um2). Rows are 0.27 um high. Standard cells and macros fill 60.8% of the core
-in closure-1 (12,425.2 um2). The block routes signals on M2 to M7 and uses
+um2). Rows are 0.27 um high. Standard cells and macros fill 60.7% of the core
+in release-1 (12,413.7 um2). The block routes signals on M2 to M7 and uses
 M1 for cell pins and rails only. The abstract (LEF) is written with the
 occupied layers bloated, so the top routes over the block on M8 and M9 only.
 
@@ -47,8 +47,9 @@ middle, and the snapshot memories along the south edge in the middle.
 Each interface has its own edge, and its pins are placed by the pin placer
 within a span of that edge set by the floorplan script. Pins on the west and
 east edges are on M4, pins on the north and south edges on M5. The spans
-of closure-1 are listed below, as pin centres from the lower-left corner of
-the die, and every pin is at the same place as in route-1. The placer may
+of release-1 are listed below, as pin centres from the lower-left corner of
+the die (from its final DEF), the same spans as those of closure-1 and
+route-1. The placer may
 move pins within their span from one run to the next, so the LEF of the
 hand-off views is the reference for the abutment.
 
@@ -87,7 +88,7 @@ scan_clk is used in scan shift only. Each functional clock passes a clock
 mux at its port that selects scan_clk while test_mode is 1.
 
 The insertion delay of each functional clock, from its port to its sinks,
-was measured on closure-1 by the skew schedule report and is listed below.
+was measured on release-1 by the skew schedule report and is listed below.
 The smp_clk figures include the read clock pins of coefficient sets 1 to 3,
 which are scheduled about 100 ps ahead of the mean, so the earliest FF
 arrival is that of a read clock. The tb_clk tree is padded at its root so
@@ -97,16 +98,16 @@ that its mean arrival matches that of smp_clk at SS.
 Clock       Sinks   Mean SS      Latest SS    Mean FF      Earliest FF
                     (ps)         (ps)         (ps)         (ps)
 ==========  ======  ===========  ===========  ===========  ===========
-smp_clk     6,765   283.7        308.7        192.4        108.7
-tb_clk      19      284.1        285.0        168.4        145.2
-ring_clk    334     162.5        166.7        110.3        92.6
+smp_clk     6,765   281.5        298.4        190.3        104.5
+tb_clk      19      284.4        285.1        168.8        145.8
+ring_clk    334     162.5        165.4        110.6        92.8
 ==========  ======  ===========  ===========  ===========  ===========
 
 Means and the latest figure are late arrivals and the earliest an early
 one, each with 5% derates. The smp_clk mean is that of the balanced sinks.
 The specification limits the smp_clk insertion delay to 350 ps at SS and the
 skew among balanced sinks to 80 ps. The project's clock check on its own
-extraction of closure-1 gives 308.6 ps at the latest sink and 45.6 ps of
+extraction of release-1 gives 298.4 ps at the latest sink and 39.0 ps of
 skew over 6,762 balanced sinks.
 
 2.2 Mean arrival convention
@@ -199,7 +200,7 @@ except the first stage of each reset chain is a scan flop. The chains are
 stitched over the whole block in eight slices of equal register count, and
 each runs north and back south, so both of its ends lie near the scan pins.
 The ring_clk registers form one run inside chain 4 and the tb_clk registers
-one run inside chain 5. The chains of closure-1, from its scan report, are
+one run inside chain 5. The chains of release-1, from its scan report, are
 listed below.
 
 =======  ===========================  =========
@@ -217,7 +218,7 @@ Chain    Clock trees, in shift order  Registers
 
 A chain passes from one clock tree to another only through a lockup latch
 (DLLx1, transparent while its clock is low), clocked from the tree that
-launches into it. The four latches of closure-1 are listed below.
+launches into it. The four latches of release-1 are listed below.
 
 =========================  =====  =========  =========
 Latch                      Chain  From tree  To tree
@@ -255,24 +256,24 @@ reach the macro's M4 supply pins.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off run of closure-1 measured the power and the static IR drop
+The sign-off run of release-1 measured the power and the static IR drop
 below, with the activity of the testbench's sustained workload. The macro
 power of the IR analysis is the specification's (3.0 mW for each coefficient
 memory, 1.2 mW for each snapshot memory and 0.3 mW for the phase table).
 
 ==================================  ========================================
-Figure                              closure-1
+Figure                              release-1
 ==================================  ========================================
-Power at the workload               75.2 mW, of which 48.6 mW in the macros
+Power at the workload               75.4 mW, of which 48.6 mW in the macros
 Four instances                      301 mW
-Static IR drop inside the block     1.24% of the supply on VDD (8.7 mV),
-                                    1.18% on VSS (8.3 mV)
+Static IR drop inside the block     1.31% of the supply on VDD (9.2 mV),
+                                    1.25% on VSS (8.8 mV)
 ==================================  ========================================
 
 The specification's limit of 3% applies to each rail from the chip's supply
 pins to the cells, so the chip's own grid drop adds to the block's. With
-the block at 1.24%, the chip's grid must keep its drop at the block's M7 pins
-to 1.76% (about 12.3 mV) or less on each rail. The macro figures rest on
+the block at 1.31%, the chip's grid must keep its drop at the block's M7 pins
+to 1.69% (about 11.8 mV) or less on each rail. The macro figures rest on
 typical-only models (section 7), so the power and the drop are estimates.
 
 7 Macro views
@@ -315,37 +316,34 @@ and fillers, and the one with supplies keeps every cell, as the GDS does.
 9 Known misses and limitations
 ==============================
 
-The block is not signed off. The sign-off run of closure-1 ended in SIGNOFF
-FAIL, although every setup and hold slack in both modes at every corner is
-positive, and no data pin exceeds its slew or capacitance limit. The worst
-slacks of that run, on its own extraction, are listed below.
+The block is signed off: the sign-off run of release 1.0 ended in SIGNOFF
+PASS (runs/release_1.0.rst). The worst slacks of release-1's sign-off run,
+on its own extraction, are listed below.
 
 =======================  ===========  ===========
 Check                    SS (ps)      FF (ps)
 =======================  ===========  ===========
-Functional setup         +4.5         +230.7
+Functional setup         +4.9         +236.0
 Functional hold          +18.4        +4.3
-Shift setup              +4,685       +4,788
-Shift hold               +12.8        +0.3
+Shift setup              +4,699       +4,803
+Shift hold               +18.4        +4.3
 =======================  ===========  ===========
 
-The sign-off run with the final configuration (lockup latches allowed, the
-resampler's packed partial-product array listed as retimed) passed 28
-checks and left one open, which stands in the sign-off pending list. It is
-summarized below.
+The clock pin slew at TT is 38.4 ps at the worst of 7,104 register and
+latch clock pins (limit 60 ps); closure-1 had 78.6 ps there before each
+macro clock pin got a leaf buffer of its own. The memory write clocks,
+driven by their clock gates, reach up to 66.5 ps of slew at SS; the
+sign-off slew item does not count macro clock pins.
 
-================================  ==============================================
-Item                              closure-1
-================================  ==============================================
-Clock pin slew at TT              78.6 ps on 22 of 7,104 clock pins (worst
-                                  lms_rdata[19]), limit 60 ps. Route-1 had
-                                  71.5 ps on 2 pins.
-================================  ==============================================
-
-The hold buffers of closure-1 take 1.90% of the standard-cell area (2,577
-buffers, 187.9 um2), against the specification's limit of 8% (hold-buffer
-report). Of these, 1,199 serve scan paths. Route-1 had 3,038 hold buffers,
+The hold buffers of release-1 take 1.79% of the standard-cell area (2,415
+buffers, 176.1 um2), against the specification's limit of 8% (hold-buffer
+report). Of these, 1,152 serve scan paths. Route-1 had 3,038 hold buffers,
 1,590 of them on scan paths.
+
+The write clocks of coefficient sets 1 and 0 arrive 22.2 and 19.4 ps before
+the balanced mean at SS, against the plan's rule that write clock pins stay
+at or after the mean (design review, R2-1); the coefficient loop meets
+setup with them there.
 
 The background LMS estimator has known limits of its gradient rule and of the
 three-tap filter (block specification, section 4.6). It should be frozen

@@ -167,3 +167,26 @@ TT on them after routing, under the limit, and they were left alone, since
 a faster gate output would make the write clocks earlier (review case
 R2-1). Global route of xs ended at -44.7 ps of smp_clk setup before the
 routed ECO (closure-1: -23.7 ps).
+
+Result on release-1
+-------------------
+
+Release-1 (``make signoff`` from a clean checkout of 9493593, whose
+placement came out the same as closure-1's) split the same four leaves as
+run xs (leaf_147, leaf_32 and leaf_17 of the register tree, leaf_17 of the
+gradient pair clock), and gave these clock pin slews:
+
+================================  ============  ============  ======
+Worst register clock pin slew     closure-1     release-1     Limit
+================================  ============  ============  ======
+Tree stage, SS, estimated         67 ps         32.3 ps
+Routed, SS, extracted             84 ps         42.0 ps
+Sign-off, TT, extracted           78.6 ps       38.4 ps       60 ps
+Pins over the limit at TT         22 of 7,104   0 of 7,104
+================================  ============  ============  ======
+
+The routed figure at SS is route_clock_slew.rpt's (u_capture.now_x[6] on
+leaf 12). The tree itself stayed within its targets on extracted
+parasitics at SS (flow/check_clocks.tcl): latest sink 298.4 ps, mean
+281.5 ps, skew 39.0 ps over 6,762 balanced sinks, offsets -92.3 to
+-107.4 ps (closure-1: 308.6, 283.7, 45.6 ps and -92.3 to -104.0 ps).

@@ -1,0 +1,112 @@
+..
+   ----------------------------------------------------------------------------
+   release_1.0.rst : release 1.0, make signoff from a clean checkout
+   ----------------------------------------------------------------------------
+
+=====================================
+Release 1.0
+=====================================
+
+1 Run release-1
+===============
+
+``make signoff`` on a clean clone of commit 9493593, with an empty build
+folder, at the Makefile's thread counts (8, and 12 for detailed routing).
+It built every stage from synthesis to GDS and the hand-off views, ran the
+whole ``signoff run signoff/dorsten_acq.toml -j 8`` and then the project's
+own checks, in 142 minutes of wall time:
+
+=======================  ========  =====================================
+Stage                    Minutes   Result
+=======================  ========  =====================================
+synth                    2         67,303 cells, 8,465 um2
+floorplan, pdn, scan     1.5       8 chains (887 x 7, 886), 4 lockup latches
+place                    13.5      -5.1 ps setup (ideal clocks)
+cts                      15.5      -1.94 ps setup, +3.2 ps hold
+grt                      18.5      -44.7 ps setup, +1.8 ps hold, 0 overflow
+route                    19        -14.8 ps setup, -15.2 ps hold, 0 violations
+eco                      17.5      +4.9 ps setup, +1.6 ps hold
+eco2                     16        +4.9 ps setup, +4.3 ps hold
+macro-clocks, fill, gds  4.5       0 macro clock pins moved
+views                    5         LEF, netlists, SPEF, SDC, 4 Liberty views
+sign-off run             22        see below
+own checks               7         all five passed
+=======================  ========  =====================================
+
+Slack in the table is the flow's own figure for smp_clk (setup at SS, hold
+at FF), from each stage's summary report. The sign-off run's last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dorsten_acq (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The one failing item was the pending list itself:
+
+.. code-block:: text
+
+   pass slew/func/TT: 38.359 ps (at most 60), u_capture.now_x[6]$_DFF_P_/CLK; 0 of 7104 pins over
+   fail pending/slew/*: nothing fails under the pending row dorsten_acq:clocks:slew/*: remove the row
+
+Every item of every other check passed, the clock slew at TT included
+(closure-1: 78.6 ps on 22 pins). lock was not applicable: the run found no
+locked originals beside the clone to compare with.
+
+The own checks gave XPROP PASS, SCAN PASS (8 chains, 0 wrong bits, 0 X),
+and "all targets met" from flow/check_targets.tcl, flow/check_clocks.tcl
+and flow/check_area.tcl.
+
+2 Run release-1b on the release commit
+======================================
+
+Commit 33915f7 removed the pending row and regenerated the skew schedule and
+hold-buffer reports; against 9493593 it changes doc/, runs/ and
+signoff/pending only. On a clean clone of 33915f7, with release-1's build
+folder copied in and its sign-off output removed, ``make signoff`` found
+every content stamp equal, rebuilt no stage, and ran the sign-off command
+and the own checks again:
+
+.. code-block:: text
+
+   RELEASE1B_VERDICT
+
+3 Figures against the README
+============================
+
+The README's targets table holds release-1's figures, and this run gave
+them:
+
+=============================  ===============  =======================
+Figure (sign-off run)          release-1        closure-1
+=============================  ===============  =======================
+Setup, functional, SS          +4.9 ps          +4.5 ps
+Hold, functional, SS / FF      +18.4 / +4.3 ps  +18.4 / +4.3 ps
+Hold, shift, SS / FF           +18.4 / +4.3 ps  +12.8 / +0.3 ps
+Clock pin slew, TT             38.4 ps          78.6 ps
+Power at the workload          75.4 mW          75.2 mW
+IR drop, VDD / VSS             1.31 / 1.25%     1.24 / 1.18%
+Die area                       21,837 um2       21,837 um2
+Standard cells (no fill, tap)  75,962           76,113
+Hold buffers                   2,415, 1.79%     2,577, 1.90%
+DRC, router violations         0, 0            0, 0
+=============================  ===============  =======================
+
+The insertion delay (298.4 ps latest, 281.5 ps mean, 39.0 ps skew at SS)
+and the offsets (-92.3 to -107.4 ps) are flow/check_clocks.tcl's on the
+same database.
+
+4 Observations
+==============
+
+- Global route ended 44.7 ps short of setup on its own estimates, after its
+  repair had reached +4.9 ps before the incremental reroute. The worst path
+  runs from taps[124] into u_fir3's product registers: the register's
+  output net also feeds a scan input 95 um away (taps[126]/SI), and the
+  placement buffer on that net sits beside the scan load, so the functional
+  loads see 22 fF of wire. Extraction after detailed routing gave -14.8 ps,
+  and the routed ECO closed it. The scan stitch by location does not keep a
+  register's scan successor near its functional loads; this was left as it
+  is, since setup closed.
+- The memory write clocks, driven by their clock gates, reach 66.5 ps of
+  slew at SS (coefficient set 3) on extracted parasitics. The sign-off
+  clock slew item counts the 7,104 register and latch clock pins, not the
+  14 macro clock pins.

@@ -13,43 +13,46 @@ nine SRAM macros.
 
 ![Routed block](runs/final.png)
 
-The block is **not signed off**. The figures below come from run closure-1,
-whose database was built from commits 5d7e282 to b18d81d (runs/README.md
-names the commit of each stage) and signed off with the configuration of
-commit 2d1eee7. Its whole sign-off run gave SIGNOFF OPEN: 28 checks passed,
-among them slack in both modes at SS and FF, electrical, equiv, rtl,
-gatesim, crossings, drc, lvs, power and ir, and one check is open, the clock
-pin slew at TT (78.6 ps on 22 of 7,104 clock pins, limit 60 ps), which
-stands in signoff/pending. The project's own checks pass on the same
-database. The RTL was frozen at commit 78864bc (runs/freeze.rst). Two
-changes after the freeze, the coefficient saturation (5adcfb7) and the LMS
-sum blocks (f7c823c), give route-1's loop report as their reason
+The block is **signed off**: run release-1, `make signoff` from a clean
+checkout of commit 9493593, built every stage from synthesis to GDS and the
+hand-off views, and the whole sign-off run then found one item open, a row
+on signoff/pending under which nothing failed any more (the clock slew at
+TT, which it measured at 38.4 ps against the limit of 60 ps). Commit 33915f7
+removed that row; it and 9493593 differ only in documents, run records and
+the pending list, so `make signoff` on a clean checkout of 33915f7 with
+release-1's build folder rebuilt no stage (every content stamp matched) and
+gave SIGNOFF PASS. The project's own checks passed in both runs.
+runs/release_1.0.rst records both runs and `signoff run --release`. The RTL
+was frozen at commit 78864bc (runs/freeze.rst). Two changes after the
+freeze, the coefficient saturation (5adcfb7) and the LMS sum blocks
+(f7c823c), give route-1's loop report as their reason
 (runs/closure_setup.rst), and the outline stayed that of the freeze.
 
 ## Targets
 
-The targets of the statement of work and the figures measured on closure-1
-are listed below. Each figure names the run that made it (records in runs/).
+The targets of the statement of work and the figures measured on release-1
+(commit 9493593) are listed below. Each figure names the check that made it
+(records in runs/).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +4.5 ps (functional), +4,685 ps (shift) | closure-1, signoff slack | closed |
-| hold at SS and FF, both modes | WNS >= 0 | +18.4 / +4.3 ps functional, +12.8 / +0.3 ps shift | closure-1, signoff slack | closed |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation at either corner | closure-1, signoff electrical | closed |
-| clock pin slew at TT | 60 ps | 78.6 ps on 22 of 7,104 pins | closure-1, signoff clocks | open |
-| smp_clk insertion delay at SS | 350 ps | 308.6 ps, mean 283.7 ps (plan 300 ps) | closure-1, flow/check_clocks.tcl | closed |
-| skew among balanced sinks | 80 ps | 45.6 ps (plan 60 ps) | closure-1, flow/check_clocks.tcl | closed |
-| scheduled offsets | 120 ps | -92.3 to -104.0 ps (3 read clocks) | closure-1, flow/check_clocks.tcl, doc/skew_schedule.rst | closed |
-| sample latency | at most 16 cycles | 15 cycles | closure-1, signoff bench | closed |
-| throughput | 4 samples per cycle | 4.000 | closure-1, signoff bench | closed |
-| hold buffers | 8% of cell area | 1.90% (2,577 buffers, 187.9 um2) | closure-1, doc/hold_buffers.rst | closed |
-| SLVT share | 35% of instances | 14.4% (10,950 of 76,113) | closure-1, flow/check_area.tcl | closed |
-| die area | at most 21,840 um2 | 21,837 um2 (230.418 x 94.770 um) | closure-1, signoff goals | closed |
-| placed standard cells | reported | 76,113 instances without 236,779 fill and 3,948 tap cells, 9 macros | closure-1, final.odb | |
-| scan chains | longest at most 1.02 x mean | 887 x 7 and 886, 4 lockup latches | closure-1, flow/check_targets.tcl | closed |
-| power at the workload | reported | 75.2 mW | closure-1, signoff power | |
-| static IR drop | 3% per rail | 1.24% VDD, 1.18% VSS | closure-1, signoff ir | closed |
-| DRC, LVS, routing | no marker | 0 violations, passed | closure-1, signoff drc, lvs, routing | closed |
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +4.9 ps (functional), +4,699 ps (shift) | release-1, signoff slack | closed |
+| hold at SS and FF, both modes | WNS >= 0 | +18.4 / +4.3 ps functional, +18.4 / +4.3 ps shift | release-1, signoff slack | closed |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation at either corner | release-1, signoff electrical | closed |
+| clock pin slew at TT | 60 ps | 38.4 ps, 0 of 7,104 pins over | release-1, signoff clocks | closed |
+| smp_clk insertion delay at SS | 350 ps | 298.4 ps, mean 281.5 ps (plan 300 ps) | release-1, flow/check_clocks.tcl | closed |
+| skew among balanced sinks | 80 ps | 39.0 ps (plan 60 ps) | release-1, flow/check_clocks.tcl | closed |
+| scheduled offsets | 120 ps | -92.3 to -107.4 ps (3 read clocks) | release-1, flow/check_clocks.tcl, doc/skew_schedule.rst | closed |
+| sample latency | at most 16 cycles | 15 cycles | release-1, signoff bench | closed |
+| throughput | 4 samples per cycle | 4.000 | release-1, signoff bench | closed |
+| hold buffers | 8% of cell area | 1.79% (2,415 buffers, 176.1 um2) | release-1, doc/hold_buffers.rst | closed |
+| SLVT share | 35% of instances | 14.5% (11,023 of 75,962) | release-1, flow/check_area.tcl | closed |
+| die area | at most 21,840 um2 | 21,837 um2 (230.418 x 94.770 um) | release-1, signoff goals | closed |
+| placed standard cells | reported | 75,962 instances without 237,150 fill and 3,948 tap cells, 9 macros | release-1, final.def | |
+| scan chains | longest at most 1.02 x mean | 887 x 7 and 886, 4 lockup latches | release-1, flow/check_targets.tcl | closed |
+| power at the workload | reported | 75.4 mW | release-1, signoff power | |
+| static IR drop | 3% per rail | 1.31% VDD, 1.25% VSS | release-1, signoff ir | closed |
+| DRC, LVS, routing | no marker | 0 violations, passed | release-1, signoff drc, lvs, routing | closed |
 
 The figures of the SRAM macros rest on their typical-only timing views and
 are estimates.
@@ -122,28 +125,31 @@ lists every run):
 - closure-1 (runs/clock_tree_closure.rst, closure_setup.rst,
   closure_hold.rst, scan_balance.rst): the early read clocks of coefficient
   sets 1 to 3, the saturation from the top two bits and the LMS sums in
-  12-bit blocks closed setup (coefficient write data +30.2 ps, LMS
-  gradient sums +22.1 ps in `make loops`). The clock muxes held by their
-  ports cut the path from port to mux output from 82 to 27 ps. The flow
-  constraints time both modes, and two routed ECO rounds closed hold.
-- The clock slew at TT is the one open sign-off item. Route-1 (default
-  leaf clusters) and closure-1 (clusters of 30 sinks within 35 um) both
-  missed it, so two attempts are recorded. A split of the long leaves has
-  not been run.
-- The write clocks of coefficient sets 0 and 1 are the earliest balanced
-  sinks, about 18 and 21 ps before the mean, which the plan's review asks to
-  avoid (doc/design_review.rst, R2-1). Setup closed regardless.
+  12-bit blocks closed setup. The clock muxes held by their ports cut the
+  path from port to mux output from 82 to 27 ps. The flow constraints time
+  both modes, and two routed ECO rounds closed hold. Its sign-off run left
+  the clock slew at TT open (78.6 ps on 22 of 7,104 pins).
+- The clock slew came from macro clock pins hung on register leaves
+  (runs/clock_tree_closure.rst, section "Clock pin slew"). Route-1 (default
+  leaf clusters) and closure-1 (clusters of 30 sinks within 35 um) missed
+  it; the third attempt gives each macro clock pin a buffer of its own and
+  splits leaves over an estimated 35 ps at SS. Release-1 measured 38.4 ps
+  at TT.
+- release-1 (runs/release_1.0.rst): the whole flow from a clean checkout of
+  9493593 in 142 minutes; global route ended at -44.7 ps of setup on its
+  estimates, detailed routing at -14.8 ps on extracted parasitics, and the
+  two routed ECO rounds at +4.9 ps of setup and +4.3 ps of hold.
+- The write clocks of coefficient sets 1 and 0 are the earliest balanced
+  sinks, 22.2 and 19.4 ps before the mean (release-1, check_clocks.rpt),
+  which the plan's review asks to avoid (doc/design_review.rst, R2-1).
+  Setup closed regardless.
 - `make views` wrote the abstract LEF, both netlists, the SS and FF SPEF,
   the SDC of each mode and a Liberty view for each mode and corner, each in
   its own session (doc/integration.rst).
-- The stages of closure-1 up to global route were built before the
-  functional exception through the lockup latches took its final form, and
-  the ECO script changed during the run, so `make` from the current files
-  builds those stages again. A `make signoff` from a clean checkout of the
-  current commit has not been run.
-- In closure-1's sign-off run the bench (18 runs), coverage, mutants and
-  gate-level simulation (24 runs) passed. The test work added the reset
-  matrix and tests for the earlier mutant survivors (doc/test_plan.rst).
+- In release-1's sign-off run the bench (18 runs), coverage (99.5% of
+  lines, 99.0% of branches), mutants and gate-level simulation (24 runs)
+  passed. The test work added the reset matrix and tests for the earlier
+  mutant survivors (doc/test_plan.rst).
 - A ring reset while smp_clk is stopped can lose a coefficient write without
   an error (specification, section 8.4). The bench run `test=held_stopped`
   shows it and is a listed miss, outside the sign-off bench list.

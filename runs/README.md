@@ -33,8 +33,15 @@ area that the placer reports.
 | closure-1 route | 6b22f91 | 3 | detailed route | -1.95 | about 0 | -16.3 | 0 | 0 router | 12,391 (60.6%) | closure_setup.rst |
 | closure-1 eco | 76b1ab8 | 3 | routed ECO round 1 (a first try at 6b22f91 stopped with DRT-0206) | +4.5 | 0 | -4.7 | 0 | 0 router | 12,421.6 (60.7%) | closure_hold.rst |
 | closure-1 eco2 | b18d81d | 3 | routed ECO round 2 (a first try crashed in setup repair), fill, GDS, views, sign-off | +4.5 | 0 | +0.3 (shift, FF) | 0 | 0 router, 0 DRC | 12,425.2 (60.8%) | closure_hold.rst |
+| xs | 9493593 (flow), closure-1 placement | 3 | clock tree and global route with macro pins on their own buffers and long leaves split (outside make) | -44.7 (global route) | -0.282 | +1.8 | 0 | not routed | 12,389 (60.6%) | clock_tree_closure.rst |
+| release-1 place | 9493593 | 3 | placement (clean checkout, `make signoff`) | -5.1 | -0.017 | -9.5 | not routed | not routed | 12,048 (58.9%) | release_1.0.rst |
+| release-1 cts | 9493593 | 3 | clock tree, macro pins on own buffers, 4 leaves split | -1.94 | -0.004 | +3.2 | not routed | not routed | 12,332 | clock_tree_closure.rst |
+| release-1 grt | 9493593 | 3 | global route | -44.7 | -0.282 | +1.8 | 0 | | 12,389 (60.6%) | release_1.0.rst |
+| release-1 route | 9493593 | 3 | detailed route | -14.8 | -0.055 | -15.2 | 0 | 0 router | 12,389 (60.6%) | release_1.0.rst |
+| release-1 eco | 9493593 | 3 | routed ECO round 1 | +4.9 | 0 | +1.6 | 0 | 0 router | 12,411.7 (60.7%) | release_1.0.rst |
+| release-1 eco2 | 9493593 | 3 | routed ECO round 2, macro clocks (0 pins moved), fill, GDS, views, sign-off | +4.9 | 0 | +4.3 (both modes, FF) | 0 | 0 router, 0 DRC | 12,413.7 (60.7%) | release_1.0.rst |
 
-The layout picture of place-3 is place.png, and that of closure-1 is final.png
+The layout picture of place-3 is place.png, and that of release-1 is final.png
 (`make image-final`, resized to 1400 pixels with ImageMagick's convert).
 place_units.png shows closure-1's placement (5_place.def) with the cells
 coloured by unit, made by `make place-units RUN_NAME=closure-1`. Synthesis
@@ -42,8 +49,8 @@ flattens the hierarchy, so only registers keep a unit's name (7,126 of
 72,808 cells). Every other cell takes the unit of the nearest named cell in
 the netlist, and 306 cells reach none.
 Slack after the clock tree is with propagated clocks; the figures of
-route-1 and of closure-1's last row are the sign-off run's, on its own
-extraction. Closure-1's sign-off run used the configuration of 2d1eee7.
+route-1 and of the last rows of closure-1 and release-1 are the sign-off
+run's, on its own extraction. Closure-1's sign-off run used the configuration of 2d1eee7.
 The stages of closure-1 up to global route were built with the lockup
 latches' functional paths cut; 6b22f91 and 337af98 bounded them and
 disabled the latch's D to Q arc, so `make` would build those stages again
