@@ -55,7 +55,7 @@ The own checks gave XPROP PASS, SCAN PASS (8 chains, 0 wrong bits, 0 X),
 and "all targets met" from flow/check_targets.tcl, flow/check_clocks.tcl
 and flow/check_area.tcl.
 
-2 Run release-1b on the release commit
+2 Run release-1b on commit 33915f7
 ======================================
 
 Commit 33915f7 removed the pending row and regenerated the skew schedule and
@@ -67,7 +67,19 @@ and the own checks again:
 
 .. code-block:: text
 
-   RELEASE1B_VERDICT
+   SIGNOFF PASS dorsten_acq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   XPROP PASS
+   SCAN PASS
+   check_targets: all targets met
+   check_clocks: all targets met
+   check_area: all targets met
+
+``make signoff`` exited 0 after 28.7 minutes. The not-applicable checks
+give their reasons in the run: lock found no locked originals beside the
+clone, frozen and rebuilt have nothing listed in the configuration, the kit
+has no antenna rules, and no macro is a hardened block (levels).
+runs/signoff.csv still holds closure-1's figures, and the record check
+found release-1's within 2% of them (19 of 19 items).
 
 3 Figures against the README
 ============================
