@@ -81,7 +81,20 @@ has no antenna rules, and no macro is a hardened block (levels).
 runs/signoff.csv still holds closure-1's figures, and the record check
 found release-1's within 2% of them (19 of 19 items).
 
-3 Figures against the README
+3 Release bars
+==============
+
+``signoff run signoff/dorsten_acq.toml --release -j 6 --out build/release``
+on the same clone of 33915f7 and the same build, with nothing on the
+pending list, in 26.7 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dorsten_acq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its report.json gives the verdict PASS with the release flag set.
+
+4 Figures against the README
 ============================
 
 The README's targets table holds release-1's figures, and this run gave
@@ -106,7 +119,7 @@ The insertion delay (298.4 ps latest, 281.5 ps mean, 39.0 ps skew at SS)
 and the offsets (-92.3 to -107.4 ps) are flow/check_clocks.tcl's on the
 same database.
 
-4 Observations
+5 Observations
 ==============
 
 - Global route ended 44.7 ps short of setup on its own estimates, after its
@@ -122,3 +135,6 @@ same database.
   slew at SS (coefficient set 3) on extracted parasitics. The sign-off
   clock slew item counts the 7,104 register and latch clock pins, not the
   14 macro clock pins.
+- ``make clock-path`` on the final database printed scan_clk paths rather
+  than the smp_clk clock path of its latest register, since the flow
+  constraints hold both modes; its output was not used in these records.

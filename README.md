@@ -13,20 +13,21 @@ nine SRAM macros.
 
 ![Routed block](runs/final.png)
 
-The block is **signed off**: run release-1, `make signoff` from a clean
+The block is **signed off**. Run release-1, `make signoff` from a clean
 checkout of commit 9493593, built every stage from synthesis to GDS and the
-hand-off views, and the whole sign-off run then found one item open, a row
-on signoff/pending under which nothing failed any more (the clock slew at
-TT, which it measured at 38.4 ps against the limit of 60 ps). Commit 33915f7
-removed that row; it and 9493593 differ only in documents, run records and
-the pending list, so `make signoff` on a clean checkout of 33915f7 with
-release-1's build folder rebuilt no stage (every content stamp matched) and
-gave SIGNOFF PASS. The project's own checks passed in both runs.
-runs/release_1.0.rst records both runs and `signoff run --release`. The RTL
-was frozen at commit 78864bc (runs/freeze.rst). Two changes after the
-freeze, the coefficient saturation (5adcfb7) and the LMS sum blocks
-(f7c823c), give route-1's loop report as their reason
-(runs/closure_setup.rst), and the outline stayed that of the freeze.
+hand-off views; its whole sign-off run ended in SIGNOFF FAIL on one item
+alone, the row on signoff/pending under which nothing failed any more (the
+clock slew at TT, measured at 38.4 ps against the limit of 60 ps). Commit
+33915f7 removed that row; it and 9493593 differ only in documents, run
+records and the pending list, so `make signoff` on a clean checkout of
+33915f7 with release-1's build folder rebuilt no stage (every content stamp
+matched) and gave SIGNOFF PASS. The commits after it change documents and
+records only. The project's own checks passed in both runs.
+runs/release_1.0.rst records both runs and `signoff run --release`, which
+also gave SIGNOFF PASS. The RTL was frozen at commit 78864bc
+(runs/freeze.rst). Two changes after the freeze, the coefficient saturation
+(5adcfb7) and the LMS sum blocks (f7c823c), give route-1's loop report as
+their reason (runs/closure_setup.rst), and the outline stayed that of the freeze.
 
 ## Targets
 
