@@ -146,7 +146,9 @@ Address  Name          Type  Reset    Fields
 0x02     SET_SELECT    RW    0x0000   [5:0] active coefficient set
 0x03     TRIG_LEVEL    RW    0x0000   [11:0] level L, signed, output LSB
 0x04     TRIG_HYST     RW    0x0010   [11:0] hysteresis H, unsigned, output LSB
-0x05     LMS_STEP      RW    0x0008   [3:0] step: larger is slower
+0x05     LMS_STEP      RW    0x0025   [3:0] step s: larger is slower,
+                                      [6:4] snapshots k: K = 2^min(k, 4)
+                                      snapshots per update
 0x06     OFFSET0       RW    0x0000   [11:0] offset of phase 0, signed, output LSB
 0x07     OFFSET_LIMIT  RW    0x0040   [10:0] offset clamp and skip limit, output LSB
 0x08     REQ_CMD       RW    0x0000   [15] write, [13:12] target, [11:10] phase,
@@ -179,15 +181,17 @@ REQ_RDATA. One request may be outstanding. The targets are listed below.
 ======  ===============  ========  ===========  =================================
 Target  Memory           Address   Data bits    Access
 ======  ===============  ========  ===========  =================================
-0       coefficient set  0 to 63   12 TAPS-1:0  read, write; phase selects memory
+0       coefficient set  0 to 63   62:0         read, write; phase selects memory
 1       phase table      0 to 31   45:0         read, write
 2       snapshot         0 to 255  31:0         read; phase selects memory
 3       status           0 to 7    15:0         read; write to 1 clears flags
 ======  ===============  ========  ===========  =================================
 
 A coefficient word holds the set format of the block specification (section
-3.1). Bits above 12 TAPS - 1 of a coefficient write are ignored, and they read
-back as 0.
+4.4), with the integer taps in bits 35:0 and their fractions in bits 62:36.
+A write sets the fractions as well as the integer taps, so a host that writes
+zeros above bit 35 clears them, and a read returns them. Bit 63 of a write is
+ignored and reads back as 0.
 
 The status words are listed below.
 

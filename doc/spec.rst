@@ -124,11 +124,12 @@ needs three valid input cycles. ``ov`` is used by the snapshot fill only.
 4 Background LMS estimator
 ==========================
 
-4.1 Error
----------
+4.1 Stored error
+----------------
 
 The error of corrected sample ``n`` is twice its distance from the mean of its
-two neighbours, kept at full width:
+two neighbours. It is stored in the snapshot for readback only and takes no
+part in the update:
 
 .. code-block:: text
 
@@ -137,26 +138,33 @@ two neighbours, kept at full width:
 4.2 Pass schedule
 -----------------
 
-The estimator works in passes. Each pass fills four snapshot memories, reads
-them back to form the gradients, and updates the taps of phases 1 to 3 and
-their offsets. Phase 0 is the reference and is never adapted. A pass starts
-when lms_enable and coef_enable are both 1 and no ring request to a snapshot or
-coefficient memory is waiting. It latches SET_SELECT as the set that it updates.
+The estimator works in passes. A pass fills the four snapshot memories and
+reads them back to add their statistics to the sums of section 4.3, K times
+over, and then updates the taps of phases 1 to 3 and their offsets once from
+the sums of all K snapshots. K is 2 to the power of LMS_STEP.snapshots, and
+values of that field above 4 are used as 4, so K is 1, 2, 4, 8 or 16. Phase 0
+is the reference and is never adapted. A pass starts when lms_enable and
+coef_enable are both 1 and no ring request to a snapshot or coefficient memory
+is waiting. It latches SET_SELECT as the set that it updates, and
+LMS_STEP.snapshots as its K.
 
-The states of a pass are listed below.
+Each of the K snapshots goes through the two states below, and the last one
+also issues the update.
 
 =========  =======================================================  ===========
 State      Work                                                     Cycles
 =========  =======================================================  ===========
 FILL       store 256 consecutive eligible cycles, address 0 to 255  256 or more
-GRADIENT   read the snapshots back and accumulate the sums           fixed
-UPDATE     one read, add and write-back of the set, offsets         fixed
+GRADIENT   read the snapshot back and add to the sums, then, after  300 from
+           the K-th snapshot only, update the set and the offsets   the last
+                                                                    stored cycle
 =========  =======================================================  ===========
 
 Cycle ``m`` is eligible for the fill when ``u[m]``, ``u[m+1]`` and not
-``ov[m]`` all hold. An ineligible cycle restarts the fill at address 0, so the
-256 stored cycles are always consecutive. Snapshot memory ``p`` stores at
-address ``a`` the word of phase ``p`` of the ``a``-th stored cycle:
+``ov[m]`` all hold. An ineligible cycle restarts the fill of that snapshot at
+address 0, so the 256 stored cycles of a snapshot are always consecutive.
+Snapshot memory ``p`` stores at address ``a`` the word of phase ``p`` of the
+``a``-th stored cycle:
 
 =========  ====  ==========================================
 Bits       Size  Content
@@ -166,107 +174,154 @@ Bits       Size  Content
 [31:22]    10    error, sat_10(e >>> 2), for readback only
 =========  ====  ==========================================
 
-Let ``m_f`` be the last cycle that the fill stored. The gradient and update
-take a fixed time, and the new taps and offsets apply exactly from the
-corrected samples of cycle ``m_f + 300``: every earlier cycle is filtered with
-the old ones. The next pass's fill can store cycles from ``m_f + 300`` on, so
-it sees only samples filtered with the new taps. The first fill after
-lms_enable rises starts with the first eligible cycle after the change reaches
-the smp_clk side.
+Let ``m_f`` be the last cycle that a fill stored. The next fill of the same
+pass, or the first fill of the next pass, can store cycles from ``m_f + 300``
+on. After the K-th fill the new taps and offsets apply exactly from the
+corrected samples of cycle ``m_f + 300``, and every earlier cycle is filtered
+with the old ones, so every snapshot of a pass sees the same taps. The first
+fill after lms_enable rises starts with the first eligible cycle after the
+change reaches the smp_clk side.
 
-4.3 Gradient
-------------
+4.3 Statistics
+--------------
 
-The gradient is computed from the corrected samples of the snapshot, so that
-the error is taken at full width and the sums vanish when the corrected phases
-match. Let ``Y(i)`` be the corrected sample at stream position ``i = 4a + k``
-of the snapshot. For each phase ``p``, tap ``j`` and snapshot cycle ``a = 1 ..
-254``, with ``n = 4a + p``:
+Every sum is formed from the corrected samples of the snapshot. Let ``Y(i)``
+be the corrected sample at stream position ``i = 4a + q`` of one snapshot. For
+each phase ``p``, snapshot cycle ``a = 1 .. 254`` and ``n = 4a + p``, the sums
+below are added over the K snapshots of the pass, starting from 0:
 
 .. code-block:: text
 
-   E      = 2 Y(n) - Y(n-1) - Y(n+1)
-   G[p][j] += E * Y(n + j - h)           34-bit signed accumulator
-   S[p]    += E                          22-bit signed accumulator
+   d(n)  = Y(n+1) - Y(n-1)
+   P[p] += Y(n) * Y(n)          power             phases 0 to 3   34-bit unsigned
+   A[p] += Y(n) * d(n)          asymmetry         phases 1 to 3   36-bit signed
+   D[p] += d(n) * d(n)          difference power  phases 1 to 3   36-bit unsigned
+   M[p] += Y(n)                 mean              phases 0 to 3   24-bit signed
 
-The sums use the corrected sample at each tap position, not the raw one. With
-the raw sample, a phase with gain error g is driven to a corrected gain of
-1/g rather than 1, because its tap then settles where ``c g^2 = 1``.
+The widths hold the exact sums for K up to 16. At the matched state, for any
+stationary input that is not locked to the sample clock, P[p] equals P[0],
+A[p] is 0 and M[p] equals M[0] within the spread of a finite snapshot. A phase
+whose gain is high has P[p] above P[0]. A phase that samples late has A[p]
+above 0, because its sample leans towards the next one.
 
 Each sum is a loop through one register, which clock skew cannot help, so the
-add is cut into blocks. A gradient sum is held in blocks of 12, 12 and 10 bits
-and an error sum in two blocks of 11 bits. In every cycle each block adds its
-slice of the operand and the carry that the block below registered in the
+add is cut into blocks of at most 12 bits (34 bits as 12, 12 and 10, 36 bits
+as three blocks of 12, 24 bits as two of 12). In every cycle each block adds
+its slice of the operand and the carry that the block below registered in the
 previous cycle, and all blocks of a sum share one clock gate. After the last
-operand the blocks add zeros until no carry is left, one cycle per block
-boundary. The gradient sums are therefore complete two cycles after their last
-operand and the error sums one cycle after, and the update reads them only
-then. The values are the exact 34-bit and 22-bit sums given above.
+operand of a snapshot the blocks add zeros until no carry is left, one cycle
+per block boundary, so the sums are complete two cycles after their last
+operand, and the update reads them only then. The values are the exact sums
+given above.
 
 4.4 Update
 ----------
 
-For phases ``p = 1..3`` the update subtracts the difference of the phase's sum
-from phase 0's same sum, so that a matched converter gives no update for any
-stationary input that is not locked to the sample clock:
+A tap is held to 2^-9 of a code. The integer part ``c`` is the 12-bit tap of
+section 3.1, and the fraction ``f`` (9 bits, unsigned) lives in the spare bits
+of the set word, so the tap value is ``T = 512 c + f``, a 21-bit signed
+number. The filter uses the integer part only. The set word is laid out as
+listed below.
+
+=========  ====  ==================================================
+Bits       Size  Content
+=========  ====  ==================================================
+[11:0]     12    integer part of tap 0
+[23:12]    12    integer part of tap 1 (the centre tap)
+[35:24]    12    integer part of tap 2
+[44:36]    9     fraction of tap 0
+[53:45]    9     fraction of tap 1
+[62:54]    9     fraction of tap 2
+[63]       1     0, written 0 by every update and by the ring
+=========  ====  ==================================================
+
+The fractions take 27 of the 28 spare bits, so revision 2.0 supports TAPS = 3
+only.
+
+The steps are normalised by leading ones. ``lead(v)`` is the position of the
+highest 1 of a positive ``v`` (``floor(log2 v)``) and 0 for ``v = 0``.
+``clamp21(v)`` clamps ``v`` to ``-(2^20 - 1) .. 2^20 - 1``, and ``sat21(v)``
+clamps it to ``-2^20 .. 2^20 - 1``. With ``s = LMS_STEP.step`` and
+``k = min(LMS_STEP.snapshots, 4)`` the update of phase ``p = 1..3`` is:
 
 .. code-block:: text
 
-   step  = LMS_STEP
-   d     = G[p][j] - G[0][j]
-   t     = sat_12(rne(d, step + GRAD_SHIFT))
-   c_p[j] <= sat_12(c_p[j] - t)
+   Lp  = lead(P[0])
+   gs  = max(Lp + s - GAIN_SHIFT, 0)
+   ug  = clamp21(rne(P[p] - P[0], gs))                gain step, 2^-9 code
 
-   do    = S[p] - S[0]
-   if |do >>> 9| <= OFFSET_LIMIT:
-       o_p <= clamp(o_p - rne(do, step + OFFSET_SHIFT), -OFFSET_LIMIT, OFFSET_LIMIT)
+   Ld  = max(lead(D[p]), Lp - DIFF_CAP)
+   ts  = max(Ld + s - TIMING_SHIFT, 0)
+   ut  = clamp21(rne(A[p], ts))                       timing step, 2^-9 code
 
-``GRAD_SHIFT`` is 16 and ``OFFSET_SHIFT`` is 2, both constants of the design
-package. ``do >>> 9`` is the mean error difference in output LSB. A pass whose
-mean difference of a phase exceeds OFFSET_LIMIT leaves that phase's offset
-alone and sets the status flag offset_skipped, because an input tone locked to
-a quarter or half of the sample rate looks like an offset and would otherwise
-be removed. Phase 0's offset (OFFSET0) anchors the common offset.
+   T[1] <= sat21(T[1] - ug)
+   T[0] <= sat21(T[0] + ut)
+   T[2] <= sat21(T[2] - ut)
+
+   dm  = M[p] - M[0]
+   if |dm >>> (8 + k)| <= OFFSET_LIMIT:
+       o_p <= clamp(o_p - rne(dm, 8 + k + OFFSET_SHIFT), -OFFSET_LIMIT, OFFSET_LIMIT)
+
+GAIN_SHIFT (18), TIMING_SHIFT (19), DIFF_CAP (6) and OFFSET_SHIFT (1) are
+constants of the design package. ``(P[p] - P[0]) / 2^Lp`` is between one and
+two times the relative power difference, which is twice the gain error, so
+``ug`` removes between ``2^-s`` and ``2^(1-s)`` of the gain error per update.
+``A[p] / D[p]`` is the change of the outer-tap pair that cancels the phase's
+timing error at the input's frequency, so ``ut`` removes the same share of the
+timing error. D falls towards DC and towards fs/2, and DIFF_CAP limits the
+timing step where D is below 1/64 of P[0], so that noise near fs/2 is not
+amplified. The outer taps move as an antisymmetric pair and their sum, the
+symmetric part that a bandwidth correction loaded over the ring sets, is left
+alone. ``dm >>> (8 + k)`` is the mean difference in output LSB within 1%
+(each snapshot adds 254 samples, not 256). A pass whose mean difference of a
+phase exceeds OFFSET_LIMIT leaves that phase's offset alone and sets the
+status flag offset_skipped, because an input tone locked to a quarter or half
+of the sample rate looks like an offset. Phase 0's offset (OFFSET0) anchors
+the common offset.
 
 The taps of all three phases are written in one cycle: the coefficient memory
-of each phase is read at edge N, the update is added with 12-bit saturation,
-and the word is written at edge N+1. The 13-bit difference of the two 12-bit
-words cannot wrap, so it is out of range exactly when its two top bits differ,
-and its sign bit then selects 0x7ff or 0x800. The saturated word goes to the
-memory's write data through one mux and to the FIR tap registers, and nothing
-else lies between the add and the filter. An assertion holds each write to
-exactly one cycle after its read. A later update of the same set comes a whole
-pass later.
+of each phase is read at edge N, the step is added, and the word is written
+at edge N+1. The steps are formed before the read, so the read, add and
+write-back stay in one cycle. Each tap's integer sum is formed twice, for both
+carries out of the 9-bit fraction sum, and the carry only selects one of them.
+The 13-bit integer sum cannot wrap, so it is out of range exactly when its two
+top bits differ, and its sign bit then selects 0x7ff with fraction 0x1ff or
+0x800 with fraction 0. The word goes to the memory's write data through one
+mux, and its integer parts go to the FIR tap registers. An assertion holds
+each write to exactly one cycle after its read. A later update of the same set
+comes a whole pass later.
 
 4.5 Abort and interaction with the ring
 ---------------------------------------
 
 A pass ends without an update (status flag pass_aborted) when SET_SELECT
-changes, lms_enable or coef_enable falls, or smp_rst_n is asserted. A ring
-request to a snapshot or coefficient memory that arrives during FILL cancels
-the fill without an update. The request is then served, and the next fill
-starts after it. A cancelled fill does not set pass_aborted, because only the
-host's own request stopped it. A request that arrives during GRADIENT or UPDATE
-waits for the pass to end, which is at most 300 smp_clk cycles.
+changes, lms_enable or coef_enable falls, or smp_rst_n is asserted, in any of
+its K snapshots. A ring request to a snapshot or coefficient memory that
+arrives during a FILL cancels the pass without an update. The request is then
+served, and the next pass starts after it from the first of its K snapshots.
+A cancelled pass does not set pass_aborted, because only the host's own
+request stopped it. A request that arrives during GRADIENT waits for that
+GRADIENT to end, which is at most 300 smp_clk cycles, and then cancels the
+pass in the same way unless that GRADIENT was the pass's last. The pass count
+in the status word counts updates.
+
+A ring write of a set word writes all 64 bits, so it sets the fractions as
+well as the integer taps, and the FIR tap registers of the active set take the
+integer parts. A host that writes only the integer taps, with zeros above bit
+35, clears the fractions. A ring read returns the whole word with the
+fractions.
 
 4.6 Limitations
 ---------------
 
-The estimator has known misses of the present gradient rule and of the
-three-tap filter, which are not fixed. Full-scale tones from about 1.55 to 2.45
-GHz make the image of mismatched converters grow instead of shrink, and many
-full-scale tones above 1.1 GHz move the taps of matched converters, at 2.4 and
-2.45 GHz until the image exceeds the tone. A full-scale tone at fs/4 drives the
-taps to the limit. White noise moves the matched taps by up to 348 codes, and
-after 1000 passes at step 8 the image of a probe tone is -3 dBc. Updates are
-whole codes, so the loops stall short of the target (about -50 to -60 dBc on
-full-scale tones up to 1.1 GHz at step 8), and full-scale tones near 1.1 GHz
-move the offsets by up to 16 LSB. Three taps correct a timing skew through a
-first-order delay only, and with rounded first-order taps the skew image of the
-modelled front end is still -58 dBc at 1.1 GHz and is hardly reduced from 2 GHz
-up. The estimator should be frozen (lms_enable = 0) for inputs above 1.1 GHz,
-at fs/4 and for broadband noise. Section 10 gives the runs behind these
-figures.
+A tone at a multiple of fs/8 (fs/4 included) makes the per-phase statistics
+differ as a mismatch would, so the estimator cannot tell the two apart and
+must be frozen (lms_enable = 0) while such a tone is present. Second-order
+statistics at lags of one sample give three conditions per phase for gain and
+timing, so a bandwidth mismatch is measured by the host and loaded as a set,
+and the estimator tracks gain, timing and offset around it. Three taps
+correct a skew through a first-order delay only, so the skew image left by
+the taps grows with frequency (section 10).
 
 5 Fine trigger
 ==============

@@ -163,63 +163,147 @@ package dorsten_model_pkg;
     return sign_extend(64'(word[31:22]), 10);
   endfunction
 
-  // One LMS pass
-  //
-  // Phase 0 taps and offsets[0] are copied through unchanged. skipped[p] is set
-  // for each phase 1 to 3 whose offset was left alone by the limit.
-  function automatic void lms_pass(input snapshot_t snapshot, input phase_taps_t taps,
-                                   input phase_values_t offsets, input int step,
-                                   input int offset_limit, output phase_taps_t new_taps,
-                                   output phase_values_t new_offsets,
-                                   output logic [PHASES-1:0] skipped);
-    longint grad [PHASES][TAPS];
-    longint error_sum [PHASES];
-    int stream [PHASES*SNAP_DEPTH];
+  // Pass sums, exact (phase 0 asym and diff unused)
+  typedef struct {
+    longint power [PHASES];
+    longint asym [PHASES];
+    longint diff [PHASES];
+    longint mean [PHASES];
+  } lms_sums_t;
 
-    // Corrected stream
+  typedef logic [SET_W-1:0] phase_words_t [PHASES];
+
+  // Snapshots per update, K
+  function automatic int lms_snapshots(input int snapshots_field);
+    int field;
+    field = (snapshots_field > SNAPSHOTS_LOG_MAX) ? SNAPSHOTS_LOG_MAX : snapshots_field;
+    return 1 << field;
+  endfunction
+
+  function automatic void lms_sums_clear(output lms_sums_t sums);
+    foreach (sums.power[p]) begin
+      sums.power[p] = 0;
+      sums.asym[p] = 0;
+      sums.diff[p] = 0;
+      sums.mean[p] = 0;
+    end
+  endfunction
+
+  // Add one snapshot to the sums
+  function automatic void lms_accumulate(input snapshot_t snapshot, inout lms_sums_t sums);
+    longint stream [PHASES*SNAP_DEPTH];
+
     for (int a = 0; a < SNAP_DEPTH; a++)
       for (int k = 0; k < PHASES; k++)
-        stream[PHASES*a + k] = snapshot_y(snapshot[k][a]);
+        stream[PHASES*a + k] = longint'(snapshot_y(snapshot[k][a]));
 
-    // Sums
-    foreach (grad[p, j])
-      grad[p][j] = 0;
-    foreach (error_sum[p])
-      error_sum[p] = 0;
     for (int a = 1; a <= SNAP_DEPTH - 2; a++) begin
       for (int p = 0; p < PHASES; p++) begin
         int n;
-        longint error;
+        longint difference;
         n = PHASES*a + p;
-        error = longint'(lms_error(stream[n-1], stream[n], stream[n+1]));
-        for (int j = 0; j < TAPS; j++)
-          grad[p][j] += error * stream[n + j - HALF_TAPS];
-        error_sum[p] += error;
+        difference = stream[n+1] - stream[n-1];
+        sums.power[p] += stream[n] * stream[n];
+        sums.mean[p] += stream[n];
+        if (p != 0) begin
+          sums.asym[p] += stream[n] * difference;
+          sums.diff[p] += difference * difference;
+        end
       end
     end
+  endfunction
 
-    // Tap update
-    new_taps = taps;
-    for (int p = 1; p < PHASES; p++) begin
-      for (int j = 0; j < TAPS; j++) begin
-        longint t;
-        t = sat(rne(grad[p][j] - grad[0][j], step + GRAD_SHIFT), COEF_W);
-        new_taps[p][j] = int'(sat(longint'(taps[p][j]) - t, COEF_W));
-      end
-    end
+  // Position of the leading one, 0 for 0
+  function automatic int lead(input longint value);
+    int position;
+    position = 0;
+    for (int i = 0; i < 63; i++)
+      if (value >= (longint'(1) <<< i))
+        position = i;
+    return position;
+  endfunction
 
-    // Offset update
+  // Fraction of tap j
+  function automatic int set_fraction(input logic [SET_W-1:0] word, input int j);
+    return int'(word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W]);
+  endfunction
+
+  // Tap j with its fraction, in 2^-TAP_FRAC_W code
+  function automatic longint set_tap(input logic [SET_W-1:0] word, input int j);
+    longint integer_part;
+    integer_part = longint'(sign_extend(64'(word[COEF_W*j +: COEF_W]), COEF_W));
+    return (integer_part <<< TAP_FRAC_W) + longint'(set_fraction(word, j));
+  endfunction
+
+  // Store tap j with its fraction
+  function automatic void set_tap_store(inout logic [SET_W-1:0] word, input int j,
+                                        input longint value);
+    logic [TAP_W-1:0] bits;
+    bits = TAP_W'(value);
+    word[COEF_W*j +: COEF_W] = bits[TAP_W-1 -: COEF_W];
+    word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W] = bits[TAP_FRAC_W-1:0];
+  endfunction
+
+  // One update from the sums of K snapshots
+  //
+  // Phase 0 word and offsets[0] are copied through unchanged. skipped[p] is set
+  // for each phase 1 to 3 whose offset was left alone by the limit.
+  function automatic void lms_update(input lms_sums_t sums, input phase_words_t words,
+                                     input phase_values_t offsets, input int step,
+                                     input int snapshots_field, input int offset_limit,
+                                     output phase_words_t new_words,
+                                     output phase_values_t new_offsets,
+                                     output logic [PHASES-1:0] skipped);
+    longint tap_limit;
+    int k;
+    int lead_power;
+    int gain_shift;
+
+    tap_limit = (longint'(1) <<< (TAP_W - 1)) - 1;
+    k = (snapshots_field > SNAPSHOTS_LOG_MAX) ? SNAPSHOTS_LOG_MAX : snapshots_field;
+    lead_power = lead(sums.power[0]);
+    gain_shift = lead_power + step - GAIN_SHIFT;
+    if (gain_shift < 0)
+      gain_shift = 0;
+
+    new_words = words;
     new_offsets = offsets;
     skipped = '0;
     for (int p = 1; p < PHASES; p++) begin
-      longint difference;
-      longint mean;
-      difference = error_sum[p] - error_sum[0];
-      mean = difference >>> 9;
-      if (mean < 0)
-        mean = -mean;
-      if (mean <= longint'(offset_limit))
-        new_offsets[p] = int'(clamp(longint'(offsets[p]) - rne(difference, step + OFFSET_SHIFT),
+      longint gain_step;
+      longint timing_step;
+      longint mean_difference;
+      longint mean_output;
+      int lead_diff;
+      int timing_shift;
+      logic [SET_W-1:0] word;
+
+      // Steps
+      gain_step = clamp(rne(sums.power[p] - sums.power[0], gain_shift), tap_limit);
+      lead_diff = lead(sums.diff[p]);
+      if (lead_diff < lead_power - DIFF_CAP)
+        lead_diff = lead_power - DIFF_CAP;
+      timing_shift = lead_diff + step - TIMING_SHIFT;
+      if (timing_shift < 0)
+        timing_shift = 0;
+      timing_step = clamp(rne(sums.asym[p], timing_shift), tap_limit);
+
+      // Taps
+      word = words[p];
+      set_tap_store(word, HALF_TAPS, sat(set_tap(words[p], HALF_TAPS) - gain_step, TAP_W));
+      set_tap_store(word, HALF_TAPS - 1, sat(set_tap(words[p], HALF_TAPS - 1) + timing_step, TAP_W));
+      set_tap_store(word, HALF_TAPS + 1, sat(set_tap(words[p], HALF_TAPS + 1) - timing_step, TAP_W));
+      word[SET_W-1:(COEF_W + TAP_FRAC_W)*TAPS] = '0;
+      new_words[p] = word;
+
+      // Offset
+      mean_difference = sums.mean[p] - sums.mean[0];
+      mean_output = mean_difference >>> (8 + k);
+      if (mean_output < 0)
+        mean_output = -mean_output;
+      if (mean_output <= longint'(offset_limit))
+        new_offsets[p] = int'(clamp(longint'(offsets[p])
+                                    - rne(mean_difference, 8 + k + OFFSET_SHIFT),
                                     longint'(offset_limit)));
       else
         skipped[p] = 1'b1;
@@ -239,7 +323,16 @@ package dorsten_model_pkg;
     return word;
   endfunction
 
-  // Unpack a set word
+  // Pack taps and fractions into a set word
+  function automatic logic [SET_W-1:0] pack_set_word(input taps_t taps, input int fractions [TAPS]);
+    logic [SET_W-1:0] word;
+    word = pack_set(taps);
+    foreach (fractions[j])
+      word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W] = fractions[j][TAP_FRAC_W-1:0];
+    return word;
+  endfunction
+
+  // Integer taps of a set word
   function automatic taps_t unpack_set(input logic [SET_W-1:0] word);
     taps_t taps;
     foreach (taps[j])

@@ -28,11 +28,18 @@ package dorsten_pkg;
   localparam int ENTRY_W    = 46;
 
   // LMS
-  localparam int GRAD_W       = 34;
-  localparam int ERRSUM_W     = 22;
-  localparam int GRAD_SHIFT   = 16;
-  localparam int OFFSET_SHIFT = 2;
-  localparam int UPDATE_DELAY = 300;
+  localparam int POWER_W       = 34;
+  localparam int ASYM_W        = 36;
+  localparam int DIFF_POWER_W  = 36;
+  localparam int MEAN_W        = 24;
+  localparam int TAP_FRAC_W    = 9;
+  localparam int TAP_W         = COEF_W + TAP_FRAC_W;
+  localparam int GAIN_SHIFT    = 18;
+  localparam int TIMING_SHIFT  = 19;
+  localparam int DIFF_CAP      = 6;
+  localparam int OFFSET_SHIFT  = 1;
+  localparam int SNAPSHOTS_LOG_MAX = 4;
+  localparam int UPDATE_DELAY  = 300;
 
   // Pipeline
   localparam int LATENCY      = 15;
@@ -43,7 +50,8 @@ package dorsten_pkg;
 
   // Ring register reset values
   localparam logic [11:0] TRIG_HYST_RESET    = 12'h010;
-  localparam logic [3:0]  LMS_STEP_RESET     = 4'h8;
+  localparam logic [3:0]  LMS_STEP_RESET     = 4'h5;
+  localparam logic [2:0]  LMS_SNAPSHOTS_RESET = 3'h2;
   localparam logic [10:0] OFFSET_LIMIT_RESET = 11'h040;
 
 endpackage

@@ -94,6 +94,21 @@ pending list, in 26.7 minutes:
 
 Its report.json gives the verdict PASS with the release flag set.
 
+3.1 Release 1.0 from an empty build folder
+-----------------------------------------
+
+Release 1.0 is commit a03a792, which differs from 9493593 only in
+documents, run records and the pending list. ``make signoff`` from a clean
+checkout of a03a792, with an empty build folder and the locked limits beside
+it, ended with the line below in 249 minutes, with the lock check included,
+and every own check passed. Its figures equal those of release-1 in section
+4 (setup +4.9 ps at SS, hold +4.3 ps at FF, clock slew 38.4 ps at TT,
+75.4 mW, IR drop 1.31%, 75,962 placed cells).
+
+.. code-block:: text
+
+   SIGNOFF PASS dorsten_acq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 4 Figures against the README
 ============================
 

@@ -13,26 +13,38 @@ nine SRAM macros.
 
 ![Routed block](runs/final.png)
 
-The block is **signed off**. Run release-1, `make signoff` from a clean
-checkout of commit 9493593, built every stage from synthesis to GDS and the
-hand-off views; its whole sign-off run ended in SIGNOFF FAIL on one item
-alone, the row on signoff/pending under which nothing failed any more (the
-clock slew at TT, measured at 38.4 ps against the limit of 60 ps). Commit
-33915f7 removed that row; it and 9493593 differ only in documents, run
-records and the pending list, so `make signoff` on a clean checkout of
-33915f7 with release-1's build folder rebuilt no stage (every content stamp
-matched) and gave SIGNOFF PASS. The commits after it change documents and
-records only. The project's own checks passed in both runs.
-runs/release_1.0.rst records both runs and `signoff run --release`, which
-also gave SIGNOFF PASS. The RTL was frozen at commit 78864bc
-(runs/freeze.rst). Two changes after the freeze, the coefficient saturation
-(5adcfb7) and the LMS sum blocks (f7c823c), give route-1's loop report as
-their reason (runs/closure_setup.rst), and the outline stayed that of the freeze.
+## Releases
+
+The releases of the block are listed below with the commit that builds each
+of them. A checkout of a release commit builds that release with `make
+signoff` into an empty build folder.
+
+| Release | Commit | Estimator | State |
+|---|---|---|---|
+| 1.0 | a03a792 | release 1.0 gradient rule (error times corrected sample) | signed off |
+| 2.0 | not yet cut | per-phase statistics with normalised steps and tap fractions (specification, section 4) | in work |
+
+Release 1.0 is commit a03a792. `make signoff` from a clean checkout of it,
+with an empty build folder and the locked limits beside it, gave
+`SIGNOFF PASS dorsten_acq: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels` with the lock check included, and every own check passed,
+in 249 minutes. Its figures equal those of release-1 in the table below
+(runs/release_1.0.rst records release-1, the first run from an empty
+build folder, on commit 9493593, whose RTL and flow a03a792 keeps). The RTL
+was frozen at commit 78864bc (runs/freeze.rst). Two changes after the
+freeze, the coefficient saturation (5adcfb7) and the LMS sum blocks
+(f7c823c), give route-1's loop report as their reason
+(runs/closure_setup.rst), and the outline stayed that of the freeze.
+
+Revision 2.0 replaces the estimator's statistics and update, keeps the
+ports, ring protocol, macros, latency, clocks, floorplan regions and outline
+of release 1.0, and is taken through the whole flow again.
 
 ## Targets
 
-The targets of the statement of work and the figures measured on release-1
-(commit 9493593) are listed below. Each figure names the check that made it
+The targets of the statement of work and the figures of release 1.0,
+measured on release-1 (commit 9493593, the RTL and flow of a03a792), are
+listed below. Each figure names the check that made it
 (records in runs/).
 
 | Target | Limit | Measured | Run | State |

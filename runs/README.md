@@ -41,6 +41,7 @@ area that the placer reports.
 | release-1 eco | 9493593 | 3 | routed ECO round 1 | +4.9 | 0 | +1.6 | 0 | 0 router | 12,411.7 (60.7%) | release_1.0.rst |
 | release-1 eco2 | 9493593 | 3 | routed ECO round 2, macro clocks (0 pins moved), fill, GDS, views, sign-off | +4.9 | 0 | +4.3 (both modes, FF) | 0 | 0 router, 0 DRC | 12,413.7 (60.7%) | release_1.0.rst |
 | release-1b | 33915f7 | 3 | `make signoff` on release-1's build folder (no stage rebuilt): SIGNOFF PASS, own checks passed | +4.9 | 0 | +4.3 (both modes, FF) | 0 | 0 router, 0 DRC | 12,413.7 (60.7%) | release_1.0.rst |
+| release 1.0 | a03a792 | 3 | `make signoff` from a clean checkout and an empty build folder, 249 min: SIGNOFF PASS (30 passed, lock included), own checks passed | +4.9 | 0 | +4.3 (FF) | 0 | 0 router, 0 DRC | as release-1 | release_1.0.rst |
 
 The layout picture of place-3 is place.png, and that of release-1 is final.png
 (`make image-final`, resized to 1400 pixels with ImageMagick's convert).
