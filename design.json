@@ -45,8 +45,8 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=triggers", "+test=gaps", "+test=lms", "+test=ring",
-                 "+test=resets", "+test=ring_reset", "+test=triggers +seed=2", "+test=gaps +seed=3",
-                 "+test=resets +seed=4", "+test=lms +seed=5", "+test=reset_matrix +seed=6"]
+                 "+test=resets", "+test=lms_skew", "+test=triggers +seed=2", "+test=gaps +seed=3",
+                 "+test=resets +seed=4", "+test=lms_tones +seed=5", "+test=reset_matrix +seed=6"]
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -146,7 +146,7 @@ Address  Name          Type  Reset    Fields
 0x02     SET_SELECT    RW    0x0000   [5:0] active coefficient set
 0x03     TRIG_LEVEL    RW    0x0000   [11:0] level L, signed, output LSB
 0x04     TRIG_HYST     RW    0x0010   [11:0] hysteresis H, unsigned, output LSB
-0x05     LMS_STEP      RW    0x0025   [3:0] step s: larger is slower,
+0x05     LMS_STEP      RW    0x0047   [3:0] step s: larger is slower,
                                       [6:4] snapshots k: K = 2^min(k, 4)
                                       snapshots per update
 0x06     OFFSET0       RW    0x0000   [11:0] offset of phase 0, signed, output LSB
@@ -189,8 +189,9 @@ Target  Memory           Address   Data bits    Access
 
 A coefficient word holds the set format of the block specification (section
 4.4), with the integer taps in bits 35:0 and their fractions in bits 62:36.
-A write sets the fractions as well as the integer taps, so a host that writes
-zeros above bit 35 clears them, and a read returns them. Bit 63 of a write is
+The fractions are signed. A write sets them as well as the integer taps, so a
+host that writes zeros above bit 35 puts every tap in the middle of its code,
+and a read returns them. Bit 63 of a write is
 ignored and reads back as 0.
 
 The status words are listed below.
@@ -201,7 +202,7 @@ Address  Content
 0        pass_count, passes completed with an update since smp_rst_n
 1        [0] pass_busy, [1] parity_error, [2] tb_locked, [3] pass_aborted,
          [4] offset_skipped; bits 1, 3 and 4 are sticky
-2        o_1, offset of phase 1 (sign-extended)
+2        o_1, integer part of the offset of phase 1 (sign-extended)
 3        o_2
 4        o_3
 5 to 7   0
@@ -233,9 +234,11 @@ as listed below.
   phase, with coef_enable = 1, loads that phase's filter taps with the written
   word at the same edge as the memory write.
 - **Ring request against an LMS pass.** A request to a coefficient or
-  snapshot memory cancels a fill in progress without an update, and no new
-  fill starts until it has completed. During GRADIENT or UPDATE it waits for
-  the pass to end, at most 300 smp_clk cycles.
+  snapshot memory cancels the pass without an update when it arrives during
+  a fill, and no new pass starts until it has completed. During a GRADIENT
+  it waits for that GRADIENT to end, at most 302 smp_clk cycles, and then
+  cancels the pass in the same way unless that GRADIENT was the pass's last
+  (block specification, section 4.5).
 - **SET_SELECT change during a pass.** The pass ends without an update and
   sets pass_aborted. The filter reloads the new set, and a new pass starts
   with it.

@@ -87,8 +87,9 @@ The window of phase 0 reaches back into cycle m-1 and that of phase 3 forward
 into cycle m+1. With the identity taps (``c_p[h] = 1024``, other taps 0) and
 ``o_p = 0`` the output is ``y = 4x``.
 
-A coefficient set word holds the ``TAPS`` taps of one phase, tap ``j`` at bits
-``[12j+11:12j]``, with zeros above bit ``12 TAPS - 1``.
+A coefficient set word holds the ``TAPS`` taps of one phase, the integer part
+of tap ``j`` at bits ``[12j+11:12j]``, and the tap fractions of the estimator
+above them (section 4.4).
 
 3.2 Tap and offset sources
 --------------------------
@@ -145,8 +146,9 @@ the sums of all K snapshots. K is 2 to the power of LMS_STEP.snapshots, and
 values of that field above 4 are used as 4, so K is 1, 2, 4, 8 or 16. Phase 0
 is the reference and is never adapted. A pass starts when lms_enable and
 coef_enable are both 1 and no ring request to a snapshot or coefficient memory
-is waiting. It latches SET_SELECT as the set that it updates, and
-LMS_STEP.snapshots as its K.
+is waiting. It latches SET_SELECT as the set that it updates, and LMS_STEP
+(step and snapshots) for its update, so a write of LMS_STEP during a pass
+takes effect with the next pass.
 
 Each of the K snapshots goes through the two states below, and the last one
 also issues the update.
@@ -155,7 +157,7 @@ also issues the update.
 State      Work                                                     Cycles
 =========  =======================================================  ===========
 FILL       store 256 consecutive eligible cycles, address 0 to 255  256 or more
-GRADIENT   read the snapshot back and add to the sums, then, after  300 from
+GRADIENT   read the snapshot back and add to the sums, then, after  302 from
            the K-th snapshot only, update the set and the offsets   the last
                                                                     stored cycle
 =========  =======================================================  ===========
@@ -175,9 +177,9 @@ Bits       Size  Content
 =========  ====  ==========================================
 
 Let ``m_f`` be the last cycle that a fill stored. The next fill of the same
-pass, or the first fill of the next pass, can store cycles from ``m_f + 300``
+pass, or the first fill of the next pass, can store cycles from ``m_f + 302``
 on. After the K-th fill the new taps and offsets apply exactly from the
-corrected samples of cycle ``m_f + 300``, and every earlier cycle is filtered
+corrected samples of cycle ``m_f + 302``, and every earlier cycle is filtered
 with the old ones, so every snapshot of a pass sees the same taps. The first
 fill after lms_enable rises starts with the first eligible cycle after the
 change reaches the smp_clk side.
@@ -218,10 +220,12 @@ given above.
 ----------
 
 A tap is held to 2^-9 of a code. The integer part ``c`` is the 12-bit tap of
-section 3.1, and the fraction ``f`` (9 bits, unsigned) lives in the spare bits
-of the set word, so the tap value is ``T = 512 c + f``, a 21-bit signed
-number. The filter uses the integer part only. The set word is laid out as
-listed below.
+section 3.1, and the fraction ``f`` is a signed 9-bit number (-256 to 255)
+in the spare bits of the set word, so the tap value is ``T = 512 c + f``. The
+filter uses the integer part only, which is therefore the tap value rounded to
+the nearest code. A set loaded with zero fractions starts every tap in the
+middle of its code, so steps smaller than half a code in either direction
+leave the filter alone. The set word is laid out as listed below.
 
 =========  ====  ==================================================
 Bits       Size  Content
@@ -229,9 +233,9 @@ Bits       Size  Content
 [11:0]     12    integer part of tap 0
 [23:12]    12    integer part of tap 1 (the centre tap)
 [35:24]    12    integer part of tap 2
-[44:36]    9     fraction of tap 0
-[53:45]    9     fraction of tap 1
-[62:54]    9     fraction of tap 2
+[44:36]    9     fraction of tap 0, signed
+[53:45]    9     fraction of tap 1, signed
+[62:54]    9     fraction of tap 2, signed
 [63]       1     0, written 0 by every update and by the ring
 =========  ====  ==================================================
 
@@ -240,9 +244,11 @@ only.
 
 The steps are normalised by leading ones. ``lead(v)`` is the position of the
 highest 1 of a positive ``v`` (``floor(log2 v)``) and 0 for ``v = 0``.
-``clamp21(v)`` clamps ``v`` to ``-(2^20 - 1) .. 2^20 - 1``, and ``sat21(v)``
-clamps it to ``-2^20 .. 2^20 - 1``. With ``s = LMS_STEP.step`` and
-``k = min(LMS_STEP.snapshots, 4)`` the update of phase ``p = 1..3`` is:
+``clamp21(v)`` clamps ``v`` to ``-(2^20 - 1) .. 2^20 - 1``, and ``satT(v)``
+clamps a tap value to ``-2^20 - 256 .. 2^20 - 257``, the values with ``c =
+-2048, f = -256`` and ``c = 2047, f = 255``. ``s = max(step, 2)`` and ``k =
+min(snapshots, 4)`` come from the LMS_STEP value that the pass latched. The
+update of phase ``p = 1..3`` is:
 
 .. code-block:: text
 
@@ -250,43 +256,65 @@ clamps it to ``-2^20 .. 2^20 - 1``. With ``s = LMS_STEP.step`` and
    gs  = max(Lp + s - GAIN_SHIFT, 0)
    ug  = clamp21(rne(P[p] - P[0], gs))                gain step, 2^-9 code
 
-   Ld  = max(lead(D[p]), Lp - DIFF_CAP)
+   Ld  = lead(D[p])
    ts  = max(Ld + s - TIMING_SHIFT, 0)
-   ut  = clamp21(rne(A[p], ts))                       timing step, 2^-9 code
+   ut  = clamp21(rne(A[p], ts))   if Ld >= Lp - DIFF_CAP
+   ut  = 0                        otherwise           timing step, 2^-9 code
 
-   T[1] <= sat21(T[1] - ug)
-   T[0] <= sat21(T[0] + ut)
-   T[2] <= sat21(T[2] - ut)
+   T[1] <= satT(T[1] - ug)
+   T[0] <= satT(T[0] + ut)
+   T[2] <= satT(T[2] - ut)
 
    dm  = M[p] - M[0]
    if |dm >>> (8 + k)| <= OFFSET_LIMIT:
-       o_p <= clamp(o_p - rne(dm, 8 + k + OFFSET_SHIFT), -OFFSET_LIMIT, OFFSET_LIMIT)
+       Q_p <= clamp(Q_p - rne(dm, k + s + OFFSET_SHIFT), -64 OFFSET_LIMIT, 64 OFFSET_LIMIT)
 
-GAIN_SHIFT (18), TIMING_SHIFT (19), DIFF_CAP (6) and OFFSET_SHIFT (1) are
-constants of the design package. ``(P[p] - P[0]) / 2^Lp`` is between one and
+GAIN_SHIFT (18), TIMING_SHIFT (19), DIFF_CAP (5), OFFSET_SHIFT (1) and
+STEP_MIN (2) are constants of the design package, and section 10 gives the
+runs that set them. ``(P[p] - P[0]) / 2^Lp`` is between one and
 two times the relative power difference, which is twice the gain error, so
 ``ug`` removes between ``2^-s`` and ``2^(1-s)`` of the gain error per update.
+Steps of 0 and 1 are used as 2, because a loop that removes half or more of
+its error per update from one estimate overshoots and diverges.
 ``A[p] / D[p]`` is the change of the outer-tap pair that cancels the phase's
-timing error at the input's frequency, so ``ut`` removes the same share of the
-timing error. D falls towards DC and towards fs/2, and DIFF_CAP limits the
-timing step where D is below 1/64 of P[0], so that noise near fs/2 is not
-amplified. The outer taps move as an antisymmetric pair and their sum, the
-symmetric part that a bandwidth correction loaded over the ring sets, is left
-alone. ``dm >>> (8 + k)`` is the mean difference in output LSB within 1%
-(each snapshot adds 254 samples, not 256). A pass whose mean difference of a
-phase exceeds OFFSET_LIMIT leaves that phase's offset alone and sets the
-status flag offset_skipped, because an input tone locked to a quarter or half
-of the sample rate looks like an offset. Phase 0's offset (OFFSET0) anchors
-the common offset.
+timing error at the input's frequency. The timing errors of neighbouring
+phases share the differences ``d(n)``, so the three timing loops are coupled
+and their slowest mode converges at about 0.3 of the nominal share per
+update. A[p] also holds a term in the gain difference of the two neighbours
+of phase ``p`` times the lag-one correlation, which moves the outer taps
+while the gain loops settle and vanishes when they have. D falls towards DC
+and towards fs/2. Where its leading one lies more than DIFF_CAP places below
+that of P[0], which is D under about 1/32 of P[0] (tones within about 50 to
+100 MHz of DC or of fs/2, and DC itself), the ratio rests on too little
+signal, so the timing step is held at 0. The outer taps move as an
+antisymmetric pair and their sum, the symmetric part that a bandwidth
+correction loaded over the ring sets, is left alone.
+
+The offset of each phase 1 to 3 is held as ``Q_p``, in 1/64 output LSB
+(OFFSET_FRAC_W = 6 fraction bits), which resets to 0. The filter uses ``o_p =
+(Q_p + 32) >>> 6``, the offset rounded to the nearest output LSB, so a small
+step either way from a whole value leaves the filter alone. The offset step removes ``2^(1-s)`` of the mean difference per update
+(``dm`` over ``2^(8+k)`` is the mean difference in output LSB, since each
+snapshot adds 254 samples), so the spread of one pass's mean reaches the
+offset only at that share. The skip check rounds the mean difference towards minus infinity, so for
+OFFSET_LIMIT = L an update is made exactly when ``-L 2^(8+k) <= dm < (L+1)
+2^(8+k)``, a window that is one output LSB wider on the positive side. A pass
+whose mean difference of a phase is outside the check leaves that phase's
+offset alone and sets the status flag offset_skipped, because an input tone
+locked to a quarter or half of the sample rate looks like an offset. Phase
+0's offset (OFFSET0) anchors the common offset. The status words give the
+integer parts ``o_p``.
 
 The taps of all three phases are written in one cycle: the coefficient memory
 of each phase is read at edge N, the step is added, and the word is written
 at edge N+1. The steps are formed before the read, so the read, add and
-write-back stay in one cycle. Each tap's integer sum is formed twice, for both
-carries out of the 9-bit fraction sum, and the carry only selects one of them.
-The 13-bit integer sum cannot wrap, so it is out of range exactly when its two
-top bits differ, and its sign bit then selects 0x7ff with fraction 0x1ff or
-0x800 with fraction 0. The word goes to the memory's write data through one
+write-back stay in one cycle. The adder works on ``T + 256``, whose low nine
+bits are the fraction field with its top bit inverted, so the signed fraction
+costs two inverters. Each tap's integer sum is formed twice, for both carries
+out of the 9-bit fraction sum, and the carry only selects one of them. The
+13-bit integer sum cannot wrap, so it is out of range exactly when its two
+top bits differ, and its sign bit then selects 0x7ff with fraction 0x0ff or
+0x800 with fraction 0x100. The word goes to the memory's write data through one
 mux, and its integer parts go to the FIR tap registers. An assertion holds
 each write to exactly one cycle after its read. A later update of the same set
 comes a whole pass later.
@@ -301,15 +329,26 @@ arrives during a FILL cancels the pass without an update. The request is then
 served, and the next pass starts after it from the first of its K snapshots.
 A cancelled pass does not set pass_aborted, because only the host's own
 request stopped it. A request that arrives during GRADIENT waits for that
-GRADIENT to end, which is at most 300 smp_clk cycles, and then cancels the
+GRADIENT to end, which is at most 302 smp_clk cycles, and then cancels the
 pass in the same way unless that GRADIENT was the pass's last. The pass count
-in the status word counts updates.
+in the status word counts updates and wraps from 65535 to 0. No flag marks
+a cancelled pass, so a host that reaches a coefficient or snapshot memory
+more often than once a pass (K x 558 smp_clk cycles or more) stops the
+adaptation, which only pass_count shows.
 
-A ring write of a set word writes all 64 bits, so it sets the fractions as
+The update is issued at edge N only if the pass is not broken in that cycle,
+so a change of SET_SELECT or coef_enable that reaches the smp_clk side in
+the cycle before edge N aborts the pass without a read or a write. A change
+that arrives one cycle later leaves the update's read and write as they are.
+The filter taps then take the written word only if SET_SELECT still names the
+pass's set, and the reload read of the new set follows at edge N+2, after the
+write.
+
+A ring write of a set word writes bits 62:0, so it sets the fractions as
 well as the integer taps, and the FIR tap registers of the active set take the
 integer parts. A host that writes only the integer taps, with zeros above bit
-35, clears the fractions. A ring read returns the whole word with the
-fractions.
+35, starts every tap in the middle of its code. A ring read returns the whole
+word with the fractions, and bit 63 reads as 0.
 
 4.6 Limitations
 ---------------
@@ -319,9 +358,33 @@ differ as a mismatch would, so the estimator cannot tell the two apart and
 must be frozen (lms_enable = 0) while such a tone is present. Second-order
 statistics at lags of one sample give three conditions per phase for gain and
 timing, so a bandwidth mismatch is measured by the host and loaded as a set,
-and the estimator tracks gain, timing and offset around it. Three taps
-correct a skew through a first-order delay only, so the skew image left by
-the taps grows with frequency (section 10).
+and the estimator tracks gain, timing and offset around it.
+
+The filter uses the integer part of each tap, which rounds the tap value
+down. A set that the estimator adapts must therefore be loaded with every
+fraction of phases 1 to 3 at 0x100 (half a code), so that the integer part is
+the nearest code. With fractions of 0 the outer pair of a phase becomes (0,
+-1) after the first small step, a gain error of one code at low frequency that
+the timing loops of the neighbouring phases follow, and on matched converters
+a 100 MHz tone then moved the outer taps by 11 codes (section 10.8).
+
+The limits below were measured by the LMS study (section 10.9):
+
+- The gain loops wander on noise. At the reset step the matched taps moved by
+  up to 8 codes on noise of 128 LSB rms over five noise seeds, which holds
+  the image of a 100 MHz tone after such training between about -52 and -68
+  dBc on any converters.
+- Three taps correct a skew through a first-order delay only. On broadband
+  input the outer pair settles at the least-squares delay of the whole band,
+  about twice what a tone near DC needs, so the image of a low tone can grow
+  (by 5.5 dB at 100 MHz for a 5 ps skew of one phase) while that of a high
+  tone falls.
+- A single tone trains the outer taps for its own frequency. After a
+  full-scale 2400 MHz tone the image of a 1100 MHz tone was -21.9 dBc on the
+  mismatched front end.
+- The timing step is held where D[p] lies more than DIFF_CAP places below
+  P[0] by the leading ones, which is tones within 50 to 100 MHz of DC and of
+  fs/2, so a skew is not corrected there (-43.9 dBc at 2450 MHz).
 
 5 Fine trigger
 ==============
@@ -641,20 +704,74 @@ Chain  Trees in order              Registers  Boundaries crossed
 The reference model (``model/dorsten_model_pkg.sv``) implements sections 3 to
 6 bit-exactly as SystemVerilog functions, and the testbench checks the block
 against it. The LMS study (``model/lms_study.sv``) runs the model's filter and
-LMS passes on a modelled front end and measures what the estimator does to the
-corrected stream. Every figure in this section comes from one run of the
-commands below, made from the project root with the design package as it
-stands (TAPS = 3, GRAD_SHIFT = 16, OFFSET_SHIFT = 2). The build takes about
-50 s and the run about 105 s. Verilator does not create the parent folders of
-``--Mdir``, so the folder is made first.
+estimator on a modelled front end and measures what the estimator does to the
+corrected stream. It calls the model's ``lms_accumulate`` once for each
+snapshot and ``lms_update`` once for each update, so the study runs the rule
+of sections 4.2 to 4.4 exactly. Every figure of revision 2.0 in this section
+comes from a run of the commands below, made from the project root with the
+design package as it stands (TAPS = 3, GAIN_SHIFT = 18, TIMING_SHIFT = 19,
+DIFF_CAP = 5, OFFSET_SHIFT = 1, UPDATE_DELAY = 302, LMS_STEP reset step 7
+and snapshots 4, so K = 16). Figures marked release 1.0 come from the study
+of release 1.0 (whole-code updates at step 8, one snapshot per pass) and are
+given for comparison only. The build takes about 80 s. Verilator does not
+create the parent folders of ``--Mdir``, so the folder is made first.
 
 .. code-block:: text
 
    mkdir -p build/model_study/obj
-   verilator --binary --timing -Wno-fatal --Mdir build/model_study/obj \
+   verilator --binary --timing -Wno-fatal -CFLAGS -O2 \
+       --Mdir build/model_study/obj \
        rtl/dorsten_pkg.sv model/dorsten_model_pkg.sv model/lms_study.sv \
        --top-module lms_study
-   build/model_study/obj/Vlms_study
+
+The executable ``build/model_study/obj/Vlms_study`` takes the plusargs listed
+below, so that groups of cases can run side by side. Each case is seeded from
+its own frequency and level, so a split sweep gives the same figures as a
+whole one.
+
+=================  ========================================  ====================
+Plusarg            Selects                                   Default
+=================  ========================================  ====================
++group=            sweep, noise or eighth                    sweep
++front=            matched, mismatched, skew or phase1       matched
++levels=           sweep levels, sum of 1 (-0.3 dBFS),       3
+                   2 (-20.3 dBFS) and 4 (-6.0 dBFS)
++first=, +last=    sweep range in MHz                        100, 2450
++fstep=            sweep step in MHz                         50
++step=             LMS_STEP.step                             reset value (7)
++snapshots=        LMS_STEP.snapshots                        reset value (4)
++updates=          updates per case                          1000
++preset=           fraction loaded into every tap of phases  256 (0x100)
+                   1 to 3, in 2^-9 code
++trace=            print taps and offsets after each of the  0
+                   first N updates
++seed=             offset added to every case's seed         0
+=================  ========================================  ====================
+
+The runs of revision 2.0 are the twelve commands below, each writing a log of
+its own. Each takes one to two minutes, and the twelve took about 3 minutes
+run five at a time.
+
+.. code-block:: text
+
+   S=build/model_study/obj/Vlms_study
+   $S +group=sweep +front=matched    +levels=3 +first=100  +last=1200
+   $S +group=sweep +front=matched    +levels=3 +first=1250 +last=2450
+   $S +group=sweep +front=mismatched +levels=7 +first=100  +last=1200
+   $S +group=sweep +front=mismatched +levels=7 +first=1250 +last=2450
+   $S +group=sweep +front=skew       +levels=3 +first=100  +last=1200
+   $S +group=sweep +front=skew       +levels=3 +first=1250 +last=2450
+   $S +group=eighth +front=matched    +levels=3
+   $S +group=eighth +front=mismatched +levels=3
+   $S +group=noise +front=matched
+   $S +group=noise +front=mismatched
+   $S +group=noise +front=skew
+   $S +group=noise +front=phase1
+
+Each case prints one ``CASE`` line (image before and after, image after 10,
+30, 100 and 300 updates, largest move of each phase's taps, largest offset,
+final offsets), and lines with the probe images, the final taps with their
+fractions and the largest magnitude of each sum.
 
 10.1 Front end and measurement
 ------------------------------
@@ -663,8 +780,9 @@ Each sample is the input at its sub-converter's sampling instant, scaled by
 that converter's gain, shifted by its offset, given 0.3 LSB rms of Gaussian
 noise, rounded to 10 bits and clipped with its overrange flag. The matched
 front end has gain 1, no offset and no skew on every phase. The mismatched
-front end is listed below. The skew-only front end of section 10.7 has the
-skews of the mismatched one with gain 1 and no offset.
+front end is listed below. The skew-only front end has the skews of the
+mismatched one with gain 1 and no offset. The phase-1 front end has a skew of
++5 ps on phase 1 alone, gain 1 and no offset.
 
 =====  ======  ===============  =========
 Phase  Gain    Offset (in LSB)  Skew (ps)
@@ -675,413 +793,377 @@ Phase  Gain    Offset (in LSB)  Skew (ps)
 3      1.010   +1               +0.5
 =====  ======  ===============  =========
 
-The inputs are tones of 495 input LSB (-0.3 dBFS) or 49.5 LSB (-20.3 dBFS),
-and noise built from 64 tones of random frequency and phase at 128 or 12.8 LSB
-rms. The noise tones and the tones of the sweeps in sections 10.5 and 10.7 are
-kept at least 20 MHz away from every multiple of fs/8 (625 MHz), because a
-256-cycle snapshot cannot tell such a tone from a phase mismatch. Every LMS
-case starts from the identity taps with OFFSET0 = 0, OFFSET_LIMIT = 64 and the
-offsets at 0. Its passes follow section 4.2 exactly, with 256 consecutive
-eligible cycles in each fill and new values from cycle m_f + 300, where the
-next fill starts.
+The inputs are tones of 495 input LSB (-0.3 dBFS), 256.6 LSB (-6.0 dBFS) or
+49.5 LSB (-20.3 dBFS), and noise built from 64 tones of random frequency and
+phase at 128 or 12.8 LSB rms. The sweeps run from 100 MHz to 2.45 GHz in
+steps of 50 MHz. Tones nearer than 20 MHz to a multiple of fs/8 (625 MHz) are
+left out of the sweeps and of the noise, which in the sweep removes 1250 MHz
+only. The eighth group holds the tones exactly 20 MHz from a multiple of fs/8
+(605, 645, 1230, 1270, 1855 and 1895 MHz).
+
+Every case starts from the identity taps, with the fractions of phases 1 to 3
+at 0x100 (section 10.8), OFFSET0 = 0, OFFSET_LIMIT = 64 and the offsets at 0,
+and runs 1000 updates. Each update follows section 4.2 exactly: K fills of 256
+consecutive eligible cycles, each starting at m_f + 302 of the one before, and
+new taps and offsets from cycle m_f + 302 of the K-th fill.
 
 Spurs are measured on 16384 corrected samples with a four-term Blackman-Harris
 window. The image is the largest of the components at fs/4 - f, fs/4 + f and
-fs/2 - f, in dB below the tone. The offset spurs at fs/4 and fs/2 are in dB
-below a full-scale sine (2048 output LSB). Taps trained on noise or DC are
-judged with probe tones at 100, 1100 and 2300 MHz through the same converters,
-and the worst image is given. The measurement floor is about -90 dBc for a
-full-scale tone and -70 dBc for a tone at -20.3 dBFS. A positive image figure
-means that the image is larger than the tone, so the corrected stream is
-destroyed.
+fs/2 - f, in dB below the tone. Taps trained on noise are judged with probe
+tones of 495 LSB at 100, 1100 and 2300 MHz through the same converters, and the
+100 MHz probe is the figure that the targets use. The measurement floor is
+about -90 dBc for a full-scale tone and -70 dBc for a tone at -20.3 dBFS. The
+tap move is the largest distance of any integer tap of phases 1 to 3 from its
+starting value at any update of the run, in codes. The offset is the largest
+magnitude of any integer offset o_1 to o_3 at any update, in output LSB.
 
-10.2 Matched converters
+10.2 Targets
+------------
+
+The targets of revision 2.0 and the results against them are given below.
+The column "first setting" is the rule of section 4.4 with the constants first
+proposed for it (step 5, K = 4, UPDATE_DELAY = 300, DIFF_CAP = 6, fractions
+loaded as 0), run with the same commands (section 10.9). Every target is met.
+
+==================================  ======  ===================  ===================  ===============
+Target                              Limit   Revision 2.0         First setting        Release 1.0
+==================================  ======  ===================  ===================  ===============
+matched, tap move, tones (codes)    8       1 (-0.3 dBFS),       16 (-0.3 dBFS),      3072
+                                            5 (-20.3 dBFS)       30 (-20.3 dBFS)
+matched, tap move, noise (codes)    8       5 (128 rms),         16 (128 rms),        348
+                                            1 (12.8 rms)         13 (12.8 rms)
+matched, offsets (LSB)              2       1                    10                   64
+mismatched, image change (dB)       +1      -3.0 at worst        -12.3 at worst       +26.9
+                                                                 (full scale only)    (1.55 GHz)
+mismatched, tones to 1.1 GHz (dBc)  -50     -63.5 at worst       -51.3 at worst       -48.3
+mismatched, noise (dBc)             -50     -60.3 (128 rms),     -50.9 (128 rms),     -39.9 (128 rms,
+                                            -68.8 (12.8 rms)     -53.6 (12.8 rms)     worst probe)
+==================================  ======  ===================  ===================  ===============
+
+The tones to 1.1 GHz are at full scale, and noise is judged by the 100 MHz
+probe. The noise figures are for the seed of the commands above. Over five
+seeds (``+seed=0``, 1000, 2000, 3000 and 4000) the matched taps moved by up
+to 8 codes at 128 rms and 4 codes at 12.8 rms (section 10.8), and with
+``+seed=1000`` the mismatched noise ended at -59.6 and -60.3 dBc.
+
+10.3 Matched converters
 -----------------------
 
 With matched converters every tap should stay at its identity value and every
-offset at 0 (Dorsten-ACQ plan review, finding DR-1). The table below gives, at
-the reset step of 8, the largest move of any tap (in codes) and of any offset
-(in output LSB) over 1000 passes, and the spurs after them. A tap move of 3072
-means that a centre tap reached the 12-bit limit.
+offset at 0 (Dorsten-ACQ plan review, finding DR-1). The table below gives
+the largest tap move and offset over 1000 updates for each group of inputs,
+and the worst image after them. The runs are the matched sweep, eighth and
+noise commands of this section's introduction.
 
-====================  ========  ======  =========  =========  =========
-Input                 Tap move  Offset  Image dBc  fs/4 dBFS  fs/2 dBFS
-====================  ========  ======  =========  =========  =========
-3 MHz -0.3 dBFS       0         0       -94.6      -101.4     -101.5
-100 MHz -0.3 dBFS     0         1       -91.0      -94.0      -91.6
-600 MHz -0.3 dBFS     13        1       -91.6      -97.4      -98.9
-1100 MHz -0.3 dBFS    0         16      -92.2      -51.4      -71.8
-2300 MHz -0.3 dBFS    3072      64      -19.2      -45.2      -58.7
-noise 128 rms         348       30      -3.1       -53.5      -54.0
-3 MHz -20.3 dBFS      0         0       -72.8      -97.3      -115.4
-100 MHz -20.3 dBFS    0         0       -73.3      -102.5     -99.7
-600 MHz -20.3 dBFS    0         0       -72.2      -92.8      -107.8
-1100 MHz -20.3 dBFS   0         2       -68.0      -73.1      -78.5
-2300 MHz -20.3 dBFS   0         4       -74.3      -72.0      -68.7
-====================  ========  ======  =========  =========  =========
+=================================  =====  ========  ======  ===========  ============
+Inputs                             Cases  Tap move  Offset  Worst image  Release 1.0
+                                                            (dBc)        tap move
+=================================  =====  ========  ======  ===========  ============
+tones 100 to 2450 MHz, -0.3 dBFS   47     1         1       -71.6        3072
+tones 100 to 2450 MHz, -20.3 dBFS  47     5         1       -58.6        0
+tones 20 MHz from k fs/8, both     12     1         1       -67.9        13 (600 MHz)
+noise 128 rms                      1      5         1       -61.8        348
+noise 12.8 rms                     1      1         0       -91.9
+=================================  =====  ========  ======  ===========  ============
 
-At step 8 the identity taps hold for full-scale tones from 3 MHz to 1.1 GHz,
-except that the 600 MHz tone moved the taps of phase 2 by 13 codes, which
-leaves the image at -91.6 dBc. The full-scale 2.3 GHz tone drives the taps of
-phases 1 and 3 to the limit and leaves an image of -19.2 dBc. Noise moves the
-taps of phases 1 and 3 by up to 348 codes (tap sums 163 and 181), and the probe
-image then reaches -3.1 dBc. At -20.3 dBFS no tap moves, because every update
-rounds to 0. The full-scale 1.1 GHz tone leaves the taps alone but moves the
-offsets by up to 16 LSB, which raises the fs/4 spur from -112.2 to -51.4 dBFS.
+On full-scale tones every integer tap moves by 0 or 1 code, which leaves the
+image between -71.6 and -96.7 dBc (one code of gain on one phase alone gives
+-72 dBc). At -20.3 dBFS the moves are 5 codes at 150, 250, 2250 and 2350 MHz
+and 3 codes or less at every other tone, and the worst image, -58.6 dBc at
+550 MHz, comes from moves of 2 codes on all three phases. Noise at 128 rms
+moves the taps by up to 5 codes (4, 5 and 3 on phases 1 to 3), which puts the
+100 MHz probe image at -61.8 dBc. No offset moved by more than 1 LSB in any
+case.
 
-The table below gives the largest tap move over 1000 passes on the same
-full-scale inputs for each LMS_STEP.
+10.4 Mismatched converters and signal level
+-------------------------------------------
 
-==================  ======  ======  ======  ======  ======  ======  =======
-Input               Step 4  Step 5  Step 6  Step 7  Step 8  Step 9  Step 10
-==================  ======  ======  ======  ======  ======  ======  =======
-3 MHz -0.3 dBFS     3072    371     46      0       0       0       0
-100 MHz -0.3 dBFS   3072    715     17      0       0       0       0
-600 MHz -0.3 dBFS   1023    251     72      200     13      0       0
-1100 MHz -0.3 dBFS  3072    662     119     0       0       0       0
-2300 MHz -0.3 dBFS  3072    3072    3072    3072    3072    0       0
-noise 128 rms       3072    3072    3072    3072    348     37      16
-==================  ======  ======  ======  ======  ======  ======  =======
+The mismatched sweep runs every tone at -0.3, -6.0 and -20.3 dBFS (review
+finding R3-3). No case of the 141 ended with a larger image than it started
+with: the smallest improvement is 3.0 dB, at 2450 MHz and -20.3 dBFS. The
+table below gives the image before the first update and after 1000 for
+selected tones, and release 1.0's figure for the full-scale tone at step 8.
 
-Below step 7 the matched state is lost on every input. Steps 7 and 8 keep it
-for tones up to 1.1 GHz apart from the 600 MHz tone, and steps 9 and 10 keep
-it for all five tones. Noise moves the taps at every step, to the limit at
-step 7 and below. Near fs/4, which is the case behind DR-1, the identity taps
-are not kept at step 8. In the sweep of section 10.5 the matched taps moved by
-200 codes at 1150 MHz, 46 codes at 1300 MHz and 355 codes at 1350 MHz.
+========  ======  =========  =========  ==========  ===========
+Tone MHz  Before  -0.3 dBFS  -6.0 dBFS  -20.3 dBFS  Release 1.0
+========  ======  =========  =========  ==========  ===========
+100       -39.0   -65.1      -68.1      -63.5       -53.7
+300       -38.9   -75.7      -71.3      -71.8       -52.5
+600       -38.7   -68.5      -68.4      -71.5       -59.1
+900       -38.4   -73.3      -68.3      -59.4       -52.0
+1100      -38.2   -63.5      -64.5      -63.1       -49.8
+1600      -37.4   -67.7      -66.6      -66.9       -34.4
+2000      -36.7   -68.9      -66.6      -60.1       -19.0
+2300      -36.1   -72.4      -72.5      -70.7       -19.1
+2400      -36.0   -69.4      -69.1      -65.4       -18.9
+2450      -35.9   -43.9      -43.6      -39.0       -18.9
+========  ======  =========  =========  ==========  ===========
 
-10.3 Mismatched converters and the step
----------------------------------------
+From 100 MHz to 2.4 GHz every tone ends between -58.0 and -82.6 dBc at every
+level, and the full-scale tones up to 1.1 GHz between -63.5 and -75.7 dBc. At
+2450 MHz the difference power lies below the DIFF_CAP limit, so the timing
+step is held at 0 and only gain and offset are corrected, which leaves -39.0
+to -43.9 dBc. The offsets ended within 1 LSB of the -12, +8 and -4 that the
+converter offsets need, and exactly there in 111 of the 141 cases. The image
+of a full-scale 300 MHz tone is -40.2, -42.8, -46.5 and -57.5 dBc after 10,
+30, 100 and 300 updates. After 300 updates 134 of the 141 cases are below -50
+dBc, and 69 are within 3 dB of their final figure.
 
-The table below gives the image of the mismatched front end before the first
-pass and after 1000 passes, for each LMS_STEP.
+The table below gives the noise cases of the mismatched front end, with the
+three probe images before and after.
 
-==================  ======  ======  ======  ======  ======  ======  ======  =======
-Input               Before  Step 4  Step 5  Step 6  Step 7  Step 8  Step 9  Step 10
-==================  ======  ======  ======  ======  ======  ======  ======  =======
-3 MHz -0.3 dBFS     -39.0   -19.6   -22.0   -54.4   -63.9   -57.5   -48.1   -41.6
-100 MHz -0.3 dBFS   -39.0   -18.0   -23.3   -60.7   -60.2   -54.3   -45.3   -40.4
-600 MHz -0.3 dBFS   -38.7   -22.9   -55.7   -54.8   -63.0   -60.4   -48.3   -40.5
-1100 MHz -0.3 dBFS  -38.2   +8.3    -59.5   -61.2   -57.2   -49.5   -44.5   -38.9
-2300 MHz -0.3 dBFS  -36.1   -15.4   -16.4   -19.0   -19.1   -19.1   -19.1   -19.2
-noise 128 rms       -36.2   -0.6    -0.8    -17.4   -35.8   -39.9   -37.0   -37.3
-100 MHz -20.3 dBFS  -38.9   -23.5   -27.0   -38.3   -39.1   -39.1   -39.1   -39.1
-==================  ======  ======  ======  ======  ======  ======  ======  =======
+==============  ===============  ===============  ===============  =========
+Input           100 MHz probe    1100 MHz probe   2300 MHz probe   Tap move
+==============  ===============  ===============  ===============  =========
+noise 128 rms   -39.0 to -60.3   -38.2 to -52.8   -36.2 to -40.8   23
+noise 12.8 rms  -39.0 to -68.8   -38.2 to -56.3   -36.2 to -40.8   20
+==============  ===============  ===============  ===============  =========
 
-At step 8 the image of full-scale tones from 3 MHz to 1.1 GHz falls by 10 to
-18.5 dB within 10 passes and ends between -49.5 and -60.4 dBc. From 30 passes
-on it changes by 2 dB or less, and the taps stop short of the target. At 3 MHz
-the tap sums of phases 1 to 3 end at 1003, 1034 and 1012 against 1024/g of
-1004, 1040 and 1014. Step 7 goes further (-57.2 to -63.9 dBc, with tap sums of 1003, 1037 and 1012 at 3 MHz), but on matched
-converters it lets the 600 MHz tone move the taps by 200 codes and noise drive
-them to the limit, and its offsets do not settle exactly (section 10.4). Steps
-9 and 10 stop earlier, at -38.9 to -48.3 dBc. At steps 4 to 6 the offsets run
-to OFFSET_LIMIT on every input. At steps 4 and 5 the taps move by 222 to 3072
-codes, and the image ends worse than it started on every input except the 600
-and 1100 MHz tones at step 5.
+The 2300 MHz probe improves by 4.6 dB only, because three taps correct a skew
+to first order (section 4.6).
 
-The 2.3 GHz tone diverges at every step from 4 to 10, to between -15.4 and
--19.2 dBc, so this is a fault of the gradient rule, not of the step (section
-10.5). Broadband noise improves the image by 3.7 dB at step 8 and by 0.8 and
-1.1 dB at steps 9 and 10. It ends 0.4 dB worse at step 7 and 18.8 dB worse at
-step 6, and at steps 4 and 5 it ends at -0.6 and -0.8 dBc. At -20.3 dBFS
-the taps do not move at step 7 or above. At steps 4 to 6 the offsets diverge,
-and the taps move with them by 44 to 545 codes.
+10.5 Skew on one phase
+----------------------
 
-10.4 Offsets and the common offset
-----------------------------------
+The phase-1 front end checks that the timing loops have full rank (review
+finding R3-2): phases 2 and 3 must keep their outer taps. The table below
+gives the final taps (integer and fraction, in codes) after 1000 updates on
+noise, from the command ``+group=noise +front=phase1``.
 
-The offset loop sees no tap motion on the 100 MHz tone at -20.3 dBFS at step 7
-and above, so that case isolates it. The offsets should settle at -12, +8 and
--4 output LSB (phase 0 is not corrected). The table below gives them after
-1000 passes.
+==============  ==========================  ==========================  ==========================
+Input           Phase 1                     Phase 2                     Phase 3
+==============  ==========================  ==========================  ==========================
+noise 128 rms   +24.06, 1021.90, -23.06     -0.75, 1021.54, +1.75       -0.91, 1022.62, +1.91
+noise 12.8 rms  +24.87, 1025.27, -23.87     -2.16, 1024.78, +3.16       -1.98, 1024.70, +2.98
+==============  ==========================  ==========================  ==========================
 
-=====  ==============  ==============  =========  =========
-Step   o1, o2, o3      Passes skipped  fs/4 dBFS  fs/2 dBFS
-=====  ==============  ==============  =========  =========
-start  0, 0, 0         none            -51.3      -50.7
-4      +64, +64, +64   999             -35.9      -40.2
-5      -64, -64, -64   999             -34.9      -47.1
-6      +32, +11, +64   999             -44.5      -37.5
-7      -14, +8, -6     0               -95.5      -66.2
-8      -12, +8, -4     0               -95.5      -127.6
-9      -12, +7, -5     0               -69.7      -127.6
-10     -11, +5, -5     0               -61.3      -68.7
-=====  ==============  ==============  =========  =========
+The antisymmetric part of the outer taps, (c[0] - c[2]) / 2, is +23.6 and
++24.4 codes on phase 1 and between -1.3 and -2.7 codes on phases 2 and 3. The
+0.5 code of symmetric part on every phase is the 0x100 load of the fractions.
+The integer taps of phases 2 and 3 moved by at most 6 codes during the run,
+as on matched converters. The probe images went from -61.8 to -56.3 dBc at
+100 MHz, from -41.3 to -47.5 dBc at 1100 MHz and from -34.9 to -36.0 dBc at
+2300 MHz (128 rms). On broadband noise the outer pair settles at the
+least-squares delay of the whole band, about the skew itself (25.6 codes for
+5 ps), which is twice what a 100 MHz tone needs, so the low-frequency image
+grows while the high-frequency image falls (section 4.6).
 
-With OFFSET_SHIFT = 2 the offset loop converges exactly at step 8 only. From
-step 6 down it runs to OFFSET_LIMIT on at least one phase and sets
-offset_skipped in 999 of 1000 passes. At step 7 it ends 2 LSB off on phases 1
-and 3, and from step 9 on it ends 1 to 3 LSB off. At step 8 the -20.3 dBFS tones from 3 MHz to 2.3 GHz and the 12.8 LSB
-rms noise all end within 2 LSB of the target (-10 to -13, +7 to +9 and -2 to
--5) with the taps unmoved. On full-scale tones near 1.1 GHz the offsets do not
-reach the target. The mismatched front end ended at -5, +19 and +2 on the 1.1
-GHz tone, and its fs/4 spur stayed at -51.4 dBFS.
+10.6 Skew to 2.45 GHz
+---------------------
 
-The common offset is anchored by phase 0, which is finding DR-2 of the plan
-review. The DC runs below add +100 input LSB to a 100 MHz tone at -20.3 dBFS
-or to 128 LSB rms noise and run 3000 passes at step 8. The largest sum is the
-largest magnitude of o1 + o2 + o3 during the run.
+The timing step is normalised by D[p], so the timing loop keeps its gain
+towards fs/2 (review finding R3-4). The table below gives the skew-only front
+end before and after 1000 updates, with the largest tap move, and release
+1.0's figure at step 8 where its study ran the tone.
 
-=======================  ==========  =============  ===========  ===============  =========
-Input                    Front end   o1, o2, o3     Largest sum  fs/4, fs/2 dBFS  Image dBc
-=======================  ==========  =============  ===========  ===============  =========
-DC + 100 MHz -20.3 dBFS  matched     0, 0, 0        0            -89.9, -107.0    -72.9
-DC + 100 MHz -20.3 dBFS  mismatched  -19, +14, -8   27           -81.4, -88.3     -39.6
-DC + noise 128 rms       matched     -10, -11, -8   68           -51.3, -61.2     -38.8
-DC + noise 128 rms       mismatched  0, +1, -1      53           -51.0, -51.4     -37.0
-=======================  ==========  =============  ===========  ===============  =========
+========  ======  =====  ====  ======  =====  ====  ===========
+Tone      -0.3 dBFS            -20.3 dBFS           Release 1.0
+--------  -------------------  -------------------  -----------
+MHz       Before  After  Move  Before  After  Move  After
+========  ======  =====  ====  ======  =====  ====  ===========
+100       -66.4   -84.8  5     -65.6   -72.8  11    -66.3
+150       -63.0   -81.4  5     -64.5   -68.7  8
+250       -58.6   -77.7  4     -61.6   -59.9  5
+600       -50.9   -66.2  5     -51.1   -66.5  4     -64.1
+1100      -45.7   -70.7  6     -45.9   -71.0  5     -56.2
+1600      -42.4   -68.1  9     -42.3   -64.5  9
+2000      -40.5   -72.3  17    -40.4   -62.2  17
+2300      -39.3   -71.1  44    -39.3   -67.6  43    +2.4
+2400      -38.9   -69.5  88    -38.8   -71.8  86
+2450      -38.7   -50.3  172   -38.7   -38.7  1
+========  ======  =====  ====  ======  =====  ====  ===========
 
-With the small tone the matched offsets stayed at 0 and the mismatched ones
-settled with no common drift. Because the taps hardly move at this level, the
-offsets take up the gain error at DC as well as the converter offsets, and the
-converter values give -20, +14 and -8 for the two together. The phase 1 taps
-moved by 1 code each (tap sum 1021), which accounts for the difference on
-phase 1. With noise the taps drift (sections 10.2 and 10.3) and the offsets
-follow them. On the matched front end the tap sums of phases 1 to 3 ended at
-1049, 1045 and 1044, and offsets of -8 to -11 roughly cancel that gain on 400
-output LSB of DC. The common move there comes from the taps, not from the
-offset loop. On the mismatched front end the tap sums ended at 985, 1057 and
-1014, and the offsets at 0, +1 and -1 leave both offset spurs near -51 dBFS,
-no better than at the start.
+Every full-scale tone improves, by 11.6 to 38.8 dB. The outer taps grow
+towards fs/2 as the first-order correction of a three-tap filter must (172
+codes at 2450 MHz). At -20.3 dBFS only the 250 MHz tone ends above its start,
+by 1.7 dB at -59.9 dBc, where the skew image starts within 10 dB of the
+measurement floor and a tap move of 5 codes outweighs it. The skew-only front
+end is not one of the mismatched targets. On noise the 100 MHz probe went
+from -66.8 to -60.4 dBc (128 rms) and to -63.6 dBc (12.8 rms), while the 1100
+MHz probe went from -45.7 to -55.3 and -50.5 dBc.
 
-10.5 Full-scale tones above 600 MHz
------------------------------------
+10.7 Tones near multiples of fs/8
+---------------------------------
 
-On the first pass from the identity taps, the stored 10-bit error field
-saturated in 56% to 58% of the words for the full-scale 1.1 GHz tone and in
-84% for the 2.3 GHz tone (0% at 600 MHz, and 10% to 20% for 128 LSB rms
-noise). This is finding DR-4 of the plan review. The gradient recomputes the
-error at full width from the stored corrected samples, so the clipping does
-not bias it. At step 8 the full-scale 1.1 GHz tone keeps the identity taps on
-matched converters and takes the image of the mismatched front end from -38.2
-to -49.5 dBc.
+A tone 20 MHz from a multiple of fs/8 biases the per-phase statistics of each
+snapshot by up to 4.4% of the power, with a sign that changes from snapshot
+to snapshot (review finding R3-5). The 16 snapshots of an update average the
+bias, and the table below gives the result from the eighth group.
 
-To find the tones that the tap loop cannot correct, full-scale tones from 100
-MHz to 2.45 GHz in steps of 50 MHz (without 1250 MHz, which is locked) were
-run for 1000 passes each. The table below gives the image of the mismatched
-front end before and after at steps 6 to 10. The last two columns give the
-image and the largest tap move of the matched front end at step 8. The sweep
-uses its own noise seeds, so its figures differ by a few dB from those of the
-same tones in section 10.3.
+========  =========================  =========================  ====================
+Tone MHz  Matched -0.3 dBFS          Matched -20.3 dBFS         Mismatched -0.3 dBFS
+          (move, offset, image)      (move, offset, image)      (before, after)
+========  =========================  =========================  ====================
+605       0, 0, -90.8                1, 0, -73.2                -38.7, -68.6
+645       0, 0, -86.6                1, 0, -67.9                -38.7, -73.0
+1230      0, 1, -88.8                1, 1, -74.8                -38.0, -79.5
+1270      0, 1, -95.3                1, 1, -78.2                -37.9, -65.7
+1855      0, 0, -97.5                1, 0, -70.3                -36.9, -69.0
+1895      0, 0, -93.7                1, 0, -72.7                -36.9, -65.9
+========  =========================  =========================  ====================
 
-========  ======  ======  ======  ======  ======  =======  =======  ========
-Tone MHz  Before  Step 6  Step 7  Step 8  Step 9  Step 10  Matched  Tap move
-========  ======  ======  ======  ======  ======  =======  =======  ========
-100       -39.0   -62.2   -59.8   -53.7   -45.3   -40.4    -92.6    0
-150       -39.0   -62.0   -59.3   -54.2   -45.1   -40.4    -86.7    0
-200       -39.0   -62.6   -59.4   -53.6   -45.8   -40.3    -100.0   0
-250       -39.0   -59.7   -59.0   -53.3   -44.9   -40.4    -90.7    0
-300       -38.9   -61.2   -58.0   -52.5   -44.8   -40.3    -96.2    0
-350       -38.9   -64.4   -58.0   -52.7   -45.1   -40.3    -94.9    0
-400       -38.9   -63.5   -58.2   -52.6   -45.2   -40.2    -94.7    0
-450       -38.8   -67.2   -57.4   -52.0   -44.8   -40.0    -89.4    0
-500       -38.8   -58.3   -56.8   -51.7   -44.9   -39.8    -89.9    0
-550       -38.8   -57.8   -71.8   -58.2   -46.7   -40.1    -86.0    0
-600       -38.7   -54.5   -63.1   -59.1   -47.9   -40.5    -87.4    26
-650       -38.7   -59.4   -65.9   -67.0   -48.9   -40.2    -74.6    1
-700       -38.7   -60.9   -65.1   -63.6   -47.1   -39.9    -93.5    0
-750       -38.6   -51.2   -50.8   -49.9   -44.2   -39.0    -88.8    0
-800       -38.6   -64.9   -63.7   -51.6   -44.6   -39.3    -95.2    0
-850       -38.5   -63.9   -67.2   -54.9   -45.4   -39.4    -93.5    0
-900       -38.4   -61.9   -60.9   -52.0   -45.1   -39.1    -90.8    0
-950       -38.4   -62.5   -56.1   -50.1   -44.2   -38.9    -88.4    0
-1000      -38.3   -52.6   -48.7   -48.3   -42.7   -38.3    -92.5    0
-1050      -38.2   -57.7   -61.8   -51.5   -45.8   -39.3    -92.1    0
-1100      -38.2   -65.1   -57.6   -49.8   -44.5   -38.9    -94.3    0
-1150      -38.1   -55.3   -59.2   -61.8   -49.0   -40.9    -64.4    200
-1200      -38.0   -45.8   -53.9   -55.3   -46.5   -45.4    -57.6    2
-1300      -37.8   -49.5   -57.4   -55.7   -46.6   -45.2    -62.2    46
-1350      -37.8   -48.9   -54.0   -48.9   -42.5   -43.0    -48.7    355
-1400      -37.7   -62.6   -51.7   -47.6   -45.2   -39.6    -89.5    0
-1450      -37.6   -59.3   -52.2   -48.3   -48.3   -40.6    -72.2    15
-1500      -37.6   -32.9   -44.2   -43.7   -45.3   -39.9    -70.6    1
-1550      -37.5   -10.6   -10.6   -10.6   -45.2   -39.9    -87.6    0
-1600      -37.4   -31.2   -31.0   -34.4   -48.3   -40.8    -94.0    0
-1650      -37.3   -30.9   -30.5   -32.9   -53.9   -41.8    -1.6     2047
-1700      -37.2   -29.9   -29.9   -29.8   -47.9   -40.8    -91.4    0
-1750      -37.1   -29.4   -29.3   -29.4   -43.9   -40.8    -64.2    1
-1800      -37.0   -29.1   -29.0   -28.8   -28.5   -28.3    -25.9    2610
-1850      -37.0   -28.9   -28.7   -28.7   -28.5   -24.1    -10.5    2803
-1900      -36.9   -28.0   -28.1   -28.3   -28.4   -16.8    -12.6    2984
-1950      -36.8   -22.4   -22.4   -22.4   -22.4   -22.5    -33.0    3072
-2000      -36.7   -19.0   -19.0   -19.0   -19.1   -31.4    -23.2    3072
-2050      -36.6   -18.1   -18.2   -18.2   -18.2   -31.1    -90.6    0
-2100      -36.5   -20.7   -20.7   -20.7   -20.8   -20.9    -20.6    3072
-2150      -36.4   -20.2   -20.1   -20.1   -20.0   -20.1    -20.1    3072
-2200      -36.3   -19.4   -19.5   -19.6   -19.6   -19.7    -90.0    0
-2250      -36.2   -18.6   -18.6   -18.7   -18.8   -18.7    -90.0    0
-2300      -36.1   -19.0   -19.1   -19.1   -19.1   -19.2    -19.2    3072
-2350      -36.1   -18.8   -18.9   -19.0   -19.0   -19.0    -91.9    0
-2400      -36.0   -18.8   -18.9   -18.9   -19.0   -18.9    +48.0    1570
-2450      -35.9   -18.8   -18.8   -18.9   -18.9   -18.9    +39.3    1671
-========  ======  ======  ======  ======  ======  =======  =======  ========
+The matched taps move by 1 code or less, against 13 codes for the 600 MHz
+tone in release 1.0.
 
-The image of the mismatched front end grows instead of shrinking in one band,
-listed below for each step as the tones that ended worse than they started.
+10.8 Choice of constants
+------------------------
 
-====  ================  ==================
-Step  Band (GHz)        Image after (dBc)
-====  ================  ==================
-6     1.5 to 2.45       -32.9 to -10.6
-7     1.55 to 2.45      -31.0 to -10.6
-8     1.55 to 2.45      -34.4 to -10.6
-9     1.8 to 2.45       -28.5 to -18.2
-10    1.8 to 2.45       -31.4 to -16.8
-====  ================  ==================
+The constants and reset values that the study set are listed below with the
+run that set each.
 
-From 1.8 to 2.45 GHz the image grows at every step from 6 to 10, and steps 4
-and 5 make every full-scale tone of section 10.3 worse except the 600 and 1100
-MHz tones at step 5. The worst
-mismatched figure is -10.6 dBc at 1.55 GHz for steps 6 to 8. At step 8 every
-tone from 100 MHz to 1.5 GHz improves, to between -43.7 and -67.0 dBc, and
-steps 9 and 10 also correct 1.55 to 1.75 GHz, to between -39.9 and -53.9 dBc.
+====================  ======  ========================================  ========================================
+Constant              Value   Run                                       Reason
+====================  ======  ========================================  ========================================
+LMS_SNAPSHOTS_RESET   4       matched noise, grid of step and K below   K = 16 holds noise to 8 codes
+LMS_STEP_RESET        7       same grid, five noise seeds               8 codes at worst over five seeds
+GAIN_SHIFT            18      not varied                                removes 2^-s to 2^(1-s) of the gain
+                                                                        error
+TIMING_SHIFT          19      not varied                                same share of the timing error
+DIFF_CAP              5       2300 to 2450 MHz at 5, 6 and 7            at 6 a -20.3 dBFS tone at 2450 MHz
+                                                                        moves matched taps by 17 codes
+OFFSET_SHIFT          1       not varied                                offsets within 1 LSB of their target
+UPDATE_DELAY          302     matched sweep at 300 and at 302           300 locks tones at multiples of fs/20
+fraction load         0x100   matched sweep with ``+preset=0``          0 biases the integer parts
+POWER_W               34      largest sums of every run, bound          exact for K = 16
+ASYM_W                36      same                                      exact for K = 16
+DIFF_POWER_W          36      same                                      exact for K = 16
+MEAN_W                24      same                                      exact for K = 16
+TAP_FRAC_W            9       not varied                                see below
+====================  ======  ========================================  ========================================
 
-On matched converters at step 8 the taps moved by 1570 codes or more at 1650
-MHz and at 10 of the 14 tones from 1.8 to 2.45 GHz. At 2.4 and 2.45 GHz the
-image then exceeds the tone (+48.0 and +39.3 dBc), and at 1650 MHz it reaches
--1.6 dBc. Elsewhere below 1.8 GHz they moved by 355 codes at 1350 MHz, 200 codes at 1150
-MHz, 46 codes at 1300 MHz and 26 codes at 600 MHz, and by 15 codes or less
-elsewhere.
+The step and K were chosen on matched noise, which moves the taps most. The
+table below gives the largest tap move over 1000 updates at 128 and 12.8 LSB
+rms, from ``+group=noise +front=matched +step=S +snapshots=N``.
 
-10.6 Tones locked to the sample clock
--------------------------------------
+==========  ==========  ==========  ==========
+Step        K = 4       K = 8       K = 16
+==========  ==========  ==========  ==========
+5           19, 8       12, 6       9, 4
+6           14, 6       9, 4        7, 2
+7           11, 4       7, 2        5, 1
+==========  ==========  ==========  ==========
 
-A tone at fs/4 (1250 MHz) repeats every cycle and a tone at fs/2 (2500 MHz)
-alternates, so either looks to the estimator like a phase mismatch. The table
-below gives the results on the matched front end at step 8 after 300 passes.
-The amplitude is that of the input tone, and the level that of the sampled
-tone.
+On this seed step 6 with K = 16 and step 7 with K = 8 or 16 keep the taps
+within 8 codes. K = 16 is taken because the bias that a tone near a multiple
+of fs/8 or a locked tone leaves in one update falls with K and not with the
+step. The table below gives the same noise at K = 16 on five seeds (``+seed=``
+0, 1000, 2000, 3000 and 4000), from which step 7 was taken, because step 6
+moved the taps by 10 codes on one of them.
 
-==========  =========  ============  ===========  ========  ===========================
-Input       Amplitude  Level before  Level after  Passes    Taps, offsets
-            (LSB)      (dBFS)        (dBFS)       skipped
-==========  =========  ============  ===========  ========  ===========================
-1250 MHz    495        -0.3          -8.1         300       outer taps at limit, o1 +64
-1250 MHz    40         -22.2         -23.0        300       105 codes, o 0
-1250 MHz    8          -36.1         -76.0        0         o -21, +19, +40
-2500 MHz    495        -10.9         -10.9        300       unchanged
-2500 MHz    40         -32.7         -32.7        300       unchanged
-2500 MHz    8          -46.8         -80.9        0         o +19, 0, +19
-==========  =========  ============  ===========  ========  ===========================
+======  ==================  ==================
+Step    128 rms             12.8 rms
+======  ==================  ==================
+6       7, 7, 4, 4, 10      2, 7, 4, 1, 2
+7       5, 5, 3, 3, 8       1, 4, 2, 1, 1
+======  ==================  ==================
 
-The skip rule protects a locked tone whose per-phase values differ from phase
-0's by more than OFFSET_LIMIT (64 output LSB), and offset_skipped is then set
-in every pass. A smaller locked tone is removed by the offset loop, by 34 to
-40 dB. At fs/2 the tap sums are equal on every phase and the taps do not move.
-At fs/4 they are not. The full-scale tone drives the outer taps of phases 1
-and 3 to the limit, takes 7.8 dB off the tone and raises the fs/2 component
-from -100.8 to -61.4 dBFS, although offset_skipped was set in every pass. The
-40 LSB tone moves the centre taps of the same phases by 105 codes.
+Each update takes 16 snapshots of 557 smp_clk cycles, about 7.1 us, so 300
+updates take about 2.1 ms and 1000 updates about 7.1 ms.
 
-10.7 Timing skew
-----------------
+The snapshots of a pass start 255 + UPDATE_DELAY cycles apart. At 300 that is
+555 cycles, a multiple of 5, so a tone whose samples of one phase repeat
+every 5 cycles (every multiple of fs/20: 250, 500, 750, 1000, 1500, 1750,
+2000 and 2250 MHz) is seen at the same point in every snapshot, and the
+16-snapshot sum averages nothing. With UPDATE_DELAY = 300 and every other
+constant as above, the matched sweep gave tap moves of up to 15 codes
+(-0.3 dBFS) and 18 codes (-20.3 dBFS) at 250 MHz, offsets of up to 10 LSB at
+1750 MHz and full-scale images of -52.0 to -60.8 dBc at those tones. With 302
+the spacing is 557 cycles, a prime, and those tones keep their taps within 1
+code at full scale and 5 codes at -20.3 dBFS, and their offsets within 1 LSB.
 
-A three-tap filter can correct a sampling skew only to first order, with the
-difference of its outer taps. One code on each outer tap moves the sample by
-2^-9 sample, which is 0.39 ps at 5 GS/s. The skew-only front end isolates the
-residual. The table below gives its image before the first pass and after
-1000 passes at step 8.
+The filter uses the integer part of each tap, which is the tap rounded down.
+With the fractions loaded as 0, a step of less than one code below the
+identity value makes that tap one code low, so the outer pair of a phase
+becomes (0, -1) or (-1, 0). This is a gain error of one code at low
+frequency, and A[p] of the neighbouring phases reads a gain difference g
+between its neighbours as a timing step of about g cos w / (4 sin^2 w), 16
+times g at 100 MHz, so the outer taps of phases 1 and 3 run away while the
+gain loops settle. The matched sweep with ``+preset=0`` gave a tap move of 11
+codes at 100 MHz and left 32 of the 47 full-scale tones above -70 dBc (median
+-65.7 dBc), against 1 code and no tone above -70 dBc (median -90.9 dBc) with
+fractions of 0x100. With that load the integer part is the code nearest to
+the tap value less half a code.
 
-==================  ======  =====  ========
-Input               Before  After  Tap move
-==================  ======  =====  ========
-3 MHz -0.3 dBFS     -89.5   -86.1  0
-100 MHz -0.3 dBFS   -66.6   -66.3  0
-600 MHz -0.3 dBFS   -50.9   -64.1  7
-1100 MHz -0.3 dBFS  -45.7   -56.2  6
-2300 MHz -0.3 dBFS  -39.3   +2.4   3072
-noise 128 rms       -39.3   -36.1  30
-==================  ======  =====  ========
+DIFF_CAP was run at 5, 6 and 7 on the matched, mismatched and skew-only front
+ends from 2300 to 2450 MHz, and the three values gave the same figures below
+2450 MHz. At 2450 MHz and -20.3 dBFS the matched taps moved by 17 codes at 6
+and 7 and by 2 codes at 5. At 5 the timing step is held at 2450 MHz, so the
+mismatched image at full scale ends at -43.9 dBc against -65.9 dBc at 6 and
+-76.4 dBc at 7, and the skew-only image at -20.3 dBFS stays at -38.7 dBc
+against -64.3 dBc at 6. DIFF_CAP = 5 holds the timing step where the leading
+one of D[p] lies more than five places below that of P[0], which is D[p]
+under 1/64 to 1/16 of P[0] by the leading ones, or tones within 50 to 100 MHz
+of DC and of fs/2. The runs at 6 and 7 used binaries built from a copy of the
+design package with that one constant changed (``sed``) in
+build/model_study_c6 and build/model_study_cap7, with the commands of this
+section limited by ``+first=2300 +last=2450`` (``+step=7`` for the binary at
+7, whose package copy predates the reset step of 7).
 
-At 100 MHz no tap moves, so the skew image stays at -66 dBc. At 600 MHz and
-1.1 GHz the taps move by up to 7 codes and the image falls by 13.2 and 10.5
-dB. The 2.3 GHz tone diverges as
-on the other front ends, and noise makes the probe image 3.2 dB worse.
+The largest sums over every case of the runs above were 8.30 x 10^9 for P
+(33 bits), 3.76 x 10^8 for A (29 bits and sign), 3.28 x 10^10 for D (35 bits)
+and 74,396 for M (17 bits and sign). The widths of section 4.3 hold the
+bounds for K = 16 (P up to 2048^2 x 254 x 16 = 1.70 x 10^10, D up to 4095^2 x
+254 x 16 = 6.81 x 10^10), so no sum can overflow. With 9 fraction bits an
+update of 1 fraction LSB is made while the error exceeds 2^(s-10) code, 1/8
+code at step 7, so the loops do not stall above the integer resolution. The
+study did not run fewer fraction bits, and TAP_FRAC_W stays at 9.
 
-The study also applied fixed taps to the same front end, with the outer taps
-of each phase set to plus and minus half its skew in samples, rounded to whole
-codes. They are +4/-4, -3/+3 and +1/-1 for phases 1 to 3, which correct 1.56,
--1.17 and +0.39 ps against 1.5, -1.0 and +0.5 ps. The table below gives the
-image for selected tones of that sweep, with the identity taps and with the
-fixed taps.
+10.9 Attempts and open points
+-----------------------------
 
-========  ========  ===========
-Tone MHz  Identity  First-order
-========  ========  ===========
-100       -66.6     -80.0
-200       -60.3     -81.6
-400       -54.3     -79.2
-600       -51.0     -76.5
-800       -48.4     -66.3
-1000      -46.5     -59.5
-1100      -45.7     -57.6
-1200      -44.9     -55.1
-1400      -43.6     -51.2
-1600      -42.5     -47.9
-1800      -41.4     -45.2
-2000      -40.5     -43.0
-2200      -39.7     -41.0
-2300      -39.3     -40.2
-2400      -38.9     -39.3
-2450      -38.7     -38.9
-========  ========  ===========
+The constants first proposed for the rule (step 5, K = 4, UPDATE_DELAY = 300,
+DIFF_CAP = 6 and fractions loaded as 0) missed the matched targets. The table
+below gives the worst matched figures after each change, each change kept in
+the rows after it. Every row ran the matched sweep and noise commands of this
+section, with the plusargs given and a binary built from a copy of the
+design package with DIFF_CAP = 6 (rows 0 to 3) and UPDATE_DELAY = 300 (rows 0
+to 2). Such a binary is built as below (here for row 3).
 
-Up to 600 MHz the first-order taps leave the skew image between -75.1 and
--82.5 dBc in the full sweep, 13 to 26 dB below the uncorrected one. Above that the residual grows with
-frequency, to -57.6 dBc at 1.1 GHz and -47.9 dBc at 1.6 GHz, and from 2 GHz
-up the fixed taps take 2.5 dB or less off an image of about -40 dBc. For the
-mismatched front end this residual comes on top of the whole-code stall of
-section 10.3.
+.. code-block:: text
 
-10.8 Constants and open points
-------------------------------
+   mkdir -p build/model_study_c6/obj
+   sed 's/DIFF_CAP      = 5;/DIFF_CAP      = 6;/' rtl/dorsten_pkg.sv \
+       > build/model_study_c6/dorsten_pkg.sv
+   verilator --binary --timing -Wno-fatal -CFLAGS -O2 \
+       --Mdir build/model_study_c6/obj \
+       build/model_study_c6/dorsten_pkg.sv model/dorsten_model_pkg.sv \
+       model/lms_study.sv --top-module lms_study
 
-The tap update depends on LMS_STEP + GRAD_SHIFT and the offset update on
-LMS_STEP + OFFSET_SHIFT. The constants of every run above are listed below.
+===  ==========================  ===========================  ================  ==========  ======
+Row  Change                      Plusargs                     Tones -0.3,       Noise 128,  Offset
+                                                              -20.3 dBFS        12.8 rms
+===  ==========================  ===========================  ================  ==========  ======
+0    first setting               +step=5 +snapshots=2         16, 30            16, 13      10
+                                 +preset=0
+1    K = 16, step 7              +step=7 +preset=0            16, 19            5, 3        10
+2    fractions loaded as 0x100   +step=7                      15, 18            5, 3        10
+3    UPDATE_DELAY = 302          none                         4, 17             5, 1        1
+4    DIFF_CAP = 5                none                         1, 5              5, 1        1
+===  ==========================  ===========================  ================  ==========  ======
 
-=============  =====  ==========================================================
-Constant       Value  Reason
-=============  =====  ==========================================================
-TAPS           3      design package, chosen from the first synthesis for size
-GRAD_SHIFT     16     matched taps move 26 codes or less at step 8 up to 1.1 GHz
-OFFSET_SHIFT   2      offsets converge exactly at step 8 only
-LMS_STEP       8      reset value, the one step that suits both loops
-=============  =====  ==========================================================
+Row 1 removed the spread of noise. The tap moves of 15 to 19 codes and
+offsets of 10 LSB that remain in rows 1 and 2 come from the tones locked to
+the snapshot spacing (250 and 1750 MHz), which row 3 removed. Row 3 left the
+-20.3 dBFS tone at 2450 MHz, whose outer taps wander by 17 codes, and row 4
+holds the timing step there. The two runs of section 10.8 that undo one
+change each (``+preset=0``, and UPDATE_DELAY = 300) show that the fraction
+load and the spacing are each needed with the final constants. UPDATE_DELAY
+sets the spacing of section 4.2 and the fraction load is a rule for the host
+(section 4.6), so neither changes sections 4.3 or 4.4.
 
-At step 8 the offsets converge exactly, the taps move by 26 codes or less on
-matched converters for tones up to 1.1 GHz, and mismatched tones from 100 MHz
-to 1.5 GHz come down to between -43.7 and -67.0 dBc. Step 7 corrects the four
-mismatched tones of section 10.3 further but lets the taps drift on matched converters, and
-steps 9 and 10 stop earlier and leave the offsets up to 3 LSB off.
+The following remain. Section 4.6 gives them as limitations.
 
-These constants do not make the estimator converge in every case. The
-following remain open at step 8. They are known misses of the present gradient
-rule and of the three-tap filter, not fixed, and section 4.6 gives the rule
-for operation.
-
-- Full-scale tones from 1.55 to 2.45 GHz make the mismatched image grow, to
-  between -34.4 and -10.6 dBc (section 10.5). From 1.8 GHz up it grows at
-  every step from 6 to 10, and no step cures it. On matched converters many tones
-  from 1.15 GHz up move the taps, by 1570 codes or more at 1650 MHz and at 10
-  of 14 tones from 1.8 to 2.45 GHz, and at 2.4 and 2.45 GHz the image ends
-  above the tone.
-- White noise leaves some tap combinations without restoring force. On matched
-  converters the taps of phases 1 and 3 leave identity at every step, and at
-  step 8 the probe image grows from -54.1 dBc after 10 passes to -35.9 dBc
-  after 300 and -3.1 dBc after 1000, faster than a random walk would. On
-  mismatched converters noise improves the image by at most 3.7 dB.
-- Updates are whole codes with no fractional bits kept, so the loops stall
-  short of the target. Full-scale tones up to 1.1 GHz stop at -49.5 to -60.4
-  dBc, and inputs at -20.3 dBFS move no tap at all, which leaves their image
-  at -36 to -39 dBc.
-- Three taps correct a skew through a first-order delay only. With the
-  rounded first-order taps the skew of the modelled front end still leaves an
-  image of -57.6 dBc at 1.1 GHz and -47.9 dBc at 1.6 GHz, and from 2 GHz up
-  the image of about -40 dBc is hardly reduced (section 10.7). At 100 MHz the
-  estimator does not correct the skew at all (-66.3 dBc).
-- A full-scale tone at fs/4 drives the outer taps to the limit although
-  offset_skipped is set in every pass (section 10.6).
-- Full-scale tones near 1.1 GHz move the offsets by up to 16 LSB on matched
-  converters and leave an fs/4 spur of about -51 dBFS (sections 10.2 and
-  10.4).
+- On noise the matched taps wander by up to 8 codes at 128 LSB rms over five
+  seeds, so the 100 MHz probe image of any front end settles between about
+  -52 and -68 dBc. A front end that is better than that gets worse: the
+  skew-only front end went from -66.8 to -60.4 dBc.
+- On broadband input the outer taps correct the skew of the whole band in the
+  least-squares sense, about twice what a low tone needs (section 10.5).
+- A single tone trains the taps for its own frequency only. After 1000
+  updates on a full-scale 2400 MHz tone the mismatched front end leaves the
+  1100 MHz probe at -21.9 dBc, and after a full-scale 100 MHz tone at -53.7
+  dBc.
+- Within 50 to 100 MHz of fs/2 and of DC the timing step is held, so a skew is
+  not corrected there (-43.9 dBc at 2450 MHz on the mismatched front end).
+- The skew-only front end at -20.3 dBFS ended 1.7 dB worse at 250 MHz, near
+  the measurement floor.

@@ -25,10 +25,13 @@ at 20.002 ns from a 7.313 ns start, so its edges sweep the smp_clk cycle.
 scan_clk is idle, and test_mode, scan_en and scan_in are 0. Inputs are driven
 on falling edges and outputs are sampled on falling edges.
 
-The sample stream is a tone with noise, per-phase gain and offset mismatch
-and optional overrange, or explicit words from a queue. Configuration writes
-that change the datapath are made inside phy_valid gaps, except where a test
-covers a change under traffic.
+The sample stream is a tone, or a sum of up to 12 tones at random
+frequencies, with noise, per-phase gain, offset and sampling skew and optional
+overrange, or explicit words from a queue. A skew moves the sampling instant
+of one phase by a fraction of a sample, so the front end of the block
+specification's model section is reproduced for gain, offset and timing
+mismatch. Configuration writes that change the datapath are made inside
+phy_valid gaps, except where a test covers a change under traffic.
 
 1.2 Ring host
 -------------
@@ -57,12 +60,30 @@ memories, status    every readback, against the reference memories, the
                     LMS offsets, pass count and status flags
 ==================  ==========================================================
 
-The LMS pass schedule is modelled exactly: a fill restarts on every
-ineligible cycle, new taps and offsets apply from cycle m_f + 300, and the
-next fill starts there. Where the specification leaves a time open (held
-register transfer, a ring request meeting a fill, a write meeting an update),
-the affected outputs are not compared until the outcome is known, and the
-outcome is then settled by readback.
+The LMS pass schedule is modelled exactly. A pass latches SET_SELECT and
+LMS_STEP when it starts and fills K snapshots, each a fresh run of 256
+consecutive eligible cycles that restarts on every ineligible cycle. The
+statistics of each snapshot are added with the model's ``lms_accumulate``,
+and after the K-th fill the model's ``lms_update`` forms the new set words,
+fractions included, and the offsets with their fractions. The next fill, and
+after the K-th fill the new taps and offsets, start at cycle m_f +
+UPDATE_DELAY. A set-select change or a fall of lms_enable or coef_enable
+discards the whole pass and sets pass_aborted, and a coefficient or snapshot
+request cancels it, at once during a fill and at the end of the gradient
+otherwise, except after the last snapshot, whose update is made first. Where
+the specification leaves a time open (held register transfer, a ring request
+meeting a fill, a write meeting an update), the affected outputs are not
+compared until the outcome is known, and the outcome is then settled by
+readback.
+
+The coefficient memories are modelled as 64-bit words. A ring write keeps bits
+62:0, and every readback is compared over all 64 bits, so integer taps,
+fractions and bit 63 (read as 0) are checked together. Every update of the
+model is also held to the specification's own rule that the outer taps move
+as an antisymmetric pair, so their sum, fractions included, is unchanged
+unless one of them saturates. The filter output is compared in every valid
+cycle, so the integer taps and offsets that each update applies are checked
+from the cycle in which they take effect.
 
 The latency is measured in every run with a marker word after reset and
 printed as ``FIGURE latency_cycles``. The workload run prints
@@ -76,14 +97,17 @@ Memory data is written with 14 patterns of the word width: all zeros, all
 ones, and for each bit b of a bit's index the pattern whose bit i is bit b of
 i, with its complement. Every data bit is then seen at 0 and at 1, and no two
 bits carry the same sequence, so a stuck, inverted or swapped bit fails the
-readback. The coefficient patterns are written while an LMS pass is in its
-gradient, so each request waits a random number of cycles with its data held.
+readback. The coefficient patterns cover all 64 bits of the set word, so bit
+63 is written as 1 and must read back as 0. They are written while an LMS pass
+is in its gradient, so each request waits a random number of cycles with its
+data held.
 
 2 Runs
 ======
 
 The runs are listed below with the review findings that they cover. DR-n
-refers to the plan review and R2-n to the second review.
+refers to the plan review, R2-n to the second review and R3-n to the review
+of the estimator revision.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -112,27 +136,34 @@ refers to the plan review and R2-n to the second review.
      - DR-8, SR-5
      - pass
    * - ``test=lms``
-     - Matched converter (no tap moves beyond 1 LSB); per-phase offsets
+     - Matched converter at the reset value of LMS_STEP (16 snapshots), taps
+       started mid-code: no tap moves by half a code. Per-phase offsets
        converge to phase 0's; offset skip above OFFSET_LIMIT; full-scale
-       1.03 GHz tone with clipped stored errors; passes at step 6 that move
-       the taps of phases 1 and 3 in set 3 while set 19 keeps its words;
-       centre taps driven into 2047 and -2048, so that the coefficient
-       write-back saturates both ways; every word of both sets unchanged
-       after 3,000 cycles with the LMS off; constant levels per phase whose
-       steps of taps 0 and 2 lie within 512 of a rounding boundary.
-     - DR-1, DR-2, DR-4, SR-2
-     - pass
+       1.03 GHz tone with clipped stored errors; set 3 adapts at two
+       snapshots per update while set 19, written with random fractions and
+       bit 63 set, keeps its words; centre taps driven at step 0 (used as 2)
+       into 0x7ff/0x0ff and 0x800/0x100 with clamped steps; every word
+       unchanged after 3,000 cycles with the LMS off; constant levels per
+       phase whose gain step (one snapshot) and timing step (snapshots field
+       5, used as 4) lie within four units of a rounding tie.
+     - DR-1, DR-2, DR-4, SR-2, R3-1
+     - {lms}
    * - ``test=ring``
      - Every register, read-only and unmapped access; hop above 0, done set,
-       short and long frames; every request target; filter reload and
-       active-set write against ring reads; set-select writes during fill,
-       gradient and update; a refused second request; a request under
-       constant overrange; table reads and writes against trigger reads;
-       14 data patterns on each memory; coefficient writes held by a pass;
-       reloads of a set with phase 0 off identity; parity_error set by a
-       bad entry, sticky and cleared.
-     - DR-5, DR-9, SR-3
-     - pass
+       short and long frames; every request target, with random 64-bit
+       coefficient words; filter reload and active-set write against ring
+       reads; set-select writes during fill, gradient and update; at two
+       snapshots per update, a set-select write in the first gradient, a
+       request in the first gradient (pass cancelled, no pass_aborted) and
+       one in the last (update first); a refused second request; a request
+       under constant overrange; table reads and writes against trigger
+       reads; 14 data patterns on each memory; coefficient writes held by a
+       pass; reloads of a set with phase 0 off identity; parity_error set by
+       a bad entry, sticky and cleared; ring_rst_n released and asserted at
+       each byte of a passing 8-byte frame whose payload reads as a write if
+       taken as a header.
+     - DR-5, DR-7, DR-9, SR-3
+     - {ring}
    * - ``test=resets``
      - Each reset alone at minimum length in mid-traffic after odd and even
        numbers of requests and held writes; an access right after each
@@ -142,22 +173,46 @@ refers to the plan review and R2-n to the second review.
        zero to three edges later; held writes after the resets.
      - DR-6, SR-4
      - pass
+   * - ``test=lms_skew``
+     - Phase 1 sampling 5 ps late on a noise-like input (six tones at random
+       frequencies, clear of multiples of fs/8 and of pair products at
+       multiples of fs/4), 48 updates at step 3 with four snapshots: the
+       outer taps of phase 1 move at least 6 codes as an antisymmetric pair
+       towards the late sample, and every tap of phases 2 and 3, started
+       mid-code, ends within 2 codes of its start. Phase 1 2 ps late on
+       full-scale tones at 2.40, 2.43 and 2.46 GHz, 12 updates each: the
+       image does not end more than 1 dB above its start, and at 2.40 GHz
+       the outer taps of phase 1 move towards the late sample.
+     - R3-2, R3-4
+     - {lms_skew}
+   * - ``test=lms_tones``, ``seed=5``
+     - Small gain and skew mismatch on a 300 MHz tone at -0.3, -6 and
+       -20.3 dBFS, from random fractions, 10 updates each: at every level
+       some tap updates stay within the fraction, others carry into the
+       integer part, and the centre taps move the right way. Matched
+       converters with full-scale tones at 645, 1230, 1270 and 1895 MHz at
+       the reset value of LMS_STEP (16 snapshots), and at 645 MHz with a
+       snapshots field of 6 (used as 4): no update moves a tap by half a
+       code.
+     - R3-3, R3-5
+     - {lms_tones}
    * - ``test=ring_reset``
-     - ring_rst_n released and asserted at each byte of a passing 8-byte
-       frame whose payload reads as a write if taken as a header.
+     - The ring reset sweep of ``test=ring`` on its own, kept for debugging
+       and not in the sign-off list.
      - DR-7
-     - pass
-   * - ``seed=2`` to ``seed=5``
-     - Triggers, gaps, resets and LMS with other random draws.
+     - {ring_reset}
+   * - ``seed=2`` to ``seed=4``
+     - Triggers, gaps and resets with other random draws.
      - as above
-     - pass
+     - {seeds}
    * - ``test=reset_matrix``, ``seed=6``
      - Each reset at minimum length in each smp_clk cycle of a trigger
        record transfer; all three together from random edges after odd and
        even numbers of requests and held writes; smp_rst_n in each smp_clk
-       cycle of a request handshake (75 positions) and of a held transfer.
+       cycle of a request handshake (75 positions) and of a held transfer;
+       the LMS_STEP copy across each reset, alone and together (section 3).
      - DR-6
-     - pass
+     - {reset_matrix}
    * - ``test=ring_stopped``
      - ring_rst_n released in the cycle in which smp_clk stops. The same
        case now runs inside ``test=resets``, so this run is kept for
@@ -235,6 +290,25 @@ until the smp_clk copies change.
      - none: ``test=resets`` asserts it at one point of an outstanding
        request only
      - miss
+   * - LMS_STEP at power-up: reads 0x0047, and the first passes use 16
+       snapshots and step 6
+     - ``test=ring`` (read), ``test=lms`` (matched section)
+     - {lms_reset}
+   * - LMS_STEP after smp_rst_n alone, in a fill: the copy returns to the
+       reset value and takes the ring value again when the ring side sends
+       the held registers, and the next passes use it (step 3, two
+       snapshots, shown by bit-exact updates and pass_count from 0)
+     - ``test=reset_matrix``, seed 6
+     - {lms_reset}
+   * - LMS_STEP after tb_rst_n alone, in a fill: unchanged, and the pass
+       goes on to a bit-exact update
+     - ``test=reset_matrix``, seed 6
+     - {lms_reset}
+   * - LMS_STEP after ring_rst_n alone and after all three resets together,
+       in a fill: the pass ends, the register reads 0x0047, and passes
+       started again without an LMS_STEP write use 16 snapshots and step 7
+     - ``test=reset_matrix``, seed 6
+     - {lms_reset}
    * - ring_rst_n with smp_clk stopped (specification, section 8.4)
      - ``test=held_stopped``, seed 1
      - fail, listed miss

@@ -26,6 +26,16 @@ buffer_ports -inputs -outputs
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density $density
+
+# ============================================================================
+# Scan chain order
+# ============================================================================
+
+# The scan stage stitched the chains on a rough placement. Each chain is
+# ordered again on this one, and the placement buffers come out of the nets
+# whose scan load changed, so that repair_design buffers them for their new
+# loads.
+source flow/scan_order.tcl
 estimate_parasitics -placement
 
 # ============================================================================
@@ -85,6 +95,8 @@ proc clock_slacks {side corner} {
 foreach line [concat [clock_slacks max ss] [clock_slacks min ff]] {
     puts $summary $line
 }
+puts $summary [format "scan inputs add %.0f um of net half perimeter, %.0f um as first stitched" \
+    [dict get $figures_after added] [dict get $figures_before added]]
 puts $summary [format "design area %.1f um2, utilization %.1f%%" \
     [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
 close $summary

@@ -29,8 +29,10 @@ if {$routed} {
 
 # Endpoint groups named by the plan review
 set groups {
-    "LMS gradient accumulators"   {u_lms.grad* u_lms.u_gradient.grad_*_carry*}
-    "LMS error sums"              {u_lms.error_sum* u_lms.u_gradient.error_carry*}
+    "LMS power sums"              {u_lms.power* u_lms.u_gradient.power_carry*}
+    "LMS asymmetry sums"          {u_lms.asymmetry* u_lms.u_gradient.asym_carry*}
+    "LMS difference power sums"   {u_lms.difference_power* u_lms.u_gradient.diff_carry*}
+    "LMS mean sums"               {u_lms.mean* u_lms.u_gradient.mean_carry*}
     "offset accumulators"         {u_lms.u_update.offset_sum*}
     "hysteresis state"            {u_trigger.armed*}
     "divider remainder"           {u_trigger.remainder*}
@@ -56,6 +58,10 @@ foreach {label pattern} $groups {
 set wdata [get_pins u_coef*.u_mem.u_ram/wdata_in*]
 set paths [find_timing_paths -to $wdata -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
 puts $report [format "%-28s %10d %12.1f" "coefficient write data" [llength $wdata] [expr {[[lindex $paths 0] slack] * 1e12}]]
+# The same loop into the filter tap registers, which take the written word
+set taps [get_pins -of_objects [get_cells u_coef*.taps*] -filter "direction == input"]
+set paths [find_timing_paths -to $taps -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
+puts $report [format "%-28s %10d %12.1f" "coefficient filter taps" [llength $taps] [expr {[[lindex $paths 0] slack] * 1e12}]]
 # East port budget: the late clock latency of each acq_* register against
 # the mean arrival that the output delays count from, and the output slack
 set mean [mean_clock_arrival smp_clk ss]

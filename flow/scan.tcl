@@ -89,8 +89,9 @@ foreach inst [$block getInsts] {
 # Rough placement
 # ============================================================================
 
-# The chains follow this placement. The place stage places again, with the
-# chain wiring in the netlist.
+# Chain membership and the first order follow this placement. The place
+# stage places again and then orders each chain on its own placement, with
+# the members and tree runs chosen here (scan_order.tcl).
 global_placement -density 0.60
 
 # ============================================================================

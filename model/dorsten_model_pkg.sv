@@ -12,6 +12,9 @@ package dorsten_model_pkg;
   typedef int window_t [TAPS];
   typedef logic [SNAP_W-1:0] snapshot_t [PHASES][SNAP_DEPTH];
 
+  // Half a code, the offset of the signed tap fraction
+  localparam longint FRACTION_HALF = longint'(1) <<< (TAP_FRAC_W - 1);
+
   // ==========================================================================
   // Arithmetic
   // ==========================================================================
@@ -225,7 +228,7 @@ package dorsten_model_pkg;
 
   // Fraction of tap j
   function automatic int set_fraction(input logic [SET_W-1:0] word, input int j);
-    return int'(word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W]);
+    return sign_extend(64'(word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W]), TAP_FRAC_W);
   endfunction
 
   // Tap j with its fraction, in 2^-TAP_FRAC_W code
@@ -238,16 +241,38 @@ package dorsten_model_pkg;
   // Store tap j with its fraction
   function automatic void set_tap_store(inout logic [SET_W-1:0] word, input int j,
                                         input longint value);
-    logic [TAP_W-1:0] bits;
-    bits = TAP_W'(value);
-    word[COEF_W*j +: COEF_W] = bits[TAP_W-1 -: COEF_W];
-    word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W] = bits[TAP_FRAC_W-1:0];
+    longint whole;
+    longint part;
+    whole = (value + FRACTION_HALF) >>> TAP_FRAC_W;
+    part = value - (whole <<< TAP_FRAC_W);
+    word[COEF_W*j +: COEF_W] = COEF_W'(whole);
+    word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W] = TAP_FRAC_W'(part);
+  endfunction
+
+  // Offset o_p that the filter uses, Q_p rounded to whole LSB
+  function automatic int offset_integer(input int offset_fraction);
+    return (offset_fraction + (1 <<< (OFFSET_FRAC_W - 1))) >>> OFFSET_FRAC_W;
+  endfunction
+
+  // Tap value limits, c = 2047 with f = 255 and c = -2048 with f = -256
+  function automatic longint sat_tap(input longint value);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (TAP_W - 1)) - 1 - FRACTION_HALF;
+    low  = -(longint'(1) <<< (TAP_W - 1)) - FRACTION_HALF;
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
   endfunction
 
   // One update from the sums of K snapshots
   //
-  // Phase 0 word and offsets[0] are copied through unchanged. skipped[p] is set
-  // for each phase 1 to 3 whose offset was left alone by the limit.
+  // offsets and new_offsets hold Q_p = 64 o_p + g_p for phases 1 to 3, and the
+  // filter takes offset_integer() of them. Phase 0 word and offsets[0] are
+  // copied through unchanged. skipped[p] is set for each phase 1 to 3 whose
+  // offset was left alone by the limit.
   function automatic void lms_update(input lms_sums_t sums, input phase_words_t words,
                                      input phase_values_t offsets, input int step,
                                      input int snapshots_field, input int offset_limit,
@@ -255,14 +280,18 @@ package dorsten_model_pkg;
                                      output phase_values_t new_offsets,
                                      output logic [PHASES-1:0] skipped);
     longint tap_limit;
+    longint offset_range;
+    int s;
     int k;
     int lead_power;
     int gain_shift;
 
     tap_limit = (longint'(1) <<< (TAP_W - 1)) - 1;
+    offset_range = longint'(offset_limit) <<< OFFSET_FRAC_W;
+    s = (step < STEP_MIN) ? STEP_MIN : step;
     k = (snapshots_field > SNAPSHOTS_LOG_MAX) ? SNAPSHOTS_LOG_MAX : snapshots_field;
     lead_power = lead(sums.power[0]);
-    gain_shift = lead_power + step - GAIN_SHIFT;
+    gain_shift = lead_power + s - GAIN_SHIFT;
     if (gain_shift < 0)
       gain_shift = 0;
 
@@ -281,18 +310,19 @@ package dorsten_model_pkg;
       // Steps
       gain_step = clamp(rne(sums.power[p] - sums.power[0], gain_shift), tap_limit);
       lead_diff = lead(sums.diff[p]);
-      if (lead_diff < lead_power - DIFF_CAP)
-        lead_diff = lead_power - DIFF_CAP;
-      timing_shift = lead_diff + step - TIMING_SHIFT;
+      timing_shift = lead_diff + s - TIMING_SHIFT;
       if (timing_shift < 0)
         timing_shift = 0;
-      timing_step = clamp(rne(sums.asym[p], timing_shift), tap_limit);
+      if (lead_diff >= lead_power - DIFF_CAP)
+        timing_step = clamp(rne(sums.asym[p], timing_shift), tap_limit);
+      else
+        timing_step = 0;
 
       // Taps
       word = words[p];
-      set_tap_store(word, HALF_TAPS, sat(set_tap(words[p], HALF_TAPS) - gain_step, TAP_W));
-      set_tap_store(word, HALF_TAPS - 1, sat(set_tap(words[p], HALF_TAPS - 1) + timing_step, TAP_W));
-      set_tap_store(word, HALF_TAPS + 1, sat(set_tap(words[p], HALF_TAPS + 1) - timing_step, TAP_W));
+      set_tap_store(word, HALF_TAPS, sat_tap(set_tap(words[p], HALF_TAPS) - gain_step));
+      set_tap_store(word, HALF_TAPS - 1, sat_tap(set_tap(words[p], HALF_TAPS - 1) + timing_step));
+      set_tap_store(word, HALF_TAPS + 1, sat_tap(set_tap(words[p], HALF_TAPS + 1) - timing_step));
       word[SET_W-1:(COEF_W + TAP_FRAC_W)*TAPS] = '0;
       new_words[p] = word;
 
@@ -303,8 +333,8 @@ package dorsten_model_pkg;
         mean_output = -mean_output;
       if (mean_output <= longint'(offset_limit))
         new_offsets[p] = int'(clamp(longint'(offsets[p])
-                                    - rne(mean_difference, 8 + k + OFFSET_SHIFT),
-                                    longint'(offset_limit)));
+                                    - rne(mean_difference, k + s + OFFSET_SHIFT),
+                                    offset_range));
       else
         skipped[p] = 1'b1;
     end

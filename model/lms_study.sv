@@ -13,6 +13,11 @@ module lms_study;
   localparam int NOISE_TONES = 64;
   localparam int MEASURE_CYCLES = 4096;
   localparam int MEASURE_SAMPLES = PHASES * MEASURE_CYCLES;
+  localparam int PROBES = 3;
+
+  int trace_updates = 0;
+  int fraction_preset = 0;
+  int seed_offset = 0;
 
   // ==========================================================================
   // Front end: four sub-converters and their input
@@ -46,8 +51,8 @@ module lms_study;
       dc = 0.0;
       noise_amplitude = 0.0;
       thermal_rms = 0.3;
-      // Keep noise tones 20 MHz clear of multiples of fs/8, which a 256-cycle
-      // snapshot cannot tell from a phase mismatch.
+      // Keep noise tones 20 MHz clear of multiples of fs/8, which the
+      // estimator cannot tell from a phase mismatch.
       foreach (noise_hz[i]) begin
         real distance;
         do begin
@@ -182,7 +187,6 @@ module lms_study;
     real image_dbc;
     real quarter_dbfs;
     real half_dbfs;
-    real tone_dbfs;
   } spurs_t;
 
   // Interleave and offset spurs of one tone
@@ -218,70 +222,86 @@ module lms_study;
     if (amplitude(data, 0.5 - f) > image)
       image = amplitude(data, 0.5 - f);
     result.image_dbc = db(image / tone);
-    result.tone_dbfs = db(tone / FULL_SCALE);
     result.quarter_dbfs = db(amplitude(data, 0.25) / FULL_SCALE);
     result.half_dbfs = db(amplitude(data, 0.5) / FULL_SCALE);
     return result;
   endfunction
 
   // ==========================================================================
-  // Estimator: fill, pass, apply
+  // Estimator: K fills, one update
   // ==========================================================================
 
   class estimator;
-    phase_taps_t taps;
+    phase_words_t words;
     phase_values_t offsets;
     int step;
+    int snapshots_field;
     int offset_limit;
     longint next_cycle;
-    int passes;
-    int skipped_passes;
-    longint stored_words;
-    longint clipped_words;
-    int max_tap_move;
+    int updates;
+    int skipped_updates;
+    int restarts;
+    int max_tap_move [PHASES];
     int max_offset;
-    int max_common;
+    longint largest_sum [4];
 
-    function new(int lms_step);
-      foreach (taps[p])
-        taps[p] = identity_taps();
+    function new(int lms_step, int field);
+      int fractions [TAPS];
+      foreach (fractions[j])
+        fractions[j] = fraction_preset;
+      words[0] = pack_set(identity_taps());
+      for (int p = 1; p < PHASES; p++)
+        words[p] = pack_set_word(identity_taps(), fractions);
       offsets = '{0, 0, 0, 0};
       step = lms_step;
+      snapshots_field = field;
       offset_limit = 64;
       next_cycle = 1000;
-      passes = 0;
-      skipped_passes = 0;
-      stored_words = 0;
-      clipped_words = 0;
-      max_tap_move = 0;
+      updates = 0;
+      skipped_updates = 0;
+      restarts = 0;
+      foreach (max_tap_move[p])
+        max_tap_move[p] = 0;
       max_offset = 0;
-      max_common = 0;
+      foreach (largest_sum[i])
+        largest_sum[i] = 0;
     endfunction
 
-    function void pass(front_end source);
-      snapshot_t snapshot;
+    // Integer offsets that the filter uses
+    function phase_values_t filter_offsets();
+      phase_values_t result;
+      foreach (offsets[p])
+        result[p] = offset_integer(offsets[p]);
+      return result;
+    endfunction
+
+    function phase_taps_t taps();
+      phase_taps_t result;
+      foreach (words[p])
+        result[p] = unpack_set(words[p]);
+      return result;
+    endfunction
+
+    // One snapshot from next_cycle on, returns the last stored cycle
+    function longint fill(front_end source, phase_taps_t taps, output snapshot_t snapshot);
       phase_values_t x [4];
       logic [PHASES-1:0] over [4];
       phase_values_t y_prev;
       phase_values_t y_cur;
       phase_values_t y_next;
-      phase_taps_t new_taps;
-      phase_values_t new_offsets;
-      logic [PHASES-1:0] skipped;
-      taps_t identity;
+      phase_values_t used_offsets;
       longint m;
       int address;
-      int common;
 
       // Window of cycles m-1 to m+2
+      used_offsets = filter_offsets();
       m = next_cycle;
       for (int i = 0; i < 4; i++)
         source.sample_cycle(m - 1 + i, x[i], over[i]);
       y_prev = '{0, 0, 0, 0};
-      fir_cycle(taps, offsets, x[0], x[1], x[2], y_cur);
-      fir_cycle(taps, offsets, x[1], x[2], x[3], y_next);
+      fir_cycle(taps, used_offsets, x[0], x[1], x[2], y_cur);
+      fir_cycle(taps, used_offsets, x[1], x[2], x[3], y_next);
 
-      // Fill
       address = 0;
       forever begin
         if (fill_eligible(1'b1, 1'b1, window_overrange(over[0], over[1], over[2]))) begin
@@ -290,19 +310,16 @@ module lms_study;
             error = lms_error(k == 0 ? y_prev[PHASES-1] : y_cur[k-1], y_cur[k],
                               k == PHASES - 1 ? y_next[0] : y_cur[k+1]);
             snapshot[k][address] = pack_snapshot(x[1][k], y_cur[k], error);
-            if (passes == 0) begin
-              stored_words++;
-              if ((error >>> 2) > 511 || (error >>> 2) < -512)
-                clipped_words++;
-            end
           end
           address++;
         end
         else begin
+          if (address != 0)
+            restarts++;
           address = 0;
         end
         if (address == SNAP_DEPTH)
-          break;
+          return m;
 
         m++;
         for (int i = 0; i < 3; i++) begin
@@ -312,35 +329,88 @@ module lms_study;
         source.sample_cycle(m + 2, x[3], over[3]);
         y_prev = y_cur;
         y_cur = y_next;
-        fir_cycle(taps, offsets, x[1], x[2], x[3], y_next);
+        fir_cycle(taps, used_offsets, x[1], x[2], x[3], y_next);
+      end
+    endfunction
+
+    // K snapshots and the update, applied from m_f + 300 of the last fill
+    function void pass(front_end source);
+      snapshot_t snapshot;
+      lms_sums_t sums;
+      phase_taps_t taps_now;
+      phase_words_t new_words;
+      phase_values_t new_offsets;
+      logic [PHASES-1:0] skipped;
+      taps_t identity;
+      taps_t moved;
+
+      taps_now = taps();
+      lms_sums_clear(sums);
+      repeat (lms_snapshots(snapshots_field)) begin
+        next_cycle = fill(source, taps_now, snapshot) + UPDATE_DELAY;
+        lms_accumulate(snapshot, sums);
       end
 
-      // Update
-      lms_pass(snapshot, taps, offsets, step, offset_limit, new_taps, new_offsets, skipped);
-      taps = new_taps;
-      offsets = new_offsets;
-      next_cycle = m + UPDATE_DELAY;
-      passes++;
-      if (|skipped)
-        skipped_passes++;
+      // Largest magnitude of power, asymmetry, difference power and mean sums
+      foreach (sums.power[p]) begin
+        longint magnitude [4];
+        magnitude[0] = sums.power[p];
+        magnitude[1] = sums.asym[p];
+        magnitude[2] = sums.diff[p];
+        magnitude[3] = sums.mean[p];
+        foreach (magnitude[i]) begin
+          if (magnitude[i] < 0)
+            magnitude[i] = -magnitude[i];
+          if (magnitude[i] > largest_sum[i])
+            largest_sum[i] = magnitude[i];
+        end
+      end
 
-      // Excursions
+      lms_update(sums, words, offsets, step, snapshots_field, offset_limit, new_words,
+                 new_offsets, skipped);
+      words = new_words;
+      offsets = new_offsets;
+      updates++;
+      if (|skipped)
+        skipped_updates++;
+
+      // Excursions from identity, integer part
       identity = identity_taps();
       for (int p = 1; p < PHASES; p++) begin
-        for (int j = 0; j < TAPS; j++)
-          if ((taps[p][j] - identity[j]) > max_tap_move || (identity[j] - taps[p][j]) > max_tap_move)
-            max_tap_move = (taps[p][j] > identity[j]) ? taps[p][j] - identity[j] : identity[j] - taps[p][j];
-        if (offsets[p] > max_offset || -offsets[p] > max_offset)
-          max_offset = (offsets[p] > 0) ? offsets[p] : -offsets[p];
+        moved = unpack_set(words[p]);
+        for (int j = 0; j < TAPS; j++) begin
+          int distance;
+          distance = moved[j] - identity[j];
+          if (distance < 0)
+            distance = -distance;
+          if (distance > max_tap_move[p])
+            max_tap_move[p] = distance;
+        end
+        if (offset_integer(offsets[p]) > max_offset || -offset_integer(offsets[p]) > max_offset)
+          max_offset = (offset_integer(offsets[p]) > 0) ? offset_integer(offsets[p]) : -offset_integer(offsets[p]);
       end
-      common = offsets[1] + offsets[2] + offsets[3];
-      if (common > max_common || -common > max_common)
-        max_common = (common > 0) ? common : -common;
     endfunction
 
     function void run(front_end source, int count);
-      repeat (count)
+      repeat (count) begin
         pass(source);
+        if (updates <= trace_updates)
+          $display("  TRACE %4d p1 %9.3f %9.3f %9.3f p2 %9.3f %9.3f %9.3f p3 %9.3f %9.3f %9.3f o %3d %3d %3d",
+                   updates,
+                   real'(set_tap(words[1], 0)) / 512.0, real'(set_tap(words[1], 1)) / 512.0, real'(set_tap(words[1], 2)) / 512.0,
+                   real'(set_tap(words[2], 0)) / 512.0, real'(set_tap(words[2], 1)) / 512.0, real'(set_tap(words[2], 2)) / 512.0,
+                   real'(set_tap(words[3], 0)) / 512.0, real'(set_tap(words[3], 1)) / 512.0, real'(set_tap(words[3], 2)) / 512.0,
+                   offset_integer(offsets[1]), offset_integer(offsets[2]), offset_integer(offsets[3]));
+      end
+    endfunction
+
+    function int largest_move();
+      int largest;
+      largest = 0;
+      foreach (max_tap_move[p])
+        if (max_tap_move[p] > largest)
+          largest = max_tap_move[p];
+      return largest;
     endfunction
   endclass
 
@@ -348,14 +418,13 @@ module lms_study;
   // Cases
   // ==========================================================================
 
-  // Probe tones for taps trained on noise or DC
-  function automatic spurs_t probe(front_end trained, estimator lms);
-    real probes [3] = '{100.0e6, 1100.0e6, 2300.0e6};
-    spurs_t worst;
-    worst.image_dbc = -240.0;
-    worst.quarter_dbfs = -240.0;
-    worst.half_dbfs = -240.0;
-    worst.tone_dbfs = 0.0;
+  int lms_step;
+  int snapshots_field;
+  int total_updates;
+  real probes [PROBES] = '{100.0e6, 1100.0e6, 2300.0e6};
+
+  // Image of each probe tone through the trained taps
+  function automatic void probe(front_end trained, estimator lms, output real image [PROBES]);
     foreach (probes[i]) begin
       front_end source;
       spurs_t s;
@@ -363,90 +432,97 @@ module lms_study;
       source.gain = trained.gain;
       source.offset = trained.offset;
       source.skew_ps = trained.skew_ps;
+      source.dc = trained.dc;
       source.set_tone(probes[i], 495.0);
-      s = measure(source, probes[i], lms.next_cycle, lms.taps, lms.offsets);
-      if (s.image_dbc > worst.image_dbc)
-        worst.image_dbc = s.image_dbc;
-      if (s.quarter_dbfs > worst.quarter_dbfs)
-        worst.quarter_dbfs = s.quarter_dbfs;
-      if (s.half_dbfs > worst.half_dbfs)
-        worst.half_dbfs = s.half_dbfs;
+      s = measure(source, probes[i], lms.next_cycle, lms.taps(), lms.filter_offsets());
+      image[i] = s.image_dbc;
     end
-    return worst;
   endfunction
 
-  function automatic spurs_t spurs_now(front_end source, estimator lms);
-    if (source.tone_amplitude != 0.0)
-      return measure(source, source.tone_hz, lms.next_cycle, lms.taps, lms.offsets);
-    return probe(source, lms);
-  endfunction
-
-  function automatic string tap_text(phase_taps_t taps, int p);
+  function automatic string tap_text(estimator lms, int p);
     string text;
     text = "";
     for (int j = 0; j < TAPS; j++)
-      text = {text, $sformatf(" %5d", taps[p][j])};
+      text = {text, $sformatf(" %9.3f", real'(set_tap(lms.words[p], j)) / real'(1 << TAP_FRAC_W))};
     return text;
   endfunction
 
-  // One case: spurs at checkpoints, then excursions and final state
+  // One case: image at checkpoints, then excursions and final state
   //
-  // The image column is taken on the training tone itself, or for noise and
-  // DC inputs on probe tones at 100, 1100 and 2300 MHz through the same
-  // converters, worst of the three.
-  function automatic void run_case(string name, front_end source, int lms_step, int passes);
+  // A tone case is judged on its own tone. A noise case is judged on probe
+  // tones through the same converters, and the 100 MHz probe comes first.
+  function automatic void run_case(string group, string front, string name, front_end source);
     estimator lms;
-    int checkpoints [7] = '{0, 10, 30, 100, 300, 1000, 3000};
+    int checkpoints [5] = '{10, 30, 100, 300, 1000};
+    real start_image [PROBES];
+    real end_image [PROBES];
     string line;
     spurs_t first;
     spurs_t last;
-    lms = new(lms_step);
-    first = spurs_now(source, lms);
-    line = $sformatf("%-22s step %2d image", name, lms_step);
+    bit noise;
+
+    noise = (source.tone_amplitude == 0.0);
+    lms = new(lms_step, snapshots_field);
+    if (noise)
+      probe(source, lms, start_image);
+    else begin
+      first = measure(source, source.tone_hz, lms.next_cycle, lms.taps(), lms.filter_offsets());
+      start_image[0] = first.image_dbc;
+    end
+    line = "";
     foreach (checkpoints[i]) begin
-      if (checkpoints[i] > passes)
-        line = {line, "       -"};
-      else begin
-        lms.run(source, checkpoints[i] - lms.passes);
-        last = (i == 0) ? first : spurs_now(source, lms);
-        line = {line, $sformatf(" %7.1f", last.image_dbc)};
+      if (checkpoints[i] < total_updates) begin
+        spurs_t s;
+        lms.run(source, checkpoints[i] - lms.updates);
+        if (noise)
+          probe(source, lms, end_image);
+        else begin
+          s = measure(source, source.tone_hz, lms.next_cycle, lms.taps(), lms.filter_offsets());
+          end_image[0] = s.image_dbc;
+        end
+        line = {line, $sformatf(" %6.1f", end_image[0])};
       end
     end
-    if (lms.passes < passes) begin
-      lms.run(source, passes - lms.passes);
-      last = spurs_now(source, lms);
+    lms.run(source, total_updates - lms.updates);
+    if (noise)
+      probe(source, lms, end_image);
+    else begin
+      last = measure(source, source.tone_hz, lms.next_cycle, lms.taps(), lms.filter_offsets());
+      end_image[0] = last.image_dbc;
     end
-    $display("%s | fs/4 %7.1f %7.1f | fs/2 %7.1f %7.1f | tone %6.1f %6.1f | move %4d |o| %3d common %3d | o %4d %4d %4d | skip %4d clip %5.1f%%",
-             line, first.quarter_dbfs, last.quarter_dbfs, first.half_dbfs, last.half_dbfs,
-             first.tone_dbfs, last.tone_dbfs, lms.max_tap_move, lms.max_offset, lms.max_common,
-             lms.offsets[1], lms.offsets[2], lms.offsets[3], lms.skipped_passes,
-             100.0 * real'(lms.clipped_words) / real'(lms.stored_words));
-    $display("    taps p1 [%s ] p2 [%s ] p3 [%s ]", tap_text(lms.taps, 1), tap_text(lms.taps, 2),
-             tap_text(lms.taps, 3));
+
+    $display("CASE %-9s %-10s %-22s s %2d k %0d | before %6.1f after %6.1f | path%s | move %4d %4d %4d | omax %3d o %4d %4d %4d | skip %4d restart %3d",
+             group, front, name, lms_step, snapshots_field, start_image[0], end_image[0], line,
+             lms.max_tap_move[1], lms.max_tap_move[2], lms.max_tap_move[3], lms.max_offset,
+             offset_integer(lms.offsets[1]), offset_integer(lms.offsets[2]), offset_integer(lms.offsets[3]),
+             lms.skipped_updates, lms.restarts);
+    if (noise)
+      $display("  PROBES %-9s %-10s %-22s 100 MHz %6.1f -> %6.1f  1100 MHz %6.1f -> %6.1f  2300 MHz %6.1f -> %6.1f",
+               group, front, name, start_image[0], end_image[0], start_image[1], end_image[1], start_image[2], end_image[2]);
+    else begin
+      real probed [PROBES];
+      probe(source, lms, probed);
+      $display("  SPURS  %-9s %-10s %-22s fs/4 %7.1f -> %7.1f  fs/2 %7.1f -> %7.1f  probes after %6.1f %6.1f %6.1f",
+               group, front, name, first.quarter_dbfs, last.quarter_dbfs, first.half_dbfs,
+               last.half_dbfs, probed[0], probed[1], probed[2]);
+    end
+    $display("  TAPS   p1 [%s ] p2 [%s ] p3 [%s ]", tap_text(lms, 1), tap_text(lms, 2), tap_text(lms, 3));
+    $display("  SUMS   largest |P| %0d |A| %0d |D| %0d |M| %0d, bits %0d %0d %0d %0d",
+             lms.largest_sum[0], lms.largest_sum[1], lms.largest_sum[2], lms.largest_sum[3],
+             lead(lms.largest_sum[0]) + 1, lead(lms.largest_sum[1]) + 2,
+             lead(lms.largest_sum[2]) + 1, lead(lms.largest_sum[3]) + 2);
   endfunction
 
-  real tones [5] = '{3.0e6, 100.0e6, 600.0e6, 1100.0e6, 2300.0e6};
-  real levels [2] = '{495.0, 49.5};
-  real locked_tones [2] = '{1250.0e6, 2500.0e6};
-  real locked_levels [3] = '{495.0, 40.0, 8.0};
-  int steps [7] = '{4, 5, 6, 7, 8, 9, 10};
-
-  function automatic front_end tone_source(int seed, bit mismatched, real hz, real level);
+  // Front ends by name, seeds fixed per case so that split runs agree
+  function automatic front_end source_for(string front, int seed);
     front_end source;
     source = new(64'(seed));
-    if (mismatched)
+    if (front == "mismatched")
       source.mismatch();
-    source.set_tone(hz, level);
-    return source;
-  endfunction
-
-  function automatic front_end noise_source(int seed, bit mismatched, real rms, real dc);
-    front_end source;
-    source = new(64'(seed));
-    if (mismatched)
-      source.mismatch();
-    source.set_noise(rms);
-    source.dc = dc;
+    else if (front == "skew")
+      source.add_skew();
+    else if (front == "phase1")
+      source.skew_ps = '{0.0, 5.0, 0.0, 0.0};
     return source;
   endfunction
 
@@ -454,159 +530,96 @@ module lms_study;
     return $sformatf("%0.0f MHz %0.1f dBFS", hz / 1.0e6, 20.0 * $log10(4.0 * level / FULL_SCALE));
   endfunction
 
-  int sweep_steps [5] = '{6, 7, 8, 9, 10};
-
-  // Full-scale tone image, mismatched per step and matched at step 8
-  function automatic void sweep_tone(int source_seed, int mhz, int passes);
+  function automatic void tone_case(string group, string front, int mhz, real level);
     front_end source;
-    estimator lms;
-    spurs_t s;
-    string line;
-    real hz;
-    hz = real'(mhz) * 1.0e6;
-    source = tone_source(source_seed, 1'b1, hz, levels[0]);
-    lms = new(8);
-    s = spurs_now(source, lms);
-    line = $sformatf("%4d MHz  before %6.1f  after", mhz, s.image_dbc);
-    foreach (sweep_steps[k]) begin
-      source = tone_source(source_seed, 1'b1, hz, levels[0]);
-      lms = new(sweep_steps[k]);
-      lms.run(source, passes);
-      s = spurs_now(source, lms);
-      line = {line, $sformatf(" %6.1f", s.image_dbc)};
-    end
-    source = tone_source(source_seed, 1'b0, hz, levels[0]);
-    lms = new(8);
-    lms.run(source, passes);
-    s = spurs_now(source, lms);
-    $display("%s | matched %6.1f move %4d", line, s.image_dbc, lms.max_tap_move);
+    source = source_for(front, mhz * 16 + int'(level) + seed_offset);
+    source.set_tone(real'(mhz) * 1.0e6, level);
+    run_case(group, front, tone_name(real'(mhz) * 1.0e6, level), source);
   endfunction
 
-  // First-order skew correction from the taps beside the centre, whole codes
-  function automatic phase_taps_t skew_taps(front_end source);
-    phase_taps_t taps;
-    foreach (taps[p]) begin
-      real delay;
-      taps[p] = identity_taps();
-      delay = source.skew_ps[p] * 1.0e-12 * SAMPLE_RATE;
-      taps[p][HALF_TAPS-1] = int'($floor(0.5 * delay * real'(1 << COEF_FRAC) + 0.5));
-      taps[p][HALF_TAPS+1] = -taps[p][HALF_TAPS-1];
-    end
-    return taps;
-  endfunction
-
-  // Skew-only image with identity and first-order taps
-  function automatic void sweep_skew(int source_seed, int mhz, phase_taps_t taps);
+  function automatic void noise_case(string group, string front, real rms);
     front_end source;
-    phase_taps_t identity;
-    phase_values_t offsets;
-    spurs_t plain;
-    spurs_t corrected;
-    real hz;
-    hz = real'(mhz) * 1.0e6;
-    source = new(64'(source_seed));
-    source.add_skew();
-    source.set_tone(hz, levels[0]);
-    foreach (identity[p])
-      identity[p] = identity_taps();
-    offsets = '{0, 0, 0, 0};
-    plain = measure(source, hz, 1000, identity, offsets);
-    corrected = measure(source, hz, 1000, taps, offsets);
-    $display("%4d MHz  identity %6.1f  first-order %6.1f", mhz, plain.image_dbc, corrected.image_dbc);
+    source = source_for(front, 77 + int'(rms * 10.0) + seed_offset);
+    source.set_noise(rms);
+    run_case(group, front, $sformatf("noise %0.1f rms", rms), source);
   endfunction
 
-  int seed = 1;
-
-  // Avoids a post-increment inside an argument list
-  function automatic int next_seed();
-    seed = seed + 1;
-    return seed;
+  // Sweep tones, skipping those nearer than 20 MHz to a multiple of fs/8
+  function automatic void sweep(string group, string front, real level, int first_mhz,
+                                int last_mhz, int step_mhz);
+    for (int mhz = first_mhz; mhz <= last_mhz; mhz += step_mhz) begin
+      int distance;
+      distance = mhz % 625;
+      if (distance > 312)
+        distance = 625 - distance;
+      if (distance >= 20)
+        tone_case(group, front, mhz, level);
+    end
   endfunction
+
+  real full_level = 495.0;
+  real mid_level = 256.6;
+  real small_level = 49.5;
+  int near_eighth [6] = '{605, 645, 1230, 1270, 1855, 1895};
 
   initial begin
+    string group;
+    string front;
+    int first_mhz;
+    int last_mhz;
+    int step_mhz;
+    int levels;
+
     make_window();
+    if (!$value$plusargs("step=%d", lms_step))
+      lms_step = int'(LMS_STEP_RESET);
+    if (!$value$plusargs("snapshots=%d", snapshots_field))
+      snapshots_field = int'(LMS_SNAPSHOTS_RESET);
+    if (!$value$plusargs("updates=%d", total_updates))
+      total_updates = 1000;
+    if (!$value$plusargs("group=%s", group))
+      group = "sweep";
+    if (!$value$plusargs("front=%s", front))
+      front = "matched";
+    if (!$value$plusargs("first=%d", first_mhz))
+      first_mhz = 100;
+    if (!$value$plusargs("last=%d", last_mhz))
+      last_mhz = 2450;
+    if (!$value$plusargs("fstep=%d", step_mhz))
+      step_mhz = 50;
+    void'($value$plusargs("trace=%d", trace_updates));
+    void'($value$plusargs("preset=%d", fraction_preset));
+    void'($value$plusargs("seed=%d", seed_offset));
+    if (!$value$plusargs("levels=%d", levels))
+      levels = 3;
+    $display("== group %s front %s, step %0d, snapshots field %0d (K = %0d), %0d updates, GAIN_SHIFT %0d TIMING_SHIFT %0d DIFF_CAP %0d OFFSET_SHIFT %0d TAP_FRAC_W %0d UPDATE_DELAY %0d preset %0d ==",
+             group, front, lms_step, snapshots_field, lms_snapshots(snapshots_field), total_updates,
+             GAIN_SHIFT, TIMING_SHIFT, DIFF_CAP, OFFSET_SHIFT, TAP_FRAC_W, UPDATE_DELAY, fraction_preset);
 
-    // Matched converters
-    $display("== matched converters, identity start ==");
-    foreach (steps[k]) begin
-      foreach (tones[i])
-        run_case(tone_name(tones[i], levels[0]), tone_source(seed + i, 1'b0, tones[i], levels[0]), steps[k], 1000);
-      run_case("noise 128 rms", noise_source(seed + 5, 1'b0, 128.0, 0.0), steps[k], 1000);
-    end
-    seed += 6;
-    foreach (tones[i])
-      run_case(tone_name(tones[i], levels[1]), tone_source(next_seed(), 1'b0, tones[i], levels[1]), 8, 1000);
-
-    // Mismatched converters, small inputs
-    $display("== mismatched converters, identity start ==");
-    foreach (tones[i])
-      run_case(tone_name(tones[i], levels[1]), tone_source(next_seed(), 1'b1, tones[i], levels[1]), 8, 1000);
-    run_case("noise 12.8 rms", noise_source(next_seed(), 1'b1, 12.8, 0.0), 8, 1000);
-
-    // Step choice on full-scale inputs
-    $display("== step choice, mismatched converters ==");
-    foreach (steps[k]) begin
-      foreach (tones[i])
-        run_case(tone_name(tones[i], levels[0]), tone_source(seed + i, 1'b1, tones[i], levels[0]), steps[k], 1000);
-      run_case("noise 128 rms", noise_source(seed + 5, 1'b1, 128.0, 0.0), steps[k], 1000);
-      run_case(tone_name(100.0e6, 49.5), tone_source(seed + 6, 1'b1, 100.0e6, 49.5), steps[k], 1000);
-    end
-    seed += 7;
-
-    // Common offset anchor
-    $display("== DC input, offset anchor ==");
-    run_case("dc 100 + noise 128", noise_source(next_seed(), 1'b0, 128.0, 100.0), 8, 3000);
-    run_case("dc 100 + noise 128", noise_source(next_seed(), 1'b1, 128.0, 100.0), 8, 3000);
-    begin
-      front_end source;
-      source = tone_source(next_seed(), 1'b0, 100.0e6, 49.5);
-      source.dc = 100.0;
-      run_case("dc 100 + 100 MHz -20", source, 8, 3000);
-      source = tone_source(next_seed(), 1'b1, 100.0e6, 49.5);
-      source.dc = 100.0;
-      run_case("dc 100 + 100 MHz -20", source, 8, 3000);
+    // Tone sweep at the selected levels (1 full, 2 -20.3 dBFS, 4 -6 dBFS)
+    if (group == "sweep") begin
+      if (levels[0])
+        sweep(group, front, full_level, first_mhz, last_mhz, step_mhz);
+      if (levels[1])
+        sweep(group, front, small_level, first_mhz, last_mhz, step_mhz);
+      if (levels[2])
+        sweep(group, front, mid_level, first_mhz, last_mhz, step_mhz);
     end
 
-    // Locked tones
-    $display("== tones locked to fs/4 and fs/2, matched converters ==");
-    foreach (locked_tones[i])
-      foreach (locked_levels[l])
-        run_case(tone_name(locked_tones[i], locked_levels[l]),
-                 tone_source(next_seed(), 1'b0, locked_tones[i], locked_levels[l]), 8, 300);
-
-    // Tone sweep, clear of multiples of fs/8 as for the noise
-    $display("== full-scale tone sweep, 1000 passes, mismatched at steps 6 to 10, matched at step 8 ==");
-    for (int mhz = 100; mhz <= 2450; mhz += 50)
-      if ((mhz + 20) % 625 > 40)
-        sweep_tone(next_seed(), mhz, 1000);
-
-    // Skew alone
-    $display("== skew only, identity start ==");
-    foreach (tones[i]) begin
-      front_end source;
-      source = tone_source(next_seed(), 1'b0, tones[i], levels[0]);
-      source.add_skew();
-      run_case(tone_name(tones[i], levels[0]), source, 8, 1000);
-    end
-    begin
-      front_end source;
-      source = noise_source(next_seed(), 1'b0, 128.0, 0.0);
-      source.add_skew();
-      run_case("noise 128 rms", source, 8, 1000);
+    // Noise at both levels
+    if (group == "noise") begin
+      noise_case(group, front, 128.0);
+      noise_case(group, front, 12.8);
     end
 
-    // Skew with fixed first-order taps
-    begin
-      front_end source;
-      phase_taps_t taps;
-      source = new(64'(seed));
-      source.add_skew();
-      taps = skew_taps(source);
-      $display("== skew only, fixed first-order taps p1 [%s ] p2 [%s ] p3 [%s ] ==",
-               tap_text(taps, 1), tap_text(taps, 2), tap_text(taps, 3));
-      for (int mhz = 100; mhz <= 2450; mhz += 50)
-        if ((mhz + 20) % 625 > 40)
-          sweep_skew(next_seed(), mhz, taps);
+    // Tones 20 MHz from multiples of fs/8
+    if (group == "eighth") begin
+      foreach (near_eighth[i]) begin
+        if (levels[0])
+          tone_case(group, front, near_eighth[i], full_level);
+        if (levels[1])
+          tone_case(group, front, near_eighth[i], small_level);
+      end
     end
 
     $finish;

@@ -16,7 +16,7 @@ module coef_store
 
   input  logic                              upd_valid,
   input  logic [5:0]                        upd_set,
-  input  logic [TAPS-1:0][COEF_W-1:0]       upd_tap,
+  input  logic [TAPS-1:0][TAP_W-1:0]        upd_tap,
   input  logic                              lms_ring_grant,
 
   input  logic                              req_pending,
@@ -24,7 +24,7 @@ module coef_store
   input  logic [1:0]                        req_target,
   input  logic [1:0]                        req_phase,
   input  logic [5:0]                        req_addr,
-  input  logic [TAPS*COEF_W-1:0]            req_wdata,
+  input  logic [TAPS*TAP_W-1:0]             req_wdata,
   output logic                              done,
   output logic [SET_W-1:0]                  rdata,
 
@@ -32,7 +32,9 @@ module coef_store
   output logic                              taps_live
 );
 
-  localparam int WORD_W = TAPS * COEF_W;
+  localparam int WORD_W    = TAPS * TAP_W;
+  localparam logic [TAP_FRAC_W-1:0] FRACTION_BIAS = TAP_FRAC_W'(1 << (TAP_FRAC_W - 1));
+  localparam int INTEGER_W = TAPS * COEF_W;
 
   logic                             read_enable;
   logic [5:0]                       read_addr;
@@ -50,8 +52,18 @@ module coef_store
 
   logic                             update_write;
   logic [5:0]                       update_set;
-  logic [TAPS-1:0][COEF_W-1:0]      update_tap;
-  logic [TAPS-1:0][COEF_W-1:0]      updated;
+  logic [TAPS-1:0][TAP_W-1:0]       update_tap;
+  logic [TAPS-1:0][TAP_FRAC_W:0]    fraction_sum;
+  (* keep *)
+  logic [TAPS-1:0][COEF_W:0]        sum_no_carry;
+  // The low bit only brings in the carry
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *)
+  logic [TAPS-1:0][COEF_W+1:0]      sum_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TAPS-1:0][COEF_W-1:0]      updated_integer;
+  logic [TAPS-1:0][TAP_FRAC_W-1:0]  updated_fraction;
+  logic [WORD_W-1:0]                updated;
   logic                             tap_update;
 
   logic                             served;
@@ -111,20 +123,53 @@ module coef_store
     end
   end
 
-  // The 13-bit difference of two 12-bit words cannot wrap, so it is out of
-  // range exactly when its top two bits differ. The sign bit then picks the
-  // limit, which keeps the saturation one gate behind the subtraction.
+  // The signed fraction is added as an offset one, so its top bit is
+  // inverted on the way in and out. Both integer sums, for a carry out of the
+  // fraction and for none, are saturated in full before the carry picks one,
+  // so the carry meets a single mux. The sums are kept apart because
+  // synthesis would otherwise merge them into one adder behind the carry.
+  // A 13-bit integer sum cannot wrap, so it is out of range exactly when its
+  // top two bits differ, and its sign bit then picks the limit of the tap.
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
-      logic [COEF_W:0] difference;
-      logic            overflow;
-      difference = {read_data[COEF_W*(j+1)-1], read_data[COEF_W*j +: COEF_W]}
-                 - {update_tap[j][COEF_W-1], update_tap[j]};
-      overflow   = difference[COEF_W] ^ difference[COEF_W-1];
-      updated[j] = overflow ? {difference[COEF_W], {(COEF_W-1){~difference[COEF_W]}}}
-                            : difference[COEF_W-1:0];
+      logic [COEF_W-1:0]     integer_part;
+      logic [TAP_FRAC_W-1:0] fraction_part;
+      integer_part     = read_data[COEF_W*j +: COEF_W];
+      fraction_part    = read_data[INTEGER_W + TAP_FRAC_W*j +: TAP_FRAC_W] ^ FRACTION_BIAS;
+      fraction_sum[j]  = {1'b0, fraction_part} + {1'b0, update_tap[j][TAP_FRAC_W-1:0]};
+      sum_no_carry[j]  = {integer_part[COEF_W-1], integer_part}
+                       + {update_tap[j][TAP_W-1], update_tap[j][TAP_W-1:TAP_FRAC_W]};
+      sum_carry[j]     = {integer_part[COEF_W-1], integer_part, 1'b1}
+                       + {update_tap[j][TAP_W-1], update_tap[j][TAP_W-1:TAP_FRAC_W], 1'b1};
     end
   end
+
+  always_comb begin
+    for (int j = 0; j < TAPS; j++) begin
+      logic [COEF_W:0]       sum_high;
+      logic                  overflow_low;
+      logic                  overflow_high;
+      logic [COEF_W-1:0]     integer_low;
+      logic [COEF_W-1:0]     integer_high;
+      logic [TAP_FRAC_W-1:0] fraction_low;
+      logic [TAP_FRAC_W-1:0] fraction_high;
+      sum_high      = sum_carry[j][COEF_W+1:1];
+      overflow_low  = sum_no_carry[j][COEF_W] ^ sum_no_carry[j][COEF_W-1];
+      overflow_high = sum_high[COEF_W] ^ sum_high[COEF_W-1];
+      integer_low   = overflow_low ? {sum_no_carry[j][COEF_W], {(COEF_W-1){~sum_no_carry[j][COEF_W]}}}
+                                   : sum_no_carry[j][COEF_W-1:0];
+      integer_high  = overflow_high ? {sum_high[COEF_W], {(COEF_W-1){~sum_high[COEF_W]}}}
+                                    : sum_high[COEF_W-1:0];
+      fraction_low  = overflow_low ? {TAP_FRAC_W{~sum_no_carry[j][COEF_W]}}
+                                   : fraction_sum[j][TAP_FRAC_W-1:0];
+      fraction_high = overflow_high ? {TAP_FRAC_W{~sum_high[COEF_W]}}
+                                    : fraction_sum[j][TAP_FRAC_W-1:0];
+      updated_integer[j]  = fraction_sum[j][TAP_FRAC_W] ? integer_high : integer_low;
+      updated_fraction[j] = FRACTION_BIAS ^ (fraction_sum[j][TAP_FRAC_W] ? fraction_high : fraction_low);
+    end
+  end
+
+  assign updated = {updated_fraction, updated_integer};
 
   // --------------------------------------------------------------------------
   // Memory
@@ -154,24 +199,25 @@ module coef_store
   // FIR taps
   // --------------------------------------------------------------------------
 
-  // The taps take the written word at the write edge, never a later read of
-  // it. The update comes first, with its select formed from registers, so
-  // that the saturated word passes a single mux on its way to the taps.
+  // The taps take the integer parts of the written word at the write edge,
+  // never a later read of it. The update comes first, with its select formed
+  // from registers, so that the saturated word passes a single mux on its way
+  // to the taps.
   assign tap_update = ~rst & cfg_coef_enable & update_write & (update_set == cfg_set_select);
 
   always_ff @(posedge clk) begin
     if (tap_update) begin
-      taps      <= updated;
+      taps      <= updated_integer;
       taps_live <= 1'b1;
     end else if (rst || !cfg_coef_enable) begin
       for (int j = 0; j < TAPS; j++)
         taps[j] <= (j == HALF_TAPS) ? COEF_W'(1 << COEF_FRAC) : '0;
       taps_live <= 1'b0;
     end else if (ring_write && req_addr == cfg_set_select) begin
-      taps      <= req_wdata;
+      taps      <= req_wdata[INTEGER_W-1:0];
       taps_live <= 1'b1;
     end else if (reload_data) begin
-      taps      <= read_data[WORD_W-1:0];
+      taps      <= read_data[INTEGER_W-1:0];
       taps_live <= 1'b1;
     end
   end
@@ -186,7 +232,7 @@ module coef_store
       rdata <= '0;
     end else begin
       done  <= ring_write | ring_data;
-      rdata <= ring_data ? read_data : '0;
+      rdata <= ring_data ? SET_W'(read_data[WORD_W-1:0]) : '0;
     end
   end
 

@@ -101,6 +101,7 @@ module dorsten_acq
   logic [11:0]                          ring_trig_level;
   logic [11:0]                          ring_trig_hyst;
   logic [3:0]                           ring_lms_step;
+  logic [2:0]                           ring_lms_snapshots;
   logic [11:0]                          ring_offset0;
   logic [10:0]                          ring_offset_limit;
   logic [15:0]                          ring_req_cmd;
@@ -115,6 +116,7 @@ module dorsten_acq
   logic [11:0]                          cfg_trig_level;
   logic [11:0]                          cfg_trig_hyst;
   logic [3:0]                           cfg_lms_step;
+  logic [2:0]                           cfg_lms_snapshots;
   logic [11:0]                          cfg_offset0;
   logic [10:0]                          cfg_offset_limit;
 
@@ -170,6 +172,7 @@ module dorsten_acq
     .ring_trig_level    (ring_trig_level),
     .ring_trig_hyst     (ring_trig_hyst),
     .ring_lms_step      (ring_lms_step),
+    .ring_lms_snapshots (ring_lms_snapshots),
     .ring_offset0       (ring_offset0),
     .ring_offset_limit  (ring_offset_limit),
     .ring_req_cmd       (ring_req_cmd),
@@ -191,6 +194,7 @@ module dorsten_acq
     .ring_trig_level    (ring_trig_level),
     .ring_trig_hyst     (ring_trig_hyst),
     .ring_lms_step      (ring_lms_step),
+    .ring_lms_snapshots (ring_lms_snapshots),
     .ring_offset0       (ring_offset0),
     .ring_offset_limit  (ring_offset_limit),
     .ring_req_cmd       (ring_req_cmd),
@@ -208,6 +212,7 @@ module dorsten_acq
     .cfg_trig_level     (cfg_trig_level),
     .cfg_trig_hyst      (cfg_trig_hyst),
     .cfg_lms_step       (cfg_lms_step),
+    .cfg_lms_snapshots  (cfg_lms_snapshots),
     .cfg_offset0        (cfg_offset0),
     .cfg_offset_limit   (cfg_offset_limit),
     .req_pending        (req_pending),
@@ -260,7 +265,7 @@ module dorsten_acq
   logic                                         lms_ring_grant;
   logic [3:1]                                   upd_valid;
   logic [5:0]                                   upd_set;
-  logic [3:1][TAPS-1:0][COEF_W-1:0]             upd_tap;
+  logic [3:1][TAPS-1:0][TAP_W-1:0]              upd_tap;
   logic [3:1][CORR_W-1:0]                       lms_offset;
 
   lms u_lms (
@@ -271,6 +276,7 @@ module dorsten_acq
     .cfg_lms_enable     (cfg_lms_enable),
     .cfg_set_select     (cfg_set_select),
     .cfg_lms_step       (cfg_lms_step),
+    .cfg_lms_snapshots  (cfg_lms_snapshots),
     .cfg_offset_limit   (cfg_offset_limit),
     .lms_y              (lms_y),
     .lms_x              (lms_x),
@@ -320,7 +326,7 @@ module dorsten_acq
     .req_target         (req_target),
     .req_phase          (req_phase),
     .req_addr           (req_addr[5:0]),
-    .req_wdata          (req_wdata[TAPS*COEF_W-1:0]),
+    .req_wdata          (req_wdata[TAPS*TAP_W-1:0]),
     .done               (coef_done[0]),
     .rdata              (coef_rdata[0]),
     .taps               (taps[0]),
@@ -342,7 +348,7 @@ module dorsten_acq
     .req_target         (req_target),
     .req_phase          (req_phase),
     .req_addr           (req_addr[5:0]),
-    .req_wdata          (req_wdata[TAPS*COEF_W-1:0]),
+    .req_wdata          (req_wdata[TAPS*TAP_W-1:0]),
     .done               (coef_done[1]),
     .rdata              (coef_rdata[1]),
     .taps               (taps[1]),
@@ -364,7 +370,7 @@ module dorsten_acq
     .req_target         (req_target),
     .req_phase          (req_phase),
     .req_addr           (req_addr[5:0]),
-    .req_wdata          (req_wdata[TAPS*COEF_W-1:0]),
+    .req_wdata          (req_wdata[TAPS*TAP_W-1:0]),
     .done               (coef_done[2]),
     .rdata              (coef_rdata[2]),
     .taps               (taps[2]),
@@ -386,7 +392,7 @@ module dorsten_acq
     .req_target         (req_target),
     .req_phase          (req_phase),
     .req_addr           (req_addr[5:0]),
-    .req_wdata          (req_wdata[TAPS*COEF_W-1:0]),
+    .req_wdata          (req_wdata[TAPS*TAP_W-1:0]),
     .done               (coef_done[3]),
     .rdata              (coef_rdata[3]),
     .taps               (taps[3]),

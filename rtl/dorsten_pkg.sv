@@ -36,10 +36,12 @@ package dorsten_pkg;
   localparam int TAP_W         = COEF_W + TAP_FRAC_W;
   localparam int GAIN_SHIFT    = 18;
   localparam int TIMING_SHIFT  = 19;
-  localparam int DIFF_CAP      = 6;
+  localparam int DIFF_CAP      = 5;
   localparam int OFFSET_SHIFT  = 1;
+  localparam int OFFSET_FRAC_W = 6;
+  localparam int STEP_MIN      = 2;
   localparam int SNAPSHOTS_LOG_MAX = 4;
-  localparam int UPDATE_DELAY  = 300;
+  localparam int UPDATE_DELAY  = 302;
 
   // Pipeline
   localparam int LATENCY      = 15;
@@ -50,8 +52,8 @@ package dorsten_pkg;
 
   // Ring register reset values
   localparam logic [11:0] TRIG_HYST_RESET    = 12'h010;
-  localparam logic [3:0]  LMS_STEP_RESET     = 4'h5;
-  localparam logic [2:0]  LMS_SNAPSHOTS_RESET = 3'h2;
+  localparam logic [3:0]  LMS_STEP_RESET     = 4'h7;
+  localparam logic [2:0]  LMS_SNAPSHOTS_RESET = 3'h4;
   localparam logic [10:0] OFFSET_LIMIT_RESET = 11'h040;
 
 endpackage

@@ -13,6 +13,7 @@ module lms
   input  logic                                    cfg_lms_enable,
   input  logic [5:0]                              cfg_set_select,
   input  logic [3:0]                              cfg_lms_step,
+  input  logic [2:0]                              cfg_lms_snapshots,
   input  logic [10:0]                             cfg_offset_limit,
 
   input  logic [PHASES-1:0][CORR_W-1:0]           lms_y,
@@ -38,7 +39,7 @@ module lms
 
   output logic [PHASES-1:1]                       upd_valid,
   output logic [5:0]                              upd_set,
-  output logic [PHASES-1:1][TAPS-1:0][COEF_W-1:0] upd_tap,
+  output logic [PHASES-1:1][TAPS-1:0][TAP_W-1:0]  upd_tap,
   output logic [PHASES-1:1][COEF_W-1:0]           lms_offset
 );
 
@@ -48,8 +49,9 @@ module lms
 
   // Cycle m reaches the inputs after edge E(m)+5 and is written at E(m)+8. The
   // slot counter starts at the last fill write, so slot s ends at edge
-  // E(m_f)+9+s. The update pulse ends at E(m_f+300), and the next fill may
-  // write cycle m_f+300 at E(m_f)+308, in the slot after LAST_SLOT.
+  // E(m_f)+9+s. The update pulse of the last snapshot ends at E(m_f+300), and
+  // the next fill may write cycle m_f+300 at E(m_f)+308, in the slot after
+  // LAST_SLOT.
   localparam int FILL_WRITE_EDGE = 8;
   localparam int READ_SLOTS      = SNAP_DEPTH;
   localparam int SUMS_SLOT       = READ_SLOTS + 8;
@@ -62,6 +64,8 @@ module lms
     GRADIENT = 2'd2
   } pass_state_t;
 
+  localparam int OFFSET_W = COEF_W + OFFSET_FRAC_W;
+
   localparam logic [1:0] TARGET_COEF     = 2'd0;
   localparam logic [1:0] TARGET_SNAPSHOT = 2'd2;
   localparam logic [1:0] TARGET_STATUS   = 2'd3;
@@ -70,6 +74,13 @@ module lms
   logic [8:0]                                slot;
   logic [7:0]                                fill_addr;
   logic [5:0]                                pass_set;
+  logic [3:0]                                pass_step;
+  logic [2:0]                                pass_snapshots;
+  logic [SNAPSHOTS_LOG_MAX-1:0]              snapshot_count;
+  logic [SNAPSHOTS_LOG_MAX-1:0]              snapshot_last;
+  logic [3:0]                                start_step;
+  logic [2:0]                                start_snapshots;
+  logic                                      last_snapshot;
   logic                                      update_slot;
   logic                                      update_issued;
 
@@ -92,9 +103,13 @@ module lms
   logic [PHASES-1:0][SNAP_W-1:0]             snapshot_rdata;
   logic                                      word_valid;
   logic                                      word_first;
-  logic [PHASES-1:0][TAPS-1:0][GRAD_W-1:0]   grad;
-  logic [PHASES-1:0][ERRSUM_W-1:0]           error_sum;
-  logic [PHASES-1:1][COEF_W-1:0]             offset_next;
+  logic                                      word_clear;
+  logic [PHASES-1:0][POWER_W-1:0]            power;
+  logic [PHASES-1:1][ASYM_W-1:0]             asymmetry;
+  logic [PHASES-1:1][DIFF_POWER_W-1:0]       difference_power;
+  logic [PHASES-1:0][MEAN_W-1:0]             mean;
+  logic [PHASES-1:1][OFFSET_W-1:0]           offset_accumulator;
+  logic [PHASES-1:1][OFFSET_W-1:0]           offset_next;
   logic [PHASES-1:1]                         offset_skip;
 
   logic                                      serving;
@@ -110,6 +125,12 @@ module lms
   assign memory_request = req_pending && (req_target == TARGET_COEF || req_target == TARGET_SNAPSHOT);
   assign pass_allowed   = cfg_lms_enable && cfg_coef_enable && !memory_request && !serving;
   assign pass_broken    = !cfg_lms_enable || !cfg_coef_enable || cfg_set_select != pass_set;
+
+  // LMS_STEP is taken at the start of a pass, with K = 2^snapshots
+  assign start_step      = (cfg_lms_step < 4'(STEP_MIN)) ? 4'(STEP_MIN) : cfg_lms_step;
+  assign start_snapshots = (cfg_lms_snapshots > 3'(SNAPSHOTS_LOG_MAX)) ? 3'(SNAPSHOTS_LOG_MAX) : cfg_lms_snapshots;
+  assign snapshot_last   = SNAPSHOTS_LOG_MAX'((1 << pass_snapshots) - 1);
+  assign last_snapshot   = snapshot_count == snapshot_last;
 
   // ---------------------------------------------------------------------------
   // Fill words
@@ -159,13 +180,16 @@ module lms
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state         <= IDLE;
-      slot          <= '0;
-      fill_addr     <= '0;
-      pass_set      <= '0;
-      update_slot   <= 1'b0;
-      update_issued <= 1'b0;
-      aborted_flag  <= 1'b0;
+      state          <= IDLE;
+      slot           <= '0;
+      fill_addr      <= '0;
+      pass_set       <= '0;
+      pass_step      <= '0;
+      pass_snapshots <= '0;
+      snapshot_count <= '0;
+      update_slot    <= 1'b0;
+      update_issued  <= 1'b0;
+      aborted_flag   <= 1'b0;
     end else begin
       update_slot   <= 1'b0;
       update_issued <= |upd_valid;
@@ -176,9 +200,12 @@ module lms
       unique case (state)
         IDLE: begin
           if (pass_allowed) begin
-            state     <= FILL;
-            fill_addr <= '0;
-            pass_set  <= cfg_set_select;
+            state          <= FILL;
+            fill_addr      <= '0;
+            pass_set       <= cfg_set_select;
+            pass_step      <= start_step;
+            pass_snapshots <= start_snapshots;
+            snapshot_count <= '0;
           end
         end
 
@@ -198,16 +225,26 @@ module lms
           end
         end
 
+        // A snapshot before the last goes on to the next fill of the same
+        // pass, unless a memory request has waited for its gradient to end.
+        // The last one issues the update and starts the next pass.
         GRADIENT: begin
           slot        <= slot + 9'd1;
-          update_slot <= slot == 9'(UPDATE_SLOT - 1);
-          if (pass_broken && slot <= 9'(UPDATE_SLOT)) begin
+          update_slot <= last_snapshot && slot == 9'(UPDATE_SLOT - 1);
+          if (pass_broken && (!last_snapshot || slot <= 9'(UPDATE_SLOT))) begin
             state        <= IDLE;
             aborted_flag <= 1'b1;
+          end else if (slot == 9'(LAST_SLOT) && !last_snapshot) begin
+            state          <= memory_request ? IDLE : FILL;
+            fill_addr      <= '0;
+            snapshot_count <= snapshot_count + 1'b1;
           end else if (slot == 9'(LAST_SLOT)) begin
-            state     <= pass_allowed ? FILL : IDLE;
-            fill_addr <= '0;
-            pass_set  <= cfg_set_select;
+            state          <= pass_allowed ? FILL : IDLE;
+            fill_addr      <= '0;
+            pass_set       <= cfg_set_select;
+            pass_step      <= start_step;
+            pass_snapshots <= start_snapshots;
+            snapshot_count <= '0;
           end
         end
 
@@ -247,35 +284,43 @@ module lms
     if (rst) begin
       word_valid <= 1'b0;
       word_first <= 1'b0;
+      word_clear <= 1'b0;
     end else begin
       word_valid <= gradient_read;
       word_first <= gradient_read && slot == '0;
+      word_clear <= gradient_read && slot == '0 && snapshot_count == '0;
     end
   end
 
   lms_gradient u_gradient (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .word_valid (word_valid),
-    .word_first (word_first),
-    .word       (snapshot_rdata),
-    .grad       (grad),
-    .error_sum  (error_sum)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .word_valid       (word_valid),
+    .word_first       (word_first),
+    .word_clear       (word_clear),
+    .word             (snapshot_rdata),
+    .power            (power),
+    .asymmetry        (asymmetry),
+    .difference_power (difference_power),
+    .mean             (mean)
   );
 
   lms_update u_update (
-    .clk          (clk),
-    .rst          (rst),
-    .start        (state == GRADIENT && slot == 9'(SUMS_SLOT)),
-    .step         (cfg_lms_step),
-    .offset_limit (cfg_offset_limit),
-    .grad         (grad),
-    .error_sum    (error_sum),
-    .offset       (lms_offset),
-    .tap_step     (upd_tap),
-    .offset_next  (offset_next),
-    .offset_skip  (offset_skip)
+    .clk              (clk),
+    .rst              (rst),
+    .start            (state == GRADIENT && last_snapshot && slot == 9'(SUMS_SLOT)),
+    .step             (pass_step),
+    .snapshots        (pass_snapshots),
+    .offset_limit     (cfg_offset_limit),
+    .power            (power),
+    .asymmetry        (asymmetry),
+    .difference_power (difference_power),
+    .mean             (mean),
+    .offset           (offset_accumulator),
+    .tap_step         (upd_tap),
+    .offset_next      (offset_next),
+    .offset_skip      (offset_skip)
   );
 
   // The pulse is qualified with the live abort conditions, so that it never
@@ -284,11 +329,14 @@ module lms
   assign upd_set   = pass_set;
 
   // Offsets move at the same edge as the coefficient store writes the taps.
+  // The filter and the status words take them rounded to whole LSB, which
+  // are registered here so that no adder sits in front of the filter.
   always_ff @(posedge clk) begin
     if (rst) begin
-      lms_offset     <= '0;
-      pass_count     <= '0;
-      skipped_flag   <= 1'b0;
+      offset_accumulator <= '0;
+      lms_offset         <= '0;
+      pass_count         <= '0;
+      skipped_flag       <= 1'b0;
     end else begin
       if (clear_flags[2]) begin
         skipped_flag <= 1'b0;
@@ -296,7 +344,8 @@ module lms
       if (update_issued) begin
         for (int p = 1; p < PHASES; p++) begin
           if (!offset_skip[p]) begin
-            lms_offset[p] <= offset_next[p];
+            offset_accumulator[p] <= offset_next[p];
+            lms_offset[p]         <= round_offset(offset_next[p]);
           end
         end
         pass_count <= pass_count + 16'd1;
@@ -306,6 +355,12 @@ module lms
       end
     end
   end
+
+  function automatic logic [COEF_W-1:0] round_offset(input logic [OFFSET_W-1:0] value);
+    logic [OFFSET_W-1:0] biased;
+    biased = value + OFFSET_W'(1 << (OFFSET_FRAC_W - 1));
+    return biased[OFFSET_FRAC_W +: COEF_W];
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Status and snapshot requests

@@ -19,6 +19,7 @@ module ring_bridge
   input  logic [11:0]      ring_trig_level,
   input  logic [11:0]      ring_trig_hyst,
   input  logic [3:0]       ring_lms_step,
+  input  logic [2:0]       ring_lms_snapshots,
   input  logic [11:0]      ring_offset0,
   input  logic [10:0]      ring_offset_limit,
   // Bits 14, 9 and 8 of REQ_CMD carry no field.
@@ -40,6 +41,7 @@ module ring_bridge
   output logic [11:0]      cfg_trig_level,
   output logic [11:0]      cfg_trig_hyst,
   output logic [3:0]       cfg_lms_step,
+  output logic [2:0]       cfg_lms_snapshots,
   output logic [11:0]      cfg_offset0,
   output logic [10:0]      cfg_offset_limit,
 
@@ -191,6 +193,7 @@ module ring_bridge
       cfg_trig_level      <= '0;
       cfg_trig_hyst       <= TRIG_HYST_RESET;
       cfg_lms_step        <= LMS_STEP_RESET;
+      cfg_lms_snapshots   <= LMS_SNAPSHOTS_RESET;
       cfg_offset0         <= '0;
       cfg_offset_limit    <= OFFSET_LIMIT_RESET;
     end else if (smp_sees_ring_rst) begin
@@ -206,6 +209,7 @@ module ring_bridge
       cfg_trig_level      <= ring_trig_level;
       cfg_trig_hyst       <= ring_trig_hyst;
       cfg_lms_step        <= ring_lms_step;
+      cfg_lms_snapshots   <= ring_lms_snapshots;
       cfg_offset0         <= ring_offset0;
       cfg_offset_limit    <= ring_offset_limit;
     end

@@ -25,6 +25,7 @@ module ring_regs
   output logic [11:0] ring_trig_level,
   output logic [11:0] ring_trig_hyst,
   output logic [3:0]  ring_lms_step,
+  output logic [2:0]  ring_lms_snapshots,
   output logic [11:0] ring_offset0,
   output logic [10:0] ring_offset_limit,
   output logic [15:0] ring_req_cmd,
@@ -72,7 +73,7 @@ module ring_regs
       ADDR_SET_SELECT:   access_rdata = {10'd0, ring_set_select};
       ADDR_TRIG_LEVEL:   access_rdata = {4'd0, ring_trig_level};
       ADDR_TRIG_HYST:    access_rdata = {4'd0, ring_trig_hyst};
-      ADDR_LMS_STEP:     access_rdata = {12'd0, ring_lms_step};
+      ADDR_LMS_STEP:     access_rdata = {9'd0, ring_lms_snapshots, ring_lms_step};
       ADDR_OFFSET0:      access_rdata = {4'd0, ring_offset0};
       ADDR_OFFSET_LIMIT: access_rdata = {5'd0, ring_offset_limit};
       ADDR_REQ_CMD:      access_rdata = ring_req_cmd;
@@ -101,22 +102,23 @@ module ring_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_control      <= '0;
-      ring_set_select   <= '0;
-      ring_trig_level   <= '0;
-      ring_trig_hyst    <= TRIG_HYST_RESET;
-      ring_lms_step     <= LMS_STEP_RESET;
-      ring_offset0      <= '0;
-      ring_offset_limit <= OFFSET_LIMIT_RESET;
-      ring_req_cmd      <= '0;
-      ring_req_wdata    <= '0;
+      ring_control       <= '0;
+      ring_set_select    <= '0;
+      ring_trig_level    <= '0;
+      ring_trig_hyst     <= TRIG_HYST_RESET;
+      ring_lms_step      <= LMS_STEP_RESET;
+      ring_lms_snapshots <= LMS_SNAPSHOTS_RESET;
+      ring_offset0       <= '0;
+      ring_offset_limit  <= OFFSET_LIMIT_RESET;
+      ring_req_cmd       <= '0;
+      ring_req_wdata     <= '0;
     end else if (write_strobe) begin
       unique case (write_addr)
         ADDR_CONTROL:      ring_control              <= write_data[4:0];
         ADDR_SET_SELECT:   ring_set_select           <= write_data[5:0];
         ADDR_TRIG_LEVEL:   ring_trig_level           <= write_data[11:0];
         ADDR_TRIG_HYST:    ring_trig_hyst            <= write_data[11:0];
-        ADDR_LMS_STEP:     ring_lms_step             <= write_data[3:0];
+        ADDR_LMS_STEP:     {ring_lms_snapshots, ring_lms_step} <= write_data[6:0];
         ADDR_OFFSET0:      ring_offset0              <= write_data[11:0];
         ADDR_OFFSET_LIMIT: ring_offset_limit         <= write_data[10:0];
         ADDR_REQ_CMD:      ring_req_cmd              <= write_data & REQ_CMD_MASK;

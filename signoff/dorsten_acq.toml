@@ -85,10 +85,10 @@ reason = "the request and held-register toggles cross from ring_clk to smp_clk a
 [[crossing]]
 scheme = "qualified"
 from   = ["ring_control", "ring_set_select", "ring_trig_level", "ring_trig_hyst",
-          "ring_lms_step", "ring_offset0", "ring_offset_limit"]
+          "ring_lms_step", "ring_lms_snapshots", "ring_offset0", "ring_offset_limit"]
 to     = ["cfg_coef_enable", "cfg_lms_enable", "cfg_trig_enable", "cfg_trig_slope",
           "cfg_resample_enable", "cfg_set_select", "cfg_trig_level", "cfg_trig_hyst",
-          "cfg_lms_step", "cfg_offset0", "cfg_offset_limit"]
+          "cfg_lms_step", "cfg_lms_snapshots", "cfg_offset0", "cfg_offset_limit"]
 reason = "the held registers change only on a ring write, at most once in a five-byte packet, and their smp_clk copies load together after the synchronized held toggle changes, or once as the smp_clk copy of ring_rst_n ends while the ring side is still in reset"
 
 # Memory request
@@ -127,10 +127,6 @@ reason = "lockup latches on the scan chains where a chain passes from one clock 
 [[retimed]]
 registers = ["u_resampler.part"]
 reason    = "Yosys turns the resampler's partial-product array into a memory and, in the synthesis of the closure runs, packs it as two words of 354 bits (netlist part[0] and part[1]) instead of four of 177, so the netlist's names do not follow the RTL's phases"
-
-[[retimed]]
-registers = ["u_lms.u_gradient.window"]
-reason    = "Yosys turns the LMS window shift into a memory of three 48-bit words, so the netlist's window[1][0..11] and window[2][0..11] hold RTL entries 4 and 8, not 1 and 2"
 
 # ============================================================================
 # Faults for the project's own checks

@@ -44,7 +44,7 @@ module dorsten_acq_tb;
       1:       return 16'h001F;
       2:       return 16'h003F;
       3, 4, 6: return 16'h0FFF;
-      5:       return 16'h000F;
+      5:       return 16'h007F;
       7:       return 16'h07FF;
       8:       return 16'hBCFF;
       default: return 16'hFFFF;
@@ -55,7 +55,7 @@ module dorsten_acq_tb;
     case (address)
       0:       return BLOCK_ID;
       4:       return 16'h0010;
-      5:       return 16'h0008;
+      5:       return 16'h0047;
       7:       return 16'h0040;
       default: return 16'h0000;
     endcase
@@ -294,6 +294,7 @@ module dorsten_acq_tb;
   phase_taps_t   fir_taps;
   bit            fir_known [PHASES];
   phase_values_t lms_offsets = '{0, 0, 0, 0};
+  phase_values_t lms_offset_fractions = '{0, 0, 0, 0};
   longint        settle_until = -1;
 
   // Trigger and resampler state
@@ -317,13 +318,22 @@ module dorsten_acq_tb;
   lms_state_t    lms_state = LMS_IDLE;
   int            fill_count = 0;
   int            lost_eligible = 0;
+  int            lost_fill_count = 0;
+  bit            lost_new_pass = 1;
+  bit            pass_discard = 0;
   bit            lms_hold = 0;
   bit            request_busy = 0;
   longint        fill_last = -1;
   longint        lms_apply = -1;
   int            lms_set = 0;
+  int            pass_field = 0;
+  int            pass_step = 0;
+  int            pass_snapshots = 1;
+  int            snapshot_index = 0;
+  bit            lms_final = 0;
+  lms_sums_t     lms_sums;
   snapshot_t     fill_words;
-  phase_taps_t   update_taps;
+  phase_words_t  update_words;
   phase_values_t update_offsets;
   logic [3:0]    update_skipped;
   int            pass_count = 0;
@@ -463,6 +473,10 @@ module dorsten_acq_tb;
   int     noise_amplitude = 6;
   int     dc_offset [PHASES] = '{0, 0, 0, 0};
   real    phase_gain [PHASES] = '{1.0, 1.0, 1.0, 1.0};
+  real    phase_skew [PHASES] = '{0.0, 0.0, 0.0, 0.0};
+  int     tone_count = 1;
+  real    tone_list_cycles [12];
+  real    tone_list_phase [12];
   int     overrange_rate = 0;
   bit     overrange_hold = 0;
   longint driven_word = 0;
@@ -505,10 +519,19 @@ module dorsten_acq_tb;
     word.valid = 1;
     word.overrange = '0;
     for (int k = 0; k < PHASES; k++) begin
-      real angle;
+      real instant;
+      real signal;
       int value;
-      angle = 6.283185307179586 * tone_cycles * real'(4 * m + k) + tone_phase;
-      value = int'($rtoi(phase_gain[k] * tone_amplitude * $sin(angle) + 1000.5)) - 1000;
+      instant = real'(4 * m + k) + phase_skew[k];
+      if (tone_count > 1) begin
+        signal = 0.0;
+        for (int i = 0; i < tone_count; i++)
+          signal += $sin(6.283185307179586 * tone_list_cycles[i] * instant + tone_list_phase[i]);
+        signal = signal / $sqrt(real'(tone_count));
+      end else begin
+        signal = $sin(6.283185307179586 * tone_cycles * instant + tone_phase);
+      end
+      value = int'($rtoi(phase_gain[k] * tone_amplitude * signal + 1000.5)) - 1000;
       value = clip10(value + dc_offset[k] + noise());
       word.sample[10*k +: 10] = 10'(value);
     end
@@ -598,9 +621,9 @@ module dorsten_acq_tb;
     u_hist[s] = and3(v_hist[sp], v_hist[s], v_hist[sn]);
     ov_hist[s] = |{r_hist[sp], r_hist[s], r_hist[sn]};
 
-    // LMS update takes effect
+    // End of a gradient
     if (lms_state == LMS_WAIT && m == lms_apply)
-      lms_apply_update();
+      lms_gradient_end();
 
     // Resampler and trigger restart after the smp_clk reset
     if (m == smp_reset_to + 6) begin
@@ -817,6 +840,72 @@ module dorsten_acq_tb;
   longint fill_start = 0;
   bit     offsets_known = 1;
 
+  // Update statistics, read by the LMS tests
+  longint tap_delta [PHASES][TAPS];
+  longint update_step_max = 0;
+  int     fraction_only_moves = 0;
+  int     carry_moves = 0;
+  int     step_clamps = 0;
+  int     offset_clamps = 0;
+
+  // A pass latches its set and LMS_STEP when it starts
+  function automatic void start_pass();
+    lms_sums_clear(lms_sums);
+    snapshot_index = 0;
+    pass_step = int'(held_value(REG_LMS_STEP)[3:0]);
+    pass_field = int'(held_value(REG_LMS_STEP)[6:4]);
+    pass_snapshots = lms_snapshots(pass_field);
+    lms_set = cfg_set();
+    pass_discard = 0;
+  endfunction
+
+  function automatic void enter_lost(input bit new_pass);
+    if (lms_state == LMS_FILL)
+      lost_fill_count = fill_count;
+    else if (lms_state != LMS_LOST)
+      lost_fill_count = 0;
+    lost_new_pass = new_pass || lms_state == LMS_IDLE || (lms_state == LMS_LOST && lost_new_pass);
+    lms_state = LMS_LOST;
+    lost_eligible = 0;
+  endfunction
+
+  // Resumes at an ineligible cycle, where the design restarts the fill too
+  function automatic void leave_lost(input longint m, input bit active);
+    if (!active) begin
+      lms_state = LMS_IDLE;
+      return;
+    end
+    if (lost_new_pass || pass_discard)
+      start_pass();
+    lms_state = LMS_FILL;
+    fill_count = 0;
+    fill_start = m + 1;
+  endfunction
+
+  // Clamped steps, recomputed from the sums for the statistics only
+  function automatic void count_clamps(input int step_field);
+    int  lead_power;
+    int  step;
+    longint limit;
+    step = (step_field < 2) ? 2 : step_field;
+    limit = (longint'(1) <<< 20) - 1;
+    lead_power = lead(lms_sums.power[0]);
+    for (int p = 1; p < PHASES; p++) begin
+      int gain_shift;
+      int diff_lead;
+      int timing_shift;
+      longint gain_step;
+      longint timing_step;
+      gain_shift = (lead_power + step - GAIN_SHIFT > 0) ? lead_power + step - GAIN_SHIFT : 0;
+      diff_lead = lead(lms_sums.diff[p]);
+      timing_shift = (diff_lead + step - TIMING_SHIFT > 0) ? diff_lead + step - TIMING_SHIFT : 0;
+      gain_step = rne(lms_sums.power[p] - lms_sums.power[0], gain_shift);
+      timing_step = (diff_lead >= lead_power - DIFF_CAP) ? rne(lms_sums.asym[p], timing_shift) : 0;
+      step_clamps += int'(gain_step > limit || gain_step < -limit);
+      step_clamps += int'(timing_step > limit || timing_step < -limit);
+    end
+  endfunction
+
   function automatic void lms_model(input longint m);
     int s;
     int sn;
@@ -833,12 +922,10 @@ module dorsten_acq_tb;
     // A held-register change reaches the pass at an unknown edge
     if (m <= lms_settle_until && (lms_state == LMS_IDLE || lms_state == LMS_FILL || lms_state == LMS_LOST)) begin
       if (eligible == T0 && !lms_hold) begin
-        lms_state = active ? LMS_FILL : LMS_IDLE;
-        fill_count = 0;
-        fill_start = m + 1;
+        enter_lost(lms_state == LMS_IDLE);
+        leave_lost(m, active);
       end else if (eligible != T0 && (active || lms_state != LMS_IDLE)) begin
-        lms_state = LMS_LOST;
-        lost_eligible = 0;
+        enter_lost(pass_discard);
       end
       return;
     end
@@ -846,6 +933,7 @@ module dorsten_acq_tb;
     case (lms_state)
       LMS_IDLE: begin
         if (active) begin
+          start_pass();
           lms_state = LMS_FILL;
           fill_count = 0;
           fill_start = m;
@@ -853,13 +941,11 @@ module dorsten_acq_tb;
       end
       LMS_LOST: begin
         if (!lms_hold && eligible == T0) begin
-          lms_state = active ? LMS_FILL : LMS_IDLE;
-          fill_count = 0;
-          fill_start = m + 1;
+          leave_lost(m, active);
         end else if (eligible != T0) begin
           lost_eligible++;
-          if (lost_eligible > 200) begin
-            fail("bench lost the LMS fill position (no gap after a request)");
+          if (lost_eligible > 200 || (!lost_new_pass && lost_fill_count + lost_eligible >= SNAP_DEPTH - 8)) begin
+            fail("bench lost the LMS fill position (no gap after a request or held write)");
             lms_state = LMS_UNKNOWN;
           end
         end
@@ -875,8 +961,7 @@ module dorsten_acq_tb;
       return;
     end
     if (eligible == TX || (eligible == T1 && !y_known[s])) begin
-      lms_state = LMS_LOST;
-      lost_eligible = 0;
+      enter_lost(pass_discard);
       return;
     end
     if (eligible == T0) begin
@@ -898,63 +983,118 @@ module dorsten_acq_tb;
     if (fill_count < SNAP_DEPTH)
       return;
 
-    // Gradient and update of the latched set
-    begin
-      phase_taps_t taps;
-      phase_values_t offsets;
-      lms_set = cfg_set();
-      for (int p = 0; p < PHASES; p++) begin
-        taps_t set_taps;
-        set_taps = unpack_set(coef_mem[p][lms_set]);
-        for (int j = 0; j < TAPS; j++)
-          taps[p][j] = set_taps[j];
-        offsets[p] = lms_offsets[p];
-      end
-      lms_pass(fill_words, taps, offsets, int'(reg_value[REG_LMS_STEP][3:0]),
-               int'(reg_value[REG_OFFSET_LIMIT][10:0]), update_taps, update_offsets, update_skipped);
-      fill_last = m;
-      lms_apply = m + UPDATE_DELAY;
-      lms_state = LMS_WAIT;
+    // Statistics of this snapshot, and after the K-th the update of the latched set
+    lms_accumulate(fill_words, lms_sums);
+    fill_last = m;
+    lms_apply = m + UPDATE_DELAY;
+    lms_state = LMS_WAIT;
+    lms_final = snapshot_index == pass_snapshots - 1;
+    if (lms_final) begin
+      phase_words_t words;
+      for (int p = 0; p < PHASES; p++)
+        words[p] = coef_mem[p][lms_set];
+      count_clamps(pass_step);
+      lms_update(lms_sums, words, lms_offset_fractions, pass_step, pass_field,
+                 int'(reg_value[REG_OFFSET_LIMIT][10:0]), update_words, update_offsets, update_skipped);
     end
   endfunction
 
+  bit            lms_trace = 0;
   longint        last_apply_edge = -1000;
+  int            applied_set = 0;
   logic [63:0]   applied_old_words [PHASES];
   phase_values_t applied_old_offsets;
   bit            outcome_uncertain = 0;
   int            taps_at_max = 0;
   int            taps_at_min = 0;
 
-  function automatic void lms_apply_update();
+  // Integer and fraction fields of tap j, and the saturated values (integer
+  // 0x7ff with fraction 0x0ff, integer 0x800 with fraction 0x100)
+  localparam logic [TAP_W-1:0] TAP_HIGH = {12'h7ff, 9'h0ff};
+  localparam logic [TAP_W-1:0] TAP_LOW  = {12'h800, 9'h100};
+
+  function automatic logic [TAP_W-1:0] tap_field(input logic [63:0] word, input int j);
+    return {word[COEF_W*j +: COEF_W], word[COEF_W*TAPS + TAP_FRAC_W*j +: TAP_FRAC_W]};
+  endfunction
+
+  // Moves of each tap, whole and fraction. The outer taps move as an
+  // antisymmetric pair unless one of them saturates.
+  function automatic void note_moves(input logic [63:0] old_word, input logic [63:0] new_word, input int p);
+    if (tap_field(new_word, 0) != TAP_HIGH && tap_field(new_word, 0) != TAP_LOW &&
+        tap_field(new_word, TAPS - 1) != TAP_HIGH && tap_field(new_word, TAPS - 1) != TAP_LOW)
+      check(set_tap(new_word, 0) + set_tap(new_word, TAPS - 1) == set_tap(old_word, 0) + set_tap(old_word, TAPS - 1),
+            $sformatf("reference update of phase %0d changed the sum of the outer taps", p));
+    for (int j = 0; j < TAPS; j++) begin
+      longint delta;
+      delta = set_tap(new_word, j) - set_tap(old_word, j);
+      tap_delta[p][j] = delta;
+      if (delta > update_step_max)
+        update_step_max = delta;
+      if (-delta > update_step_max)
+        update_step_max = -delta;
+      if (delta != 0 && delta < 512 && delta > -512) begin
+        if (new_word[COEF_W*j +: COEF_W] == old_word[COEF_W*j +: COEF_W])
+          fraction_only_moves++;
+        else
+          carry_moves++;
+      end
+    end
+  endfunction
+
+  // End of a gradient: the next snapshot, or the update and the next pass
+  function automatic void lms_gradient_end();
+    if (!lms_final) begin
+      if (lms_hold) begin
+        enter_lost(1);
+      end else begin
+        snapshot_index++;
+        lms_state = LMS_FILL;
+        fill_count = 0;
+        fill_start = lms_apply;
+      end
+      return;
+    end
+
     last_apply_edge = lms_apply;
-    applied_old_offsets = lms_offsets;
+    applied_set = lms_set;
+    applied_old_offsets = lms_offset_fractions;
     for (int p = 1; p < PHASES; p++)
       applied_old_words[p] = coef_mem[p][lms_set];
     for (int p = 1; p < PHASES; p++) begin
       taps_t taps;
+      note_moves(coef_mem[p][lms_set], update_words[p], p);
+      taps = unpack_set(update_words[p]);
       for (int j = 0; j < TAPS; j++) begin
-        taps[j] = update_taps[p][j];
-        taps_at_max += int'(taps[j] == 2047);
-        taps_at_min += int'(taps[j] == -2048);
+        taps_at_max += int'(tap_field(update_words[p], j) == TAP_HIGH);
+        taps_at_min += int'(tap_field(update_words[p], j) == TAP_LOW);
       end
-      if (coef_mem[p][lms_set][63:60] != 4'h0)
-        coef_known[p][lms_set] = 0;
-      coef_mem[p][lms_set] = pack_set(taps);
+      coef_mem[p][lms_set] = update_words[p];
       if (cfg_coef() && cfg_set() == lms_set) begin
         for (int j = 0; j < TAPS; j++)
           fir_taps[p][j] = taps[j];
         fir_known[p] = coef_known[p][lms_set];
       end
-      lms_offsets[p] = update_offsets[p];
+      offset_clamps += int'(update_offsets[p] == 64 * int'(reg_value[REG_OFFSET_LIMIT]) ||
+                            update_offsets[p] == -64 * int'(reg_value[REG_OFFSET_LIMIT]));
+      lms_offset_fractions[p] = update_offsets[p];
+      lms_offsets[p] = offset_integer(update_offsets[p]);
     end
     pass_count++;
     passes_seen++;
     if (|update_skipped)
       flag_skipped = T1;
-    lms_state = lms_hold ? LMS_LOST : LMS_FILL;
-    lost_eligible = 0;
-    fill_count = 0;
-    fill_start = lms_apply;
+    if (lms_trace)
+      $display("trace: update %0d of set %0d at cycle %0d, K %0d: words %h %h %h, offsets %0d %0d %0d",
+               pass_count, lms_set, lms_apply, pass_snapshots, coef_mem[1][lms_set], coef_mem[2][lms_set],
+               coef_mem[3][lms_set], lms_offsets[1], lms_offsets[2], lms_offsets[3]);
+    if (lms_hold) begin
+      enter_lost(1);
+    end else begin
+      start_pass();
+      lms_state = LMS_FILL;
+      fill_count = 0;
+      fill_start = lms_apply;
+    end
   endfunction
 
   // ==========================================================================
@@ -1196,18 +1336,26 @@ module dorsten_acq_tb;
 
     // A pass in progress ends without an update; one that updated just before
     // the write edge leaves the outcome to readback
-    if (pass_affected && last_apply_edge + 16 >= ring_write_edge && lms_state != LMS_WAIT) begin
+    if (!pass_affected)
+      return;
+    if (last_apply_edge + 16 >= ring_write_edge && lms_state != LMS_WAIT) begin
       outcome_uncertain = 1;
       offsets_known = 0;
       $display("note: held write meets the update of set %0d; outcome resolved by readback", lms_set);
     end
-    if (pass_affected && lms_state == LMS_FILL)
+    if (lms_state == LMS_FILL || (lms_state == LMS_LOST && !lost_new_pass))
       flag_aborted = T1;
-    if (pass_affected && lms_state == LMS_WAIT) begin
+    else if (lms_state == LMS_LOST && flag_aborted != T1)
+      flag_aborted = TX;
+    if (lms_state != LMS_IDLE)
+      pass_discard = 1;
+    if (lms_state == LMS_WAIT && !lms_final) begin
+      flag_aborted = T1;
+      enter_lost(1);
+    end else if (lms_state == LMS_WAIT) begin
       if (ring_write_edge + 4 * ring_edges() + 16 < lms_apply) begin
         flag_aborted = T1;
-        lms_state = LMS_LOST;
-        lost_eligible = 0;
+        enter_lost(1);
       end else begin
         lms_state = LMS_UNKNOWN;
         offsets_known = 0;
@@ -1287,10 +1435,8 @@ module dorsten_acq_tb;
       lms_hold = 1;
       if (lms_state == LMS_FILL && flag_aborted != T1)
         flag_aborted = TX;
-      if (lms_state == LMS_FILL || lms_state == LMS_IDLE) begin
-        lms_state = LMS_LOST;
-        lost_eligible = 0;
-      end
+      if (lms_state == LMS_FILL || lms_state == LMS_IDLE || lms_state == LMS_LOST)
+        enter_lost(1);
     end
     if (write && active_set_write(target, phase, address)) begin
       fir_uncertain = 1;
@@ -1344,7 +1490,7 @@ module dorsten_acq_tb;
 
     // Model side: the write has landed
     if (write && target == TARGET_COEF) begin
-      coef_mem[phase][address % SETS] = wdata;
+      coef_mem[phase][address % SETS] = {1'b0, wdata[62:0]};
       coef_known[phase][address % SETS] = 1;
       if (active_set_write(target, phase, address)) begin
         taps_t taps;
@@ -1675,8 +1821,10 @@ module dorsten_acq_tb;
 
   real watchdog_us = 400.0;
 
+  // Run selection sets the limit at time 0, before the first delay ends
   initial begin
-    #(watchdog_us * 1000.0);
+    #(1.0);
+    #(watchdog_us * 1000.0 - 1.0);
     if (!finished) begin
       $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
       $finish;
@@ -1938,6 +2086,18 @@ module dorsten_acq_tb;
       fail($sformatf("LMS state %s not reached in %0d cycles", state.name(), limit));
   endtask
 
+  // Waits for the gradient of a pass's last snapshot (final = 1) or of an earlier one
+  task automatic wait_gradient(input bit final_one, input int limit);
+    int waited;
+    waited = 0;
+    while (!(lms_state == LMS_WAIT && lms_final == final_one) && waited < limit) begin
+      wait_edges(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("no %s gradient in %0d cycles", final_one ? "last" : "first", limit));
+  endtask
+
   task automatic wait_fill(input int count, input int limit);
     int waited;
     waited = 0;
@@ -2076,32 +2236,107 @@ module dorsten_acq_tb;
   // Test: lms
   // ==========================================================================
 
-  // Whether constant levels put the step of a tap within 512 of a rounding
-  // boundary, with bit 9 of phase 0's sum at 0
-  function automatic bit near_boundary(input int levels [PHASES], input int tap, input int step);
-    int     y [PHASES];
-    longint error [PHASES];
-    longint reference;
-    for (int p = 0; p < PHASES; p++)
+  // Whether constant levels per phase put the gain step (kind 0) or the timing
+  // step (kind 1) of some phase within a few units of a rounding tie
+  function automatic bit near_boundary(input int levels [PHASES], input int kind, input int step,
+                                       input int snapshots_field);
+    longint y [PHASES];
+    longint count;
+    longint power [PHASES];
+    int     lead_power;
+    count = longint'(SNAP_DEPTH - 2) * longint'(lms_snapshots(snapshots_field));
+    for (int p = 0; p < PHASES; p++) begin
       y[p] = 4 * levels[p] + ((p == 0) ? sign_extend(64'(reg_value[REG_OFFSET0]), 12) : lms_offsets[p]);
-    for (int p = 0; p < PHASES; p++)
-      error[p] = longint'(lms_error(y[(p + 3) % 4], y[p], y[(p + 1) % 4]));
-    reference = longint'(SNAP_DEPTH - 2) * error[0] * longint'(y[(tap + 3) % 4]);
-    if (reference[9])
-      return 0;
+      power[p] = count * y[p] * y[p];
+    end
+    lead_power = lead(power[0]);
     for (int p = 1; p < PHASES; p++) begin
-      longint difference;
-      longint rounded;
-      difference = longint'(SNAP_DEPTH - 2) * error[p] * longint'(y[(p + tap + 3) % 4]) - reference;
-      rounded = rne(difference, step + GRAD_SHIFT);
-      if (rounded != rne(difference - 512, step + GRAD_SHIFT) && rounded < 500 && rounded > -500)
+      longint value;
+      longint remainder;
+      int shift;
+      if (kind == 0) begin
+        value = power[p] - power[0];
+        shift = lead_power + step - GAIN_SHIFT;
+      end else begin
+        longint difference;
+        int diff_lead;
+        difference = y[(p + 1) % PHASES] - y[p - 1];
+        value = count * y[p] * difference;
+        diff_lead = lead(count * difference * difference);
+        if (diff_lead < lead_power - DIFF_CAP)
+          continue;
+        shift = diff_lead + step - TIMING_SHIFT;
+      end
+      if (shift < 8)
+        continue;
+      remainder = value - ((value >>> shift) <<< shift);
+      if (remainder - (longint'(1) <<< (shift - 1)) <= 4 && (longint'(1) <<< (shift - 1)) - remainder <= 4 &&
+          rne(value, shift) < 100000 && rne(value, shift) > -100000)
         return 1;
     end
     return 0;
   endfunction
 
+  // Set word of identity taps with the given fraction on every tap
+  function automatic logic [63:0] identity_word(input int fraction);
+    int fractions [TAPS];
+    foreach (fractions[j])
+      fractions[j] = fraction;
+    return pack_set_word(identity_taps(), fractions);
+  endfunction
+
+  // Loads a set, phase 0 with random fractions, which the filter must ignore
+  task automatic load_fraction_set(input int set, input int fraction);
+    for (int p = 0; p < PHASES; p++)
+      coef_write(p, set, identity_word((p == 0) ? rand_range(0, 511) : fraction));
+  endtask
+
+  // Starts passes on a set with the LMS off while the register changes
+  task automatic lms_configure(input int set, input logic [15:0] step);
+    quiet_begin();
+    while (lms_state == LMS_WAIT)
+      wait_edges(1);
+    reg_write(REG_CONTROL, CTRL_COEF);
+    reg_write(REG_SET_SELECT, 16'(set));
+    reg_write(REG_LMS_STEP, step);
+    reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+    quiet_end();
+  endtask
+
+  // A held write outside any gradient, because the update reads OFFSET_LIMIT
+  task automatic lms_quiet_write(input int address, input logic [15:0] data);
+    quiet_begin();
+    while (lms_state == LMS_WAIT)
+      wait_edges(1);
+    reg_write(address, data);
+    quiet_end();
+  endtask
+
+  task automatic lms_stop();
+    quiet_begin();
+    while (lms_state == LMS_WAIT)
+      wait_edges(1);
+    reg_write(REG_CONTROL, CTRL_COEF);
+    quiet_end();
+  endtask
+
+  // Whole-code move of a tap since a reference word
+  function automatic longint tap_move(input int phase, input int set, input int j, input logic [63:0] reference);
+    return set_tap(coef_mem[phase][set], j) - set_tap(reference, j);
+  endfunction
+
+  // Every tap of the phases from the first one within a bound of the reference words, in 2^-9 code
+  task automatic check_unmoved(input int set, input logic [63:0] reference [PHASES], input int first,
+                               input longint bound, input string name);
+    for (int p = first; p < PHASES; p++)
+      for (int j = 0; j < TAPS; j++)
+        check(tap_move(p, set, j, reference[p]) < bound && tap_move(p, set, j, reference[p]) > -bound,
+              $sformatf("%s: phase %0d tap %0d moved by %0d/512 code", name, p, j, tap_move(p, set, j, reference[p])));
+  endtask
+
   task automatic test_lms();
     logic [15:0] value;
+    logic [63:0] start_words [PHASES];
     int target;
     int count;
 
@@ -2111,30 +2346,25 @@ module dorsten_acq_tb;
     tone_cycles = 0.0613;
     noise_amplitude = 8;
 
-    // Matched converter, identity taps: no tap may move beyond rounding
-    load_set(3, 1);
+    // Matched converter at the reset step, taps started mid-code: no tap may
+    // move by half a code
+    load_fraction_set(3, 0);
+    for (int p = 0; p < PHASES; p++)
+      start_words[p] = coef_mem[p][3];
     quiet_begin();
     reg_write(REG_SET_SELECT, 3);
-    reg_write(REG_LMS_STEP, 8);
     reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
     quiet_end();
-    wait_passes(6, 8000);
-    for (int p = 1; p < PHASES; p++) begin
-      taps_t taps;
-      taps_t identity;
-      taps = unpack_set(coef_mem[p][3]);
-      identity = identity_taps();
-      for (int j = 0; j < TAPS; j++)
-        check(taps[j] - identity[j] <= 1 && identity[j] - taps[j] <= 1,
-              $sformatf("matched converter: phase %0d tap %0d moved to %0d", p, j, taps[j]));
-    end
+    wait_passes(3, 40000);
+    check_unmoved(3, start_words, 1, 256, "matched converter");
     lms_readback(3);
 
     // Sub-converter offsets: phases 1 to 3 follow phase 0, which OFFSET0 anchors
     dc_offset = '{0, 3, -2, 5};
     quiet_write(REG_OFFSET0, 8);
+    lms_configure(3, 16'h0022);
     count = passes_seen;
-    wait_passes(count + 14, 16000);
+    wait_passes(count + 10, 30000);
     for (int p = 1; p < PHASES; p++) begin
       target = 8 + 4 * (dc_offset[0] - dc_offset[p]);
       check(lms_offsets[p] - target <= 2 && target - lms_offsets[p] <= 2,
@@ -2144,21 +2374,32 @@ module dorsten_acq_tb;
 
     // A mean difference above OFFSET_LIMIT leaves the offsets alone
     dc_offset = '{0, 12, 0, 0};
-    quiet_write(REG_OFFSET_LIMIT, 4);
+    lms_quiet_write(REG_OFFSET_LIMIT, 4);
     count = passes_seen;
-    wait_passes(count + 2, 4000);
+    wait_passes(count + 2, 8000);
     check(flag_skipped == T1, "offset_skipped case not reached in the reference");
+    lms_readback(3);
+
+    // A limit below the offset of phase 2, whose mean difference is within
+    // it, clamps that offset. Phases 1 and 3 are skipped.
+    dc_offset = '{0, 0, 0, 0};
+    lms_quiet_write(REG_OFFSET_LIMIT, 10);
+    offset_clamps = 0;
+    count = passes_seen;
+    wait_passes(count + 3, 8000);
+    check(offset_clamps > 0, "no offset reached OFFSET_LIMIT in the reference");
+    check(lms_offsets[2] <= 10 && lms_offsets[2] >= -10, $sformatf("offset of phase 2 at %0d", lms_offsets[2]));
     lms_readback(3);
 
     // Full-scale tone at 1.03 GHz clips the stored error only
     dc_offset = '{0, 0, 0, 0};
-    quiet_write(REG_OFFSET_LIMIT, 64);
+    lms_quiet_write(REG_OFFSET_LIMIT, 64);
     tone_amplitude = 509.0;
     tone_cycles = 0.206;
     noise_amplitude = 2;
     phase_gain = '{1.0, 1.008, 0.994, 1.0};
     count = passes_seen;
-    wait_passes(count + 3, 8000);
+    wait_passes(count + 2, 8000);
     snapshot_after_abort(CTRL_COEF | CTRL_LMS);
     begin
       int clipped;
@@ -2171,63 +2412,73 @@ module dorsten_acq_tb;
     end
     lms_readback(3);
 
-    // Phase 3 adapts set 3, and set 19, which differs in bit 4 only, keeps its words
-    for (int p = 0; p < PHASES; p++)
-      coef_write(p, 19, pack_set(tilted_set(p)));
+    // Set 3 adapts at two snapshots per update, and set 19, which differs in
+    // bit 4 only, keeps its words. Set 19 is written with bit 63 set, which
+    // the memory drops. Set 3 starts at identity again, because a gain
+    // difference between the neighbours of phase 3 would move its outer taps
+    // too.
+    load_fraction_set(3, 0);
+    for (int p = 0; p < PHASES; p++) begin
+      int fractions [TAPS];
+      foreach (fractions[j])
+        fractions[j] = rand_range(0, 511);
+      coef_write(p, 19, pack_set_word(tilted_set(p), fractions) | (64'd1 << 63));
+    end
     tone_amplitude = 400.0;
     tone_cycles = 0.0391;
     noise_amplitude = 4;
     phase_gain = '{1.0, 0.98, 1.0, 1.03};
-    begin
-      logic [63:0] words_before [PHASES];
-      for (int p = 0; p < PHASES; p++)
-        words_before[p] = coef_mem[p][3];
-      quiet_begin();
-      reg_write(REG_LMS_STEP, 6);
-      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
-      quiet_end();
-      count = passes_seen;
-      wait_passes(count + 3, 8000);
-      quiet_write(REG_CONTROL, CTRL_COEF);
-      check(coef_mem[1][3] != words_before[1] && coef_mem[3][3] != words_before[3],
-            "phase 1 and 3 taps did not move in the reference");
-    end
+    phase_skew = '{0.0, 0.0, 0.0, 0.02};
+    for (int p = 0; p < PHASES; p++)
+      start_words[p] = coef_mem[p][3];
+    lms_configure(3, 16'h0016);
+    count = passes_seen;
+    wait_passes(count + 3, 12000);
+    lms_stop();
+    check(coef_mem[1][3] != start_words[1] && coef_mem[3][3] != start_words[3],
+          "phase 1 and 3 taps did not move in the reference");
+    check(tap_move(3, 3, 0, start_words[3]) > 0 && tap_move(1, 3, 1, start_words[1]) > 0,
+          "late phase 3 or weak phase 1 moved the wrong way");
     lms_readback(3);
     lms_readback(19);
+    phase_skew = '{0.0, 0.0, 0.0, 0.0};
 
-    // Centre taps started at 2000 and -2000 are driven into the limits, the
-    // upper one with phase gains of 0.45 and -0.45 and the lower one at unit
-    // gains, so the write-back saturates both ways
+    // Centre taps started near the limits are driven into them at step 0,
+    // the upper one with phase gains of 0.45 and -0.45 and the lower one with
+    // phase 0 weak, so the write-back saturates both ways and the steps clamp
     tone_amplitude = 400.0;
     tone_cycles = 0.0613;
     noise_amplitude = 4;
     taps_at_max = 0;
     taps_at_min = 0;
+    step_clamps = 0;
     for (int run = 0; run < 2; run++) begin
       for (int p = 0; p < PHASES; p++) begin
         taps_t start_taps;
+        int fractions [TAPS];
         start_taps = identity_taps();
         if (p == 1)
           start_taps[HALF_TAPS] = 2000;
         if (p == 2)
           start_taps[HALF_TAPS] = -2000;
-        coef_write(p, 21, pack_set(start_taps));
+        foreach (fractions[j])
+          fractions[j] = rand_range(0, 511);
+        coef_write(p, 21, pack_set_word(start_taps, fractions));
       end
-      phase_gain = (run == 0) ? '{1.0, 0.45, -0.45, 1.0} : '{1.0, 1.0, 1.0, 1.0};
-      quiet_begin();
-      reg_write(REG_SET_SELECT, 21);
-      reg_write(REG_LMS_STEP, 6);
-      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
-      quiet_end();
+      phase_gain = (run == 0) ? '{1.0, 0.45, -0.45, 1.0} : '{0.3, 1.0, 1.0, 1.0};
+      lms_configure(21, 16'h0000);
       count = passes_seen;
       wait_passes(count + 4, 8000);
-      quiet_write(REG_CONTROL, CTRL_COEF);
+      lms_stop();
       lms_readback(21);
     end
-    $display("note: %0d tap updates at 2047 and %0d at -2048", taps_at_max, taps_at_min);
+    $display("note: %0d tap updates at 0x7ff/0x1ff, %0d at 0x800/0x000, %0d clamped steps",
+             taps_at_max, taps_at_min, step_clamps);
     check(taps_at_max > 0 && taps_at_min > 0,
           $sformatf("taps reached the limits %0d and %0d times in the reference, both needed",
                     taps_at_max, taps_at_min));
+    check(step_clamps > 0, "no step reached the 21-bit clamp in the reference");
+    phase_gain = '{1.0, 1.0, 1.0, 1.0};
 
     // No coefficient changes while no pass runs
     wait_edges(3000);
@@ -2235,35 +2486,265 @@ module dorsten_acq_tb;
     lms_readback(19);
 
     // A constant level per phase makes every sum exact. Levels are drawn until
-    // the step of tap 0, then of tap 2, lies within 512 of a rounding
-    // boundary, so that an error in the low bits of phase 0's sums changes a
-    // written tap.
+    // the gain step, then the timing step, of some phase lies within four
+    // units of a rounding tie, so that an error in the low bits of a sum
+    // changes a written tap. The timing case uses a snapshots field of 5,
+    // which counts as 4 (16 snapshots).
     tone_amplitude = 0.0;
     noise_amplitude = 0;
-    for (int tap = 0; tap < TAPS; tap += 2) begin
+    for (int kind = 0; kind < 2; kind++) begin
       int levels [PHASES];
       int draws;
+      int field;
+      field = (kind == 0) ? 0 : 5;
       draws = 0;
       do begin
         foreach (levels[p])
           levels[p] = rand_range(-200, 200);
         draws++;
-      end while (!near_boundary(levels, tap, 4) && draws < 1000000);
-      check(draws < 1000000, $sformatf("no levels near a rounding boundary for tap %0d", tap));
-      load_set(22, 1);
+      end while (!near_boundary(levels, kind, 4, field) && draws < 1000000);
+      check(draws < 1000000, $sformatf("no levels near a rounding tie for step kind %0d (offsets %0d %0d %0d %0d)",
+                                       kind, reg_value[REG_OFFSET0], lms_offsets[1], lms_offsets[2], lms_offsets[3]));
+      load_fraction_set(22, rand_range(0, 511));
       dc_offset = levels;
       wait_edges(50);
-      quiet_begin();
-      reg_write(REG_SET_SELECT, 22);
-      reg_write(REG_LMS_STEP, 4);
-      reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
-      quiet_end();
+      lms_configure(22, 16'(field << 4 | 4));
       count = passes_seen;
-      wait_passes(count + 1, 4000);
-      quiet_write(REG_CONTROL, CTRL_COEF);
+      wait_passes(count + 1, 12000);
+      lms_stop();
       lms_readback(22);
     end
+
+    // Phase 0 at one output LSB, from OFFSET0 on a zero input, puts the
+    // leading one of its power at bit 7 (254 per snapshot). At step 15 the
+    // gain shift is then above zero, so it depends on every bit of that
+    // position, which no larger signal reaches.
+    dc_offset = '{0, 20, -30, 50};
+    load_fraction_set(23, 0);
+    quiet_write(REG_OFFSET0, 1);
+    lms_configure(23, 16'h000F);
+    count = passes_seen;
+    wait_passes(count + 2, 4000);
+    lms_stop();
+    lms_readback(23);
     dc_offset = '{0, 0, 0, 0};
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: lms_skew
+  // ==========================================================================
+
+  // Distance of a frequency from the nearest multiple of 1/divisor cycle per sample
+  function automatic real grid_distance(input real cycles, input real divisor);
+    real distance;
+    distance = cycles * divisor - $floor(cycles * divisor + 0.5);
+    return (distance < 0.0) ? -distance : distance;
+  endfunction
+
+  // Noise-like input: tones at random frequencies. Each tone lies at least
+  // 30 MHz from a multiple of fs/8, and the sum and difference of every pair
+  // at least 60 MHz from a multiple of fs/4, because the per-phase sums alias
+  // those products to DC.
+  function automatic void draw_tones(input int count);
+    tone_count = count;
+    for (int i = 0; i < count; i++) begin
+      real cycles;
+      bit clear;
+      do begin
+        cycles = 0.01 + 0.48 * real'(rand32() % 100000) / 100000.0;
+        clear = grid_distance(cycles, 8.0) >= 0.048;
+        for (int j = 0; j < i; j++)
+          clear &= grid_distance(cycles + tone_list_cycles[j], 4.0) >= 0.048 &&
+                   grid_distance(cycles - tone_list_cycles[j], 4.0) >= 0.048;
+      end while (!clear);
+      tone_list_cycles[i] = cycles;
+      tone_list_phase[i] = 6.283185307179586 * real'(rand32() % 1000) / 1000.0;
+    end
+  endfunction
+
+  // Image of a tone through the interleave, from the corrected samples of the
+  // reference with a Hann window, in dB against the tone. The bench compares
+  // those samples with acq_sample in every cycle.
+  function automatic real image_db(input longint last, input int cycles, input real tone);
+    real tone_power;
+    real image_power;
+    tone_power = 0.0;
+    image_power = 0.0;
+    for (int k = 0; k < PHASES; k++) begin
+      real frequency;
+      real in_phase;
+      real quadrature;
+      frequency = tone + 0.25 * real'(k);
+      in_phase = 0.0;
+      quadrature = 0.0;
+      for (longint m = last - cycles + 1; m <= last; m++)
+        for (int q = 0; q < PHASES; q++) begin
+          real angle;
+          real weight;
+          angle = 6.283185307179586 * frequency * real'(4 * m + q);
+          weight = 0.5 - 0.5 * $cos(6.283185307179586 * real'(4 * (m - last + cycles - 1) + q) / real'(4 * cycles));
+          in_phase += weight * real'(y_hist[hist(m)][q]) * $cos(angle);
+          quadrature += weight * real'(y_hist[hist(m)][q]) * $sin(angle);
+        end
+      if (k == 0)
+        tone_power = in_phase * in_phase + quadrature * quadrature;
+      else
+        image_power += in_phase * in_phase + quadrature * quadrature;
+    end
+    return 10.0 * $log10(image_power / tone_power);
+  endfunction
+
+  task automatic test_lms_skew();
+    logic [63:0] start_words [PHASES];
+    longint transient;
+    real image_start;
+    real image_end;
+    int count;
+
+    start_up();
+    stim_mode = STIM_TONE;
+
+    // Phase 1 samples 5 ps late on a noise-like input. Its outer taps move as
+    // an antisymmetric pair, and phases 2 and 3, whose taps start mid-code,
+    // settle where they started.
+    draw_tones(6);
+    tone_amplitude = 150.0;
+    noise_amplitude = 2;
+    phase_skew = '{0.0, 0.025, 0.0, 0.0};
+    load_fraction_set(8, 0);
+    transient = 0;
+    for (int p = 0; p < PHASES; p++)
+      start_words[p] = coef_mem[p][8];
+    lms_configure(8, 16'h0023);
+    count = passes_seen;
+    for (int i = 0; i < 48; i++) begin
+      wait_passes(count + i + 1, 12000);
+      for (int p = 2; p < PHASES; p++)
+        for (int j = 0; j < TAPS; j++)
+          if (tap_move(p, 8, j, start_words[p]) > transient || -tap_move(p, 8, j, start_words[p]) > transient)
+            transient = (tap_move(p, 8, j, start_words[p]) > 0) ? tap_move(p, 8, j, start_words[p]) : -tap_move(p, 8, j, start_words[p]);
+      if (i % 8 == 7)
+        $display("note: skew pass %0d: phase 1 taps %0d %0d %0d, phase 2 %0d %0d %0d, phase 3 %0d %0d %0d", i + 1,
+                 tap_move(1, 8, 0, start_words[1]), tap_move(1, 8, 1, start_words[1]), tap_move(1, 8, 2, start_words[1]),
+                 tap_move(2, 8, 0, start_words[2]), tap_move(2, 8, 1, start_words[2]), tap_move(2, 8, 2, start_words[2]),
+                 tap_move(3, 8, 0, start_words[3]), tap_move(3, 8, 1, start_words[3]), tap_move(3, 8, 2, start_words[3]));
+    end
+    lms_stop();
+    $display("note: skew on phase 1: largest move of phases 2 and 3 on the way %0d/512 code", transient);
+    check(tap_move(1, 8, 0, start_words[1]) >= 6 * 512 && tap_move(1, 8, 2, start_words[1]) <= -6 * 512,
+          "skew on phase 1: its outer taps did not move towards the late sample");
+    check_unmoved(8, start_words, 2, 1024, "skew on phase 1 alone");
+    lms_readback(8);
+
+    // Phase 1 2 ps late on full-scale tones at 2.40, 2.43 and 2.46 GHz. The
+    // image must not end more than 1 dB above its start, and at 2.40 GHz,
+    // where the difference power is well above the hold limit, the timing
+    // loop must move.
+    tone_count = 1;
+    tone_amplitude = 494.0;
+    noise_amplitude = 2;
+    phase_skew = '{0.0, 0.01, 0.0, 0.0};
+    for (int i = 0; i < 3; i++) begin
+      int set;
+      set = 25 + i;
+      tone_cycles = 0.48 + 0.006 * real'(i);
+      load_fraction_set(set, 0);
+      for (int p = 0; p < PHASES; p++)
+        start_words[p] = coef_mem[p][set];
+      quiet_begin();
+      reg_write(REG_CONTROL, CTRL_COEF);
+      reg_write(REG_SET_SELECT, 16'(set));
+      reg_write(REG_LMS_STEP, 16'h0023);
+      quiet_end();
+      wait_edges(1200);
+      image_start = image_db(edge_count - 20, 1024, tone_cycles);
+      quiet_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+      count = passes_seen;
+      wait_passes(count + 12, 40000);
+      lms_stop();
+      wait_edges(1200);
+      image_end = image_db(edge_count - 20, 1024, tone_cycles);
+      $display("note: tone at %0.3f fs: image %0.1f dBc at the start, %0.1f dBc after %0d updates, phase 1 outer taps %0d %0d",
+               tone_cycles, image_start, image_end, passes_seen - count, tap_move(1, set, 0, start_words[1]),
+               tap_move(1, set, 2, start_words[1]));
+      if (i == 0)
+        check(tap_move(1, set, 0, start_words[1]) > 0 && tap_move(1, set, 2, start_words[1]) < 0,
+              "tone at 2.40 GHz: phase 1 outer taps did not move towards the late sample");
+      check(image_end <= image_start + 1.0, $sformatf("tone at %0.3f fs: image rose by more than 1 dB", tone_cycles));
+      lms_readback(set);
+    end
+    phase_skew = '{0.0, 0.0, 0.0, 0.0};
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test: lms_tones
+  // ==========================================================================
+
+  task automatic test_lms_tones();
+    real levels_dbfs [3] = '{-0.3, -6.0, -20.3};
+    real near_eighths [4] = '{0.129, 0.246, 0.254, 0.379};
+    logic [63:0] start_words [PHASES];
+    int count;
+
+    start_up();
+    stim_mode = STIM_TONE;
+    tone_cycles = 0.06;
+    noise_amplitude = 1;
+
+    // Small mismatch at three levels: updates below a code stay in the
+    // fraction and carry into the integer part
+    phase_gain = '{1.0, 1.004, 0.997, 1.0};
+    phase_skew = '{0.0, 0.0, 0.0, 0.004};
+    for (int level = 0; level < 3; level++) begin
+      int fraction_moves;
+      int carries;
+      tone_amplitude = 512.0 * $pow(10.0, levels_dbfs[level] / 20.0);
+      load_fraction_set(10 + level, rand_range(0, 511));
+      for (int p = 0; p < PHASES; p++)
+        start_words[p] = coef_mem[p][10 + level];
+      fraction_moves = fraction_only_moves;
+      carries = carry_moves;
+      lms_configure(10 + level, 16'h0015);
+      count = passes_seen;
+      wait_passes(count + 10, 20000);
+      lms_stop();
+      $display("note: %0.1f dBFS: %0d moves within the fraction, %0d carries, phase 1 centre %0d, phase 2 centre %0d",
+               levels_dbfs[level], fraction_only_moves - fraction_moves, carry_moves - carries,
+               tap_move(1, 10 + level, 1, start_words[1]), tap_move(2, 10 + level, 1, start_words[2]));
+      check(fraction_only_moves > fraction_moves && carry_moves > carries,
+            $sformatf("%0.1f dBFS: sub-code updates did not both stay in the fraction and carry", levels_dbfs[level]));
+      check(tap_move(1, 10 + level, 1, start_words[1]) < 0 && tap_move(2, 10 + level, 1, start_words[2]) > 0,
+            $sformatf("%0.1f dBFS: centre taps moved the wrong way", levels_dbfs[level]));
+      lms_readback(10 + level);
+    end
+    phase_gain = '{1.0, 1.0, 1.0, 1.0};
+    phase_skew = '{0.0, 0.0, 0.0, 0.0};
+
+    // Matched converters, full-scale tones 20 MHz from multiples of fs/8, at
+    // the reset value of LMS_STEP (16 snapshots) and with a snapshots field
+    // of 6, used as 4: no update moves a tap by half a code
+    tone_amplitude = 494.0;
+    noise_amplitude = 2;
+    for (int i = 0; i < 5; i++) begin
+      int field;
+      int set;
+      field = (i < 4) ? 4 : 6;
+      set = 14 + i;
+      tone_cycles = near_eighths[i % 4];
+      load_fraction_set(set, 0);
+      update_step_max = 0;
+      lms_configure(set, 16'(field << 4 | 6));
+      count = passes_seen;
+      wait_passes(count + 2, 40000);
+      lms_stop();
+      $display("note: matched, tone at %0.3f fs, K = %0d: largest step %0d/512 code", tone_cycles,
+               lms_snapshots(field), update_step_max);
+      check(update_step_max < 256, $sformatf("matched, tone at %0.3f fs: a tap moved %0d/512 code in one update",
+                                             tone_cycles, update_step_max));
+      lms_readback(set);
+    end
     finish_run();
   endtask
 
@@ -2283,11 +2764,9 @@ module dorsten_acq_tb;
       updated = rdata[15:0] == 16'(pass_count + 1);
       if (updated) begin
         for (int p = 1; p < PHASES; p++) begin
-          taps_t taps;
-          for (int j = 0; j < TAPS; j++)
-            taps[j] = update_taps[p][j];
-          coef_mem[p][lms_set] = pack_set(taps);
-          lms_offsets[p] = update_offsets[p];
+          coef_mem[p][lms_set] = update_words[p];
+          lms_offset_fractions[p] = update_offsets[p];
+          lms_offsets[p] = offset_integer(update_offsets[p]);
         end
         pass_count++;
         passes_seen++;
@@ -2296,8 +2775,9 @@ module dorsten_acq_tb;
       updated = rdata[15:0] == 16'(pass_count);
       if (!updated) begin
         for (int p = 1; p < PHASES; p++) begin
-          coef_mem[p][lms_set] = applied_old_words[p];
-          lms_offsets[p] = applied_old_offsets[p];
+          coef_mem[p][applied_set] = applied_old_words[p];
+          lms_offset_fractions[p] = applied_old_offsets[p];
+          lms_offsets[p] = offset_integer(applied_old_offsets[p]);
         end
         pass_count--;
         passes_seen--;
@@ -2311,6 +2791,7 @@ module dorsten_acq_tb;
     flag_aborted = TX;
     reload_taps();
     lms_state = LMS_LOST;
+    lost_new_pass = 1;
     lost_eligible = 0;
     for (int p = 1; p < PHASES; p++)
       coef_check(p, lms_set);
@@ -2387,7 +2868,7 @@ module dorsten_acq_tb;
     // Every request target
     for (int p = 0; p < PHASES; p++)
       for (int set = 40; set < 43; set++)
-        coef_write(p, set, {rand32(), rand32()} & ((64'd1 << (COEF_W * TAPS)) - 64'd1));
+        coef_write(p, set, {rand32(), rand32()});
     for (int p = 0; p < PHASES; p++)
       for (int set = 40; set < 43; set++)
         coef_check(p, set);
@@ -2491,7 +2972,7 @@ module dorsten_acq_tb;
     $display("section %s at %0.1f ns", "coefficient patterns held by a pass", $realtime);
     for (int i = 0; i < PATTERNS; i++) begin
       logic [63:0] word;
-      word = data_pattern(i, COEF_W * TAPS);
+      word = data_pattern(i, SET_W);
       for (int r = 0; r < 4; r++)
         if (reg_value[REG_REQ_WDATA0 + r] != word[16*r +: 16])
           reg_write(REG_REQ_WDATA0 + r, word[16*r +: 16]);
@@ -2505,6 +2986,42 @@ module dorsten_acq_tb;
     for (int i = 0; i < PATTERNS; i++)
       coef_check(i % PHASES, 44 + i);
     quiet_end();
+
+    // Two snapshots per update: a set-select write in the first gradient
+    // aborts the pass, a request in the first gradient cancels it when that
+    // gradient ends, and a request in the last gradient waits for the update
+    $display("section %s at %0.1f ns", "requests and set changes at two snapshots per update", $realtime);
+    lms_configure(5, 16'h001A);
+    wait_gradient(0, 8000);
+    reg_write(REG_SET_SELECT, 6);
+    quiet_begin();
+    lms_readback(5);
+    lms_readback(6);
+    status_check(1, value);
+    check(value[3] == 1, "pass_aborted not set by a set change in the first gradient");
+    status_clear(16'h0008);
+    quiet_end();
+    begin
+      int count;
+      count = pass_count;
+      wait_gradient(0, 8000);
+      quiet_begin();
+      coef_check(1, 6);
+      status_check(0, value);
+      check(value == 16'(count), "a request in the first gradient let the pass update");
+      status_check(1, value);
+      check(value[3] == 0, "a request in the first gradient set pass_aborted");
+      quiet_end();
+      wait_gradient(1, 8000);
+      quiet_begin();
+      coef_check(2, 6);
+      check(pass_count == count + 1, "the update before a request in the last gradient is missing in the reference");
+      lms_readback(6);
+      quiet_end();
+    end
+    wait_passes(passes_seen + 1, 8000);
+    lms_stop();
+    lms_readback(6);
 
     // A request during a fill that never completes is still served
     $display("section %s at %0.1f ns", "request under constant overrange", $realtime);
@@ -2571,6 +3088,15 @@ module dorsten_acq_tb;
       check(value[1] == 0, "parity_error not cleared by a status write");
       quiet_end();
     end
+
+    // Ring reset at each byte of a passing frame, with the held registers
+    // already at their reset values, so the datapath never changes
+    $display("section %s at %0.1f ns", "ring reset at each byte of a frame", $realtime);
+    quiet_begin();
+    for (int a = REG_CONTROL; a <= REG_OFFSET_LIMIT; a++)
+      reg_write(a, reg_reset(a));
+    quiet_end();
+    ring_reset_sweep();
     finish_run();
   endtask
 
@@ -2597,7 +3123,9 @@ module dorsten_acq_tb;
     mark_records_unknown(edge_count - 28, edge_count + 20);
     lms_state = LMS_IDLE;
     fill_count = 0;
+    pass_discard = 0;
     lms_offsets = '{0, 0, 0, 0};
+    lms_offset_fractions = '{0, 0, 0, 0};
     pass_count = 0;
     flag_parity = T0;
     flag_aborted = T0;
@@ -2880,6 +3408,76 @@ module dorsten_acq_tb;
     wait_edges(2 * settle_edges() + 100);
   endtask
 
+  // The LMS_STEP copy on the smp_clk side sets K and the step of the
+  // passes, so bit-exact updates after each reset show which value it took.
+  // smp_rst_n alone must end with the ring value sent again, tb_rst_n must
+  // leave it alone, and ring_rst_n must give the reset value 0x0047. Each
+  // reset is applied early in a fill, so no update can meet it.
+  task automatic lms_step_across_resets();
+    logic [15:0] value;
+    $display("section %s at %0.1f ns", "LMS_STEP copy across each reset", $realtime);
+    phase_gain = '{1.0, 1.01, 0.99, 1.0};
+    phase_skew = '{0.0, 0.0, 0.01, 0.0};
+    load_fraction_set(24, 128);
+    lms_configure(24, 16'h0013);
+    wait_passes(passes_seen + 1, 8000);
+
+    // smp_clk side alone. The fill position is found again in a gap after
+    // the held registers have been sent.
+    wait_fill(20, 4000);
+    smp_reset_pulse();
+    quiet_begin();
+    wait_edges(2 * settle_edges());
+    quiet_end();
+    wait_passes(passes_seen + 2, 12000);
+    lms_readback(24);
+
+    // tb_clk side alone
+    wait_fill(20, 4000);
+    tb_reset_pulse();
+    wait_passes(passes_seen + 1, 8000);
+    lms_readback(24);
+
+    // Ring side alone, then the LMS on again without an LMS_STEP write
+    wait_fill(20, 4000);
+    ring_reset_pulse();
+    quiet_begin();
+    reg_read(REG_LMS_STEP, value);
+    check(value == 16'h0047, $sformatf("LMS_STEP reads %h after ring_rst_n", value));
+    reg_write(REG_SET_SELECT, 24);
+    reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+    quiet_end();
+    wait_passes(passes_seen + 1, 20000);
+    lms_readback(24);
+
+    // All three together
+    lms_configure(24, 16'h0004);
+    wait_passes(passes_seen + 1, 8000);
+    wait_fill(20, 4000);
+    smp_reset_begin();
+    tb_rst_n = 0;
+    tb_reset_from = edge_count;
+    ring_rst_n = 0;
+    hold_reset(16, 4);
+    ring_rst_n = 1;
+    smp_reset_end();
+    tb_rst_n = 1;
+    tb_reset_to = edge_count;
+    mark_records_unknown(tb_reset_from - 28, tb_reset_to + 48);
+    ring_reset_model();
+    quiet_begin();
+    wait_edges(2 * settle_edges());
+    reg_read(REG_LMS_STEP, value);
+    reg_write(REG_SET_SELECT, 24);
+    reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+    quiet_end();
+    wait_passes(passes_seen + 1, 20000);
+    lms_stop();
+    lms_readback(24);
+    phase_gain = '{1.0, 1.0, 1.0, 1.0};
+    phase_skew = '{0.0, 0.0, 0.0, 0.0};
+  endtask
+
   task automatic test_reset_matrix();
     logic [15:0] value;
 
@@ -2946,6 +3544,7 @@ module dorsten_acq_tb;
       held_meets_smp_reset(delay);
     configure_traffic();
     wait_edges(400);
+    lms_step_across_resets();
     finish_run();
   endtask
 
@@ -3011,12 +3610,10 @@ module dorsten_acq_tb;
 
   // Releases or asserts ring_rst_n at each byte of a passing frame whose
   // payload would read as a write of TRIG_LEVEL if taken as a header
-  task automatic test_ring_reset();
+  task automatic ring_reset_sweep();
     logic [7:0] frame [8];
     logic [15:0] value;
 
-    start_up();
-    stim_mode = STIM_TONE;
     frame = '{8'h01, 8'h83, 8'h00, 8'h83, 8'h00, 8'h83, 8'h00, 8'h83};
     for (int assert_case = 0; assert_case < 2; assert_case++)
       for (int position = 0; position < 8; position++) begin
@@ -3059,6 +3656,12 @@ module dorsten_acq_tb;
         reg_read(REG_TRIG_LEVEL, value);
         reg_read(REG_ID, value);
       end
+  endtask
+
+  task automatic test_ring_reset();
+    start_up();
+    stim_mode = STIM_TONE;
+    ring_reset_sweep();
     finish_run();
   endtask
 
@@ -3070,15 +3673,20 @@ module dorsten_acq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    lms_trace = $test$plusargs("lms_trace");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (rng_state == 0)
       rng_state = 1;
     $display("test %s, seed %0d, smp_clk period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "lms" || test_name == "lms_skew" || test_name == "lms_tones" || test_name == "reset_matrix")
+      watchdog_us = 1000.0;
     case (test_name)
       "workload": test_workload();
       "triggers": test_triggers();
       "gaps":     test_gaps();
       "lms":      test_lms();
+      "lms_skew": test_lms_skew();
+      "lms_tones": test_lms_tones();
       "ring":     test_ring();
       "resets":   test_resets();
       "ring_reset": test_ring_reset();
