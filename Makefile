@@ -87,10 +87,15 @@ $(BUILD)/4_scan.odb: $(BUILD)/scan.md5
 	$(OPENROAD_RUN) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
 	@cat $(BUILD)/scan_chains.rpt
 
-$(BUILD)/place.md5: $(BUILD)/4_scan.odb flow/load.tcl flow/place.tcl flow/scan_order.tcl flow/scan_trace.tcl $(SDC_FILES) FORCE
+$(BUILD)/place.md5: $(BUILD)/4_scan.odb flow/load.tcl flow/place_global.tcl flow/place.tcl flow/scan_order.tcl flow/scan_trace.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
+# Global placement, the scan order by placed location and the repair run in
+# three sessions, so that no session edits what another one's resizer holds.
 $(BUILD)/5_place.odb: $(BUILD)/place.md5
+	$(OPENROAD_RUN) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
+	ORDER_IN=$(BUILD)/5_1_global.odb ORDER_OUT=$(BUILD)/5_2_order.odb $(OPENROAD_RUN) flow/scan_order.tcl > $(BUILD)/scan_order.log 2>&1 \
+	    || { tail -20 $(BUILD)/scan_order.log; exit 1; }
 	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/place_summary.rpt
 

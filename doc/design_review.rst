@@ -259,3 +259,166 @@ own reports and its sign-off run on extracted parasitics.
        run is +18.4 ps at SS and +4.3 ps at FF. The hold-buffer report
        counts 2,415 buffers (1.79% of the cell area), 1,152 of them on scan
        paths, against 3,038 and 1,590 on route-1.
+
+4 Review of the estimator revision
+==================================
+
+Revision 2.0 replaces the estimator's gradient and update (specification,
+sections 4.2 to 4.5). A first version of the change, which kept release
+1.0's update and swapped only the gradient operand as a functional ECO, was
+worked through numeric models of its statistics, and the findings R3-1 to
+R3-6 below shaped the present rule. The present rule was then reviewed
+again, against the requirements and the revised specification sections
+alone, by working cases through an integer model of sections 3.1 and 4.2 to
+4.4 on the modelled front end of section 10.1. Its findings are the rows
+V-1 to V-10. Study cases are those of section 10 of the specification, and
+bench runs are named by their plusargs.
+
+.. list-table:: Findings of the estimator review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R3-1
+     - The plan said that the gradient multiplies the raw sample. With the
+       raw sample a phase of gain 1.03 settles at 0.971, at one eighth of
+       the stated rate.
+     - moderate
+     - Every sum is formed from corrected samples (4.3), as the
+       specification already said for release 1.0.
+     - Every bench run compares the block bit-exactly with the model,
+       whose sums read the corrected samples of the snapshot.
+   * - R3-2
+     - The neighbour correlations of release 1.0 are shared between
+       phases, so three outer-tap combinations never adapt. A 5 ps skew on
+       phase 1 detuned phases 2 and 3 on noise, and the 100 MHz probe image
+       went from -62.1 to -44.0 dBc.
+     - serious
+     - The outer taps of each phase move as an antisymmetric pair against
+       A[p], which has full rank over phases 1 to 3, and their symmetric
+       part stays as loaded (4.4).
+     - Study case phase1 (section 10) and ``test=lms_skew``: a skew on
+       phase 1 alone leaves every tap of phases 2 and 3 within 2 codes of
+       its start after 48 updates, while phase 1's pair moves about 21
+       codes. They are not literally unmoved: the coupled timing loops move
+       phase 2's pair by up to 5.2 codes on the way (listed weakness).
+   * - R3-3
+     - Whole-code updates at a fixed step stall below 8 codes, and at -6
+       and -20 dBFS no tap moved.
+     - serious
+     - Steps normalised by the leading ones of P[0] and D[p], a signed 9-bit
+       fraction for every tap in the spare bits of the set word, and a
+       carry-select add in the coefficient loop (4.4).
+     - Study sweeps at -0.3, -6.0 and -20.3 dBFS (section 10),
+       ``test=lms_tones``, and the routed loop report (``make loops``).
+   * - R3-4
+     - The timing loop has almost no gain towards fs/2: with phase 1 2 ps
+       late and a full-scale 2.45 GHz tone no tap moved in 1000 passes.
+     - serious
+     - The timing step is normalised by D[p], and held at 0 where D[p] is
+       too small to measure (4.4). The target is no growth of the image.
+     - Study sweep on the skew-only front end to 2.45 GHz (section 10).
+   * - R3-5
+     - Tones 20 MHz from a multiple of fs/8 bias each 256-cycle snapshot,
+       so matched taps moved 13 to 45 codes.
+     - serious
+     - K snapshots are summed before each update, K = 16 after reset
+       (LMS_STEP.snapshots), and snapshots start 557 cycles apart, a prime,
+       so that no tone at a multiple of fs/20 repeats its phase in them
+       (4.2).
+     - Study group eighth on the matched front end (section 10) and
+       ``test=lms_tones``.
+   * - R3-6
+     - A changed constant is not a rewire of tie cells, so the ECO form of
+       the change would have needed gate edits.
+     - moderate
+     - Moot: revision 2.0 is a new RTL revision taken through the whole
+       flow.
+     - None needed.
+   * - V-1
+     - A[p] also holds the gain difference of the two neighbours times the
+       lag-one correlation. On a gain-only front end at 100 MHz the outer
+       taps of phase 1 reached about 104 codes by update 20 before the gain
+       loops settled, and the coupled timing loops converge at about 0.3 of
+       the nominal rate.
+     - serious
+     - Not removed by a new sum: the term vanishes once the gains match,
+       and the study's targets are met with it. The text of 4.4 states the
+       coupling and the slow mode, and the transient stays a listed
+       weakness of the rule.
+     - Study sweeps on the mismatched front end, image after 10, 30, 100
+       and 300 updates (section 10).
+   * - V-2
+     - DC input: gain and offset cannot be told apart, so the gain error
+       went into the offsets and the outer taps drifted 190 to 219 codes.
+     - serious
+     - The timing step is held at 0 where D[p] lies more than DIFF_CAP
+       leading-one places below P[0], and DC is a freeze condition
+       (4.4, 4.6).
+     - Not covered by a run: the study of section 10 has no DC case, and
+       DC stays a freeze condition of 4.6. At 2.46 GHz ``test=lms_skew``
+       shows the held timing step (outer taps unmoved).
+   * - V-3
+     - Steps 0 and 1 diverge (image +9.3 dBc after 32 updates at
+       1.1 GHz).
+     - moderate
+     - Steps below STEP_MIN = 2 are used as 2 (4.4).
+     - ``test=lms`` runs at step 0 (used as 2) and compares with the
+       model bit-exactly.
+   * - V-4
+     - The offset removed half of one pass's mean difference in every
+       update, so a 2.45 GHz tone made matched offsets swing from -7 to +8
+       output LSB.
+     - moderate
+     - Offsets carry a 6-bit fraction, the step removes 2^(1-s) of the
+       mean difference, and the filter takes the offset rounded (4.4).
+     - Study matched sweeps, largest offset (section 10).
+   * - V-5
+     - The offset shift read the live snapshots field while the pass had
+       latched K.
+     - moderate
+     - The pass latches the whole LMS_STEP value, and s and k come from
+       it (4.2, 4.4).
+     - Not covered by a bench run: the bench's reference latches LMS_STEP
+       at the start of a pass as the RTL does, but no run writes LMS_STEP
+       while a pass is running.
+   * - V-6
+     - The interface said a request during the gradient waits for the pass
+       to end, against 4.5.
+     - moderate
+     - The interface's ordering rules now follow 4.5.
+     - ``test=ring`` with K = 2: a request in the first gradient cancels
+       the pass without pass_aborted, one in the last lets the update
+       happen first.
+   * - V-7
+     - Section 3.1 said that the set word is zero above bit 35.
+     - moderate
+     - Section 3.1 refers to the layout of 4.4.
+     - ``test=lms`` and ``test=ring`` compare every set readback over all
+       64 bits with the model, fractions included.
+   * - V-8
+     - No outcome was given for a set-select change at the update's read
+       or write edge.
+     - moderate
+     - 4.5 gives both outcomes (abort before the read, write completes
+       after it, taps loaded only for the active set).
+     - ``test=lms``, set-select writes during fill, gradient and update,
+       and ``test=ring`` with K = 2, a set-select write in the first
+       gradient.
+   * - V-9
+     - The offset skip window was stated as within 1%, but the floor makes
+       it one LSB wider on the positive side.
+     - minor
+     - 4.4 states the exact window.
+     - Model and bench use the same check.
+   * - V-10
+     - A cancelled pass sets no flag, and the wrap of pass_count was not
+       stated.
+     - minor
+     - 4.5 states both. No flag was added.
+     - ``test=lms`` checks pass_count against the model's updates. The
+       wrap at 65535 is not tested.

@@ -352,3 +352,40 @@ broadband noise. Full-scale tones from about 1.55 to 2.45 GHz make the
 image of mismatched converters grow, and whole-code updates stop the loops
 short of their target. The fixed latency from phy_* to acq_* is 15 smp_clk
 cycles, as the testbench measures it.
+
+10 Changes in revision 2.0
+==========================
+
+Revision 2.0 replaces the estimator's statistics and update (block
+specification, sections 4.2 to 4.6). The ports, their budgets, the clocks,
+the resets, the ring protocol, the nine macros, the latency of 15 cycles,
+the outline, the pins and the power grid are those of release 1.0, so the
+block drops into the same place at the top. The changes that a host or the
+top level sees are listed below.
+
+==========================  ===================================================
+Item                        Change
+==========================  ===================================================
+LMS_STEP (ring 0x05)        bits 6:4 are the snapshots per update (K = 2^k),
+                            reset 0x0047 (step 7, K = 16); step values 0 and 1
+                            act as 2
+Coefficient set word        bits 62:36 hold three signed 9-bit tap fractions;
+                            a ring write sets them, a read returns them, bit
+                            63 reads 0
+Pass timing                 K fills per update; new taps apply 302 cycles
+                            after the last stored cycle of the K-th fill
+                            (release 1.0: one fill, 300 cycles)
+Offsets o_1 to o_3          held with 6 fraction bits, the filter and the
+                            status words take them rounded
+Freeze rule                 the estimator is frozen for tones at multiples of
+                            fs/8 and for DC (section 4.6); release 1.0 also
+                            had to be frozen for noise and tones above
+                            1.1 GHz
+Scan chains                 same members and runs as the scan stage sets
+                            them, ordered again by placed location
+==========================  ===================================================
+
+A host that loads a set with only the integer taps (zeros above bit 35)
+starts every tap in the middle of its code, which is the intended start.
+The figures of sections 1 to 9 are those of release 1.0 until the release
+run of revision 2.0 replaces them.

@@ -360,14 +360,6 @@ statistics at lags of one sample give three conditions per phase for gain and
 timing, so a bandwidth mismatch is measured by the host and loaded as a set,
 and the estimator tracks gain, timing and offset around it.
 
-The filter uses the integer part of each tap, which rounds the tap value
-down. A set that the estimator adapts must therefore be loaded with every
-fraction of phases 1 to 3 at 0x100 (half a code), so that the integer part is
-the nearest code. With fractions of 0 the outer pair of a phase becomes (0,
--1) after the first small step, a gain error of one code at low frequency that
-the timing loops of the neighbouring phases follow, and on matched converters
-a 100 MHz tone then moved the outer taps by 11 codes (section 10.8).
-
 The limits below were measured by the LMS study (section 10.9):
 
 - The gain loops wander on noise. At the reset step the matched taps moved by
@@ -675,6 +667,16 @@ does not depend on the placement, while the register that it feeds does.
 Synchronizer stages stay directly ahead of the register that they feed, and
 no chain ends on the first stage of a synchronizer.
 
+The scan stage sets each chain's members and its runs of clock trees. After
+global placement each run is ordered again by placed location
+(flow/scan_order.tcl), so that the scan input of each register's successor
+lies beside that register's functional loads rather than beside the register
+alone. The order keeps the members, the runs, the latches and the port order
+of every chain, and the buffers on a register output whose scan load moved
+are taken out, so that the electrical repair after it buffers the net for
+its new loads. The run record runs/scan_order.rst gives the figures on release-1's
+placement.
+
 Note that the latch at the end of the tb_clk run opens on the falling edge of
 tb_clk, which is also a rising edge of smp_clk, and the scan input arcs of
 the kit's scan flop have no condition. In functional mode, where scan_en is
@@ -718,13 +720,13 @@ create the parent folders of ``--Mdir``, so the folder is made first.
 
 .. code-block:: text
 
-   mkdir -p build/model_study/obj
+   mkdir -p build/study3/obj
    verilator --binary --timing -Wno-fatal -CFLAGS -O2 \
-       --Mdir build/model_study/obj \
+       --Mdir build/study3/obj \
        rtl/dorsten_pkg.sv model/dorsten_model_pkg.sv model/lms_study.sv \
        --top-module lms_study
 
-The executable ``build/model_study/obj/Vlms_study`` takes the plusargs listed
+The executable ``build/study3/obj/Vlms_study`` takes the plusargs listed
 below, so that groups of cases can run side by side. Each case is seeded from
 its own frequency and level, so a split sweep gives the same figures as a
 whole one.
@@ -741,8 +743,9 @@ Plusarg            Selects                                   Default
 +step=             LMS_STEP.step                             reset value (7)
 +snapshots=        LMS_STEP.snapshots                        reset value (4)
 +updates=          updates per case                          1000
-+preset=           fraction loaded into every tap of phases  256 (0x100)
-                   1 to 3, in 2^-9 code
++preset=           signed fraction loaded into every tap of  0
+                   phases 1 to 3, in 2^-9 code (-256 to
+                   255)
 +trace=            print taps and offsets after each of the  0
                    first N updates
 +seed=             offset added to every case's seed         0
@@ -754,7 +757,7 @@ run five at a time.
 
 .. code-block:: text
 
-   S=build/model_study/obj/Vlms_study
+   S=build/study3/obj/Vlms_study
    $S +group=sweep +front=matched    +levels=3 +first=100  +last=1200
    $S +group=sweep +front=matched    +levels=3 +first=1250 +last=2450
    $S +group=sweep +front=mismatched +levels=7 +first=100  +last=1200
@@ -801,11 +804,11 @@ left out of the sweeps and of the noise, which in the sweep removes 1250 MHz
 only. The eighth group holds the tones exactly 20 MHz from a multiple of fs/8
 (605, 645, 1230, 1270, 1855 and 1895 MHz).
 
-Every case starts from the identity taps, with the fractions of phases 1 to 3
-at 0x100 (section 10.8), OFFSET0 = 0, OFFSET_LIMIT = 64 and the offsets at 0,
-and runs 1000 updates. Each update follows section 4.2 exactly: K fills of 256
-consecutive eligible cycles, each starting at m_f + 302 of the one before, and
-new taps and offsets from cycle m_f + 302 of the K-th fill.
+Every case starts from the identity taps with zero fractions, so that every tap
+lies in the middle of its code, with OFFSET0 = 0, OFFSET_LIMIT = 64 and every
+Q_p at 0, and runs 1000 updates. Each update follows section 4.2 exactly: K
+fills of 256 consecutive eligible cycles, each starting at m_f + 302 of the one
+before, and new taps and offsets from cycle m_f + 302 of the K-th fill.
 
 Spurs are measured on 16384 corrected samples with a four-term Blackman-Harris
 window. The image is the largest of the components at fs/4 - f, fs/4 + f and
@@ -815,27 +818,29 @@ tones of 495 LSB at 100, 1100 and 2300 MHz through the same converters, and the
 about -90 dBc for a full-scale tone and -70 dBc for a tone at -20.3 dBFS. The
 tap move is the largest distance of any integer tap of phases 1 to 3 from its
 starting value at any update of the run, in codes. The offset is the largest
-magnitude of any integer offset o_1 to o_3 at any update, in output LSB.
+magnitude of any offset o_1 to o_3 that the filter used (Q_p rounded to whole
+LSB, section 4.4) at any update, in output LSB.
 
 10.2 Targets
 ------------
 
 The targets of revision 2.0 and the results against them are given below.
 The column "first setting" is the rule of section 4.4 with the constants first
-proposed for it (step 5, K = 4, UPDATE_DELAY = 300, DIFF_CAP = 6, fractions
-loaded as 0), run with the same commands (section 10.9). Every target is met.
+proposed for it (step 5, K = 4, UPDATE_DELAY = 300, DIFF_CAP = 6) and every
+tap at the bottom of its code (``+preset=-256``), run with the same commands
+(section 10.9, row 0). Every target is met.
 
 ==================================  ======  ===================  ===================  ===============
 Target                              Limit   Revision 2.0         First setting        Release 1.0
 ==================================  ======  ===================  ===================  ===============
 matched, tap move, tones (codes)    8       1 (-0.3 dBFS),       16 (-0.3 dBFS),      3072
-                                            5 (-20.3 dBFS)       30 (-20.3 dBFS)
+                                            5 (-20.3 dBFS)       31 (-20.3 dBFS)
 matched, tap move, noise (codes)    8       5 (128 rms),         16 (128 rms),        348
                                             1 (12.8 rms)         13 (12.8 rms)
 matched, offsets (LSB)              2       1                    10                   64
-mismatched, image change (dB)       +1      -3.0 at worst        -12.3 at worst       +26.9
+mismatched, image change (dB)       +1      -3.0 at worst        -13.7 at worst       +26.9
                                                                  (full scale only)    (1.55 GHz)
-mismatched, tones to 1.1 GHz (dBc)  -50     -63.5 at worst       -51.3 at worst       -48.3
+mismatched, tones to 1.1 GHz (dBc)  -50     -64.6 at worst       -52.7 at worst       -48.3
 mismatched, noise (dBc)             -50     -60.3 (128 rms),     -50.9 (128 rms),     -39.9 (128 rms,
                                             -68.8 (12.8 rms)     -53.6 (12.8 rms)     worst probe)
 ==================================  ======  ===================  ===================  ===============
@@ -843,8 +848,10 @@ mismatched, noise (dBc)             -50     -60.3 (128 rms),     -50.9 (128 rms)
 The tones to 1.1 GHz are at full scale, and noise is judged by the 100 MHz
 probe. The noise figures are for the seed of the commands above. Over five
 seeds (``+seed=0``, 1000, 2000, 3000 and 4000) the matched taps moved by up
-to 8 codes at 128 rms and 4 codes at 12.8 rms (section 10.8), and with
-``+seed=1000`` the mismatched noise ended at -59.6 and -60.3 dBc.
+to 8 codes at 128 rms (seed 4000) and 4 codes at 12.8 rms (section 10.8), and
+with ``+seed=1000`` the mismatched noise ended at -59.6 and -60.3 dBc. The
+seed runs are the noise commands of the matched and mismatched front ends
+with ``+seed=`` added.
 
 10.3 Matched converters
 -----------------------
@@ -861,7 +868,7 @@ Inputs                             Cases  Tap move  Offset  Worst image  Release
 =================================  =====  ========  ======  ===========  ============
 tones 100 to 2450 MHz, -0.3 dBFS   47     1         1       -71.6        3072
 tones 100 to 2450 MHz, -20.3 dBFS  47     5         1       -58.6        0
-tones 20 MHz from k fs/8, both     12     1         1       -67.9        13 (600 MHz)
+tones 20 MHz from k fs/8, both     12     1         0       -67.9        13 (600 MHz)
 noise 128 rms                      1      5         1       -61.8        348
 noise 12.8 rms                     1      1         0       -91.9
 =================================  =====  ========  ======  ===========  ============
@@ -887,27 +894,27 @@ selected tones, and release 1.0's figure for the full-scale tone at step 8.
 ========  ======  =========  =========  ==========  ===========
 Tone MHz  Before  -0.3 dBFS  -6.0 dBFS  -20.3 dBFS  Release 1.0
 ========  ======  =========  =========  ==========  ===========
-100       -39.0   -65.1      -68.1      -63.5       -53.7
-300       -38.9   -75.7      -71.3      -71.8       -52.5
+100       -39.0   -70.0      -66.4      -63.5       -53.7
+300       -38.9   -75.7      -73.4      -74.7       -52.5
 600       -38.7   -68.5      -68.4      -71.5       -59.1
-900       -38.4   -73.3      -68.3      -59.4       -52.0
-1100      -38.2   -63.5      -64.5      -63.1       -49.8
-1600      -37.4   -67.7      -66.6      -66.9       -34.4
-2000      -36.7   -68.9      -66.6      -60.1       -19.0
-2300      -36.1   -72.4      -72.5      -70.7       -19.1
-2400      -36.0   -69.4      -69.1      -65.4       -18.9
+900       -38.4   -65.6      -67.4      -62.7       -52.0
+1100      -38.2   -65.1      -66.4      -60.1       -49.8
+1600      -37.4   -65.5      -63.7      -66.9       -34.4
+2000      -36.7   -67.8      -63.6      -63.3       -19.0
+2300      -36.1   -72.4      -71.3      -70.7       -19.1
+2400      -36.0   -69.5      -69.1      -69.3       -18.9
 2450      -35.9   -43.9      -43.6      -39.0       -18.9
 ========  ======  =========  =========  ==========  ===========
 
-From 100 MHz to 2.4 GHz every tone ends between -58.0 and -82.6 dBc at every
-level, and the full-scale tones up to 1.1 GHz between -63.5 and -75.7 dBc. At
+From 100 MHz to 2.4 GHz every tone ends between -58.0 and -86.2 dBc at every
+level, and the full-scale tones up to 1.1 GHz between -64.6 and -77.3 dBc. At
 2450 MHz the difference power lies below the DIFF_CAP limit, so the timing
 step is held at 0 and only gain and offset are corrected, which leaves -39.0
 to -43.9 dBc. The offsets ended within 1 LSB of the -12, +8 and -4 that the
-converter offsets need, and exactly there in 111 of the 141 cases. The image
-of a full-scale 300 MHz tone is -40.2, -42.8, -46.5 and -57.5 dBc after 10,
+converter offsets need, and exactly there in 113 of the 141 cases. The image
+of a full-scale 300 MHz tone is -40.2, -42.8, -46.5 and -58.0 dBc after 10,
 30, 100 and 300 updates. After 300 updates 134 of the 141 cases are below -50
-dBc, and 69 are within 3 dB of their final figure.
+dBc, and 64 are within 3 dB of their final figure.
 
 The table below gives the noise cases of the mismatched front end, with the
 three probe images before and after.
@@ -933,13 +940,13 @@ noise, from the command ``+group=noise +front=phase1``.
 ==============  ==========================  ==========================  ==========================
 Input           Phase 1                     Phase 2                     Phase 3
 ==============  ==========================  ==========================  ==========================
-noise 128 rms   +24.06, 1021.90, -23.06     -0.75, 1021.54, +1.75       -0.91, 1022.62, +1.91
-noise 12.8 rms  +24.87, 1025.27, -23.87     -2.16, 1024.78, +3.16       -1.98, 1024.70, +2.98
+noise 128 rms   +23.55, 1021.40, -23.55     -1.25, 1021.04, +1.25       -1.41, 1022.12, +1.41
+noise 12.8 rms  +24.37, 1024.77, -24.37     -2.66, 1024.28, +2.66       -2.48, 1024.20, +2.48
 ==============  ==========================  ==========================  ==========================
 
 The antisymmetric part of the outer taps, (c[0] - c[2]) / 2, is +23.6 and
 +24.4 codes on phase 1 and between -1.3 and -2.7 codes on phases 2 and 3. The
-0.5 code of symmetric part on every phase is the 0x100 load of the fractions.
+symmetric part of every phase stays at the 0 that was loaded.
 The integer taps of phases 2 and 3 moved by at most 6 codes during the run,
 as on matched converters. The probe images went from -61.8 to -56.3 dBc at
 100 MHz, from -41.3 to -47.5 dBc at 1100 MHz and from -34.9 to -36.0 dBc at
@@ -965,15 +972,15 @@ MHz       Before  After  Move  Before  After  Move  After
 150       -63.0   -81.4  5     -64.5   -68.7  8
 250       -58.6   -77.7  4     -61.6   -59.9  5
 600       -50.9   -66.2  5     -51.1   -66.5  4     -64.1
-1100      -45.7   -70.7  6     -45.9   -71.0  5     -56.2
+1100      -45.7   -67.6  6     -45.9   -64.2  5     -56.2
 1600      -42.4   -68.1  9     -42.3   -64.5  9
 2000      -40.5   -72.3  17    -40.4   -62.2  17
 2300      -39.3   -71.1  44    -39.3   -67.6  43    +2.4
 2400      -38.9   -69.5  88    -38.8   -71.8  86
-2450      -38.7   -50.3  172   -38.7   -38.7  1
+2450      -38.7   -50.7  172   -38.7   -38.7  1
 ========  ======  =====  ====  ======  =====  ====  ===========
 
-Every full-scale tone improves, by 11.6 to 38.8 dB. The outer taps grow
+Every full-scale tone improves, by 12.0 to 38.8 dB. The outer taps grow
 towards fs/2 as the first-order correction of a three-tap filter must (172
 codes at 2450 MHz). At -20.3 dBFS only the 250 MHz tone ends above its start,
 by 1.7 dB at -59.9 dBc, where the skew image starts within 10 dB of the
@@ -996,14 +1003,14 @@ Tone MHz  Matched -0.3 dBFS          Matched -20.3 dBFS         Mismatched -0.3 
 ========  =========================  =========================  ====================
 605       0, 0, -90.8                1, 0, -73.2                -38.7, -68.6
 645       0, 0, -86.6                1, 0, -67.9                -38.7, -73.0
-1230      0, 1, -88.8                1, 1, -74.8                -38.0, -79.5
-1270      0, 1, -95.3                1, 1, -78.2                -37.9, -65.7
+1230      0, 0, -88.8                1, 0, -74.8                -38.0, -79.5
+1270      0, 0, -95.3                1, 0, -78.2                -37.9, -77.5
 1855      0, 0, -97.5                1, 0, -70.3                -36.9, -69.0
 1895      0, 0, -93.7                1, 0, -72.7                -36.9, -65.9
 ========  =========================  =========================  ====================
 
-The matched taps move by 1 code or less, against 13 codes for the 600 MHz
-tone in release 1.0.
+The matched taps move by 1 code or less and no offset moves, against 13 codes
+for the 600 MHz tone in release 1.0.
 
 10.8 Choice of constants
 ------------------------
@@ -1023,7 +1030,8 @@ DIFF_CAP              5       2300 to 2450 MHz at 5, 6 and 7            at 6 a -
                                                                         moves matched taps by 17 codes
 OFFSET_SHIFT          1       not varied                                offsets within 1 LSB of their target
 UPDATE_DELAY          302     matched sweep at 300 and at 302           300 locks tones at multiples of fs/20
-fraction load         0x100   matched sweep with ``+preset=0``          0 biases the integer parts
+tap fraction          signed  matched sweep with ``+preset=-256``       a rounded-down integer part biases
+                                                                        every tap by half a code
 POWER_W               34      largest sums of every run, bound          exact for K = 16
 ASYM_W                36      same                                      exact for K = 16
 DIFF_POWER_W          36      same                                      exact for K = 16
@@ -1061,47 +1069,63 @@ Each update takes 16 snapshots of 557 smp_clk cycles, about 7.1 us, so 300
 updates take about 2.1 ms and 1000 updates about 7.1 ms.
 
 The snapshots of a pass start 255 + UPDATE_DELAY cycles apart. At 300 that is
-555 cycles, a multiple of 5, so a tone whose samples of one phase repeat
-every 5 cycles (every multiple of fs/20: 250, 500, 750, 1000, 1500, 1750,
-2000 and 2250 MHz) is seen at the same point in every snapshot, and the
-16-snapshot sum averages nothing. With UPDATE_DELAY = 300 and every other
-constant as above, the matched sweep gave tap moves of up to 15 codes
-(-0.3 dBFS) and 18 codes (-20.3 dBFS) at 250 MHz, offsets of up to 10 LSB at
-1750 MHz and full-scale images of -52.0 to -60.8 dBc at those tones. With 302
-the spacing is 557 cycles, a prime, and those tones keep their taps within 1
-code at full scale and 5 codes at -20.3 dBFS, and their offsets within 1 LSB.
+555 cycles, a multiple of 5, so a tone whose samples of one phase repeat every
+5 cycles (every multiple of fs/20: 250, 500, 750, 1000, 1500, 1750, 2000 and
+2250 MHz) is seen at the same point in every snapshot, and the 16-snapshot sum
+averages nothing. With UPDATE_DELAY = 300 and every other constant as above (a
+binary built in build/study3_d300 as shown in section 10.9, with the matched
+sweep commands), the matched sweep gave tap moves of up to 15 codes (-0.3 dBFS)
+and 18 codes (-20.3 dBFS) at 250 MHz, offsets of up to 10 LSB at 1750 MHz and
+full-scale images of -51.6 to -55.1 dBc at those tones. With 302 the spacing is
+557 cycles, a prime, and those tones keep their taps within 1 code at full
+scale and 5 codes at -20.3 dBFS, and their offsets within 1 LSB.
 
-The filter uses the integer part of each tap, which is the tap rounded down.
-With the fractions loaded as 0, a step of less than one code below the
-identity value makes that tap one code low, so the outer pair of a phase
-becomes (0, -1) or (-1, 0). This is a gain error of one code at low
-frequency, and A[p] of the neighbouring phases reads a gain difference g
-between its neighbours as a timing step of about g cos w / (4 sin^2 w), 16
-times g at 100 MHz, so the outer taps of phases 1 and 3 run away while the
-gain loops settle. The matched sweep with ``+preset=0`` gave a tap move of 11
-codes at 100 MHz and left 32 of the 47 full-scale tones above -70 dBc (median
--65.7 dBc), against 1 code and no tone above -70 dBc (median -90.9 dBc) with
-fractions of 0x100. With that load the integer part is the code nearest to
-the tap value less half a code.
+The tap fraction was first an unsigned number (0 to 511) and the filter took
+the integer part of the tap value, which is the tap rounded down. A set
+loaded with fractions of 0 then had every tap at the bottom of its code, and
+a step of less than one code below the identity value made that tap one code
+low, so the outer pair of a phase became (0, -1) or (-1, 0). This is a gain
+error of one code at low frequency, and A[p] of the neighbouring phases reads
+a gain difference g between its neighbours as a timing step of about g cos w
+/ (4 sin^2 w), 16 times g at 100 MHz, so the outer taps of phases 1 and 3 run
+away while the gain loops settle. The fraction is therefore signed and the
+filter uses the tap value rounded to the nearest code (section 4.4), so that
+a set loaded with zero fractions is centred and needs no loading rule. The
+earlier arithmetic is the present one with every fraction loaded at -256,
+which ``+preset=-256`` sets. The matched sweep with ``+preset=-256`` (the
+matched sweep commands of this section with that plusarg added) gave a tap
+move of 11 codes at 100 MHz and left 33 of the 47 full-scale tones above -70
+dBc (median -65.7 dBc), against 1 code and no tone above -70 dBc (median
+-90.9 dBc) with zero fractions.
+
+The filter also uses each offset rounded to the nearest output LSB, ``o_p =
+(Q_p + 32) >>> 6``. The twelve commands were first run with a model that
+rounded the offsets down (``Q_p >>> 6``) and loaded unsigned fractions at
+0x100, which gives the taps the same arithmetic as zero signed fractions. Its
+tap moves were the same in every case but one (one code more), and its
+matched offsets reached 1 LSB in 16 cases where the rounded offsets stay at 0
+(the eighth group among them). Its final mismatched images lay between 7.7 dB
+below and 16.5 dB above those of sections 10.4 and 10.7 case by case, with
+every tone from 100 MHz to 2.4 GHz below -58.0 dBc as here.
 
 DIFF_CAP was run at 5, 6 and 7 on the matched, mismatched and skew-only front
 ends from 2300 to 2450 MHz, and the three values gave the same figures below
 2450 MHz. At 2450 MHz and -20.3 dBFS the matched taps moved by 17 codes at 6
 and 7 and by 2 codes at 5. At 5 the timing step is held at 2450 MHz, so the
-mismatched image at full scale ends at -43.9 dBc against -65.9 dBc at 6 and
--76.4 dBc at 7, and the skew-only image at -20.3 dBFS stays at -38.7 dBc
+mismatched image at full scale ends at -43.9 dBc against -65.0 dBc at 6 and
+-78.1 dBc at 7, and the skew-only image at -20.3 dBFS stays at -38.7 dBc
 against -64.3 dBc at 6. DIFF_CAP = 5 holds the timing step where the leading
 one of D[p] lies more than five places below that of P[0], which is D[p]
 under 1/64 to 1/16 of P[0] by the leading ones, or tones within 50 to 100 MHz
 of DC and of fs/2. The runs at 6 and 7 used binaries built from a copy of the
-design package with that one constant changed (``sed``) in
-build/model_study_c6 and build/model_study_cap7, with the commands of this
-section limited by ``+first=2300 +last=2450`` (``+step=7`` for the binary at
-7, whose package copy predates the reset step of 7).
+design package with that one constant changed (``sed``) in build/study3_c6
+and build/study3_c7, as shown in section 10.9, with the sweep commands of
+this section limited by ``+first=2300 +last=2450``. The matched figures at 6
+are those of row 3 in section 10.9.
 
-The largest sums over every case of the runs above were 8.30 x 10^9 for P
-(33 bits), 3.76 x 10^8 for A (29 bits and sign), 3.28 x 10^10 for D (35 bits)
-and 74,396 for M (17 bits and sign). The widths of section 4.3 hold the
+The largest sums over every case of the runs of this section were 8.30 x 10^9
+for P (33 bits), 3.76 x 10^8 for A (29 bits and sign), 3.28 x 10^10 for D (35
+bits) and 76,882 for M (17 bits and sign). The widths of section 4.3 hold the
 bounds for K = 16 (P up to 2048^2 x 254 x 16 = 1.70 x 10^10, D up to 4095^2 x
 254 x 16 = 6.81 x 10^10), so no sum can overflow. With 9 fraction bits an
 update of 1 fraction LSB is made while the error exceeds 2^(s-10) code, 1/8
@@ -1112,32 +1136,35 @@ study did not run fewer fraction bits, and TAP_FRAC_W stays at 9.
 -----------------------------
 
 The constants first proposed for the rule (step 5, K = 4, UPDATE_DELAY = 300,
-DIFF_CAP = 6 and fractions loaded as 0) missed the matched targets. The table
-below gives the worst matched figures after each change, each change kept in
-the rows after it. Every row ran the matched sweep and noise commands of this
-section, with the plusargs given and a binary built from a copy of the
-design package with DIFF_CAP = 6 (rows 0 to 3) and UPDATE_DELAY = 300 (rows 0
-to 2). Such a binary is built as below (here for row 3).
+DIFF_CAP = 6), with every tap at the bottom of its code, missed the matched
+targets. The table below gives the worst matched figures after each change,
+each change kept in the rows after it. Every row ran the matched sweep and
+noise commands of this section, with the plusargs given and a binary built from
+a copy of the design package with DIFF_CAP = 6 (rows 0 to 3) and UPDATE_DELAY =
+300 (rows 0 to 2), in build/study3_c6d300 (rows 0 to 2) and build/study3_c6
+(row 3). Such a binary is built as below (here for row 3). The binaries with
+DIFF_CAP = 7 (build/study3_c7) and with UPDATE_DELAY = 300 alone
+(build/study3_d300) of section 10.8 are built in the same way.
 
 .. code-block:: text
 
-   mkdir -p build/model_study_c6/obj
+   mkdir -p build/study3_c6/obj
    sed 's/DIFF_CAP      = 5;/DIFF_CAP      = 6;/' rtl/dorsten_pkg.sv \
-       > build/model_study_c6/dorsten_pkg.sv
+       > build/study3_c6/dorsten_pkg.sv
    verilator --binary --timing -Wno-fatal -CFLAGS -O2 \
-       --Mdir build/model_study_c6/obj \
-       build/model_study_c6/dorsten_pkg.sv model/dorsten_model_pkg.sv \
+       --Mdir build/study3_c6/obj \
+       build/study3_c6/dorsten_pkg.sv model/dorsten_model_pkg.sv \
        model/lms_study.sv --top-module lms_study
 
 ===  ==========================  ===========================  ================  ==========  ======
 Row  Change                      Plusargs                     Tones -0.3,       Noise 128,  Offset
                                                               -20.3 dBFS        12.8 rms
 ===  ==========================  ===========================  ================  ==========  ======
-0    first setting               +step=5 +snapshots=2         16, 30            16, 13      10
-                                 +preset=0
-1    K = 16, step 7              +step=7 +preset=0            16, 19            5, 3        10
-2    fractions loaded as 0x100   +step=7                      15, 18            5, 3        10
-3    UPDATE_DELAY = 302          none                         4, 17             5, 1        1
+0    first setting               +step=5 +snapshots=2         16, 31            16, 13      10
+                                 +preset=-256
+1    K = 16, step 7              +step=7 +preset=-256         16, 19            5, 3        10
+2    zero (centred) fractions    +step=7                      15, 18            5, 3        10
+3    UPDATE_DELAY = 302          none                         3, 17             5, 1        1
 4    DIFF_CAP = 5                none                         1, 5              5, 1        1
 ===  ==========================  ===========================  ================  ==========  ======
 
@@ -1145,11 +1172,15 @@ Row 1 removed the spread of noise. The tap moves of 15 to 19 codes and
 offsets of 10 LSB that remain in rows 1 and 2 come from the tones locked to
 the snapshot spacing (250 and 1750 MHz), which row 3 removed. Row 3 left the
 -20.3 dBFS tone at 2450 MHz, whose outer taps wander by 17 codes, and row 4
-holds the timing step there. The two runs of section 10.8 that undo one
-change each (``+preset=0``, and UPDATE_DELAY = 300) show that the fraction
-load and the spacing are each needed with the final constants. UPDATE_DELAY
-sets the spacing of section 4.2 and the fraction load is a rule for the host
-(section 4.6), so neither changes sections 4.3 or 4.4.
+holds the timing step there. Row 4 is the twelve commands of this section.
+Row 0 also ran the mismatched sweep at full scale (``+levels=1``) and the
+mismatched noise command, for the column "first setting" of section 10.2.
+The two runs of section 10.8 that undo one change each (``+preset=-256``, and
+UPDATE_DELAY = 300) show that the centred fractions and the spacing are each
+needed with the final constants. UPDATE_DELAY sets the spacing of section
+4.2, and the signed fraction changes only the set word and the integer part
+that the filter takes (section 4.4), so neither changes the statistics of
+section 4.3 or the steps of section 4.4.
 
 The following remain. Section 4.6 gives them as limitations.
 
@@ -1161,7 +1192,7 @@ The following remain. Section 4.6 gives them as limitations.
   least-squares sense, about twice what a low tone needs (section 10.5).
 - A single tone trains the taps for its own frequency only. After 1000
   updates on a full-scale 2400 MHz tone the mismatched front end leaves the
-  1100 MHz probe at -21.9 dBc, and after a full-scale 100 MHz tone at -53.7
+  1100 MHz probe at -21.9 dBc, and after a full-scale 100 MHz tone at -54.3
   dBc.
 - Within 50 to 100 MHz of fs/2 and of DC the timing step is held, so a skew is
   not corrected there (-43.9 dBc at 2450 MHz on the mismatched front end).

@@ -138,16 +138,19 @@ of the estimator revision.
    * - ``test=lms``
      - Matched converter at the reset value of LMS_STEP (16 snapshots), taps
        started mid-code: no tap moves by half a code. Per-phase offsets
-       converge to phase 0's; offset skip above OFFSET_LIMIT; full-scale
+       converge to phase 0's; offset skip above OFFSET_LIMIT; an offset
+       clamped by a lower OFFSET_LIMIT; full-scale
        1.03 GHz tone with clipped stored errors; set 3 adapts at two
        snapshots per update while set 19, written with random fractions and
        bit 63 set, keeps its words; centre taps driven at step 0 (used as 2)
        into 0x7ff/0x0ff and 0x800/0x100 with clamped steps; every word
        unchanged after 3,000 cycles with the LMS off; constant levels per
        phase whose gain step (one snapshot) and timing step (snapshots field
-       5, used as 4) lie within four units of a rounding tie.
+       5, used as 4) lie within four units of a rounding tie; phase 0 at
+       one output LSB at step 15, so that the leading one of its power lies
+       at bit 7.
      - DR-1, DR-2, DR-4, SR-2, R3-1
-     - {lms}
+     - pass
    * - ``test=ring``
      - Every register, read-only and unmapped access; hop above 0, done set,
        short and long frames; every request target, with random 64-bit
@@ -163,7 +166,7 @@ of the estimator revision.
        each byte of a passing 8-byte frame whose payload reads as a write if
        taken as a header.
      - DR-5, DR-7, DR-9, SR-3
-     - {ring}
+     - pass
    * - ``test=resets``
      - Each reset alone at minimum length in mid-traffic after odd and even
        numbers of requests and held writes; an access right after each
@@ -184,7 +187,7 @@ of the estimator revision.
        image does not end more than 1 dB above its start, and at 2.40 GHz
        the outer taps of phase 1 move towards the late sample.
      - R3-2, R3-4
-     - {lms_skew}
+     - pass
    * - ``test=lms_tones``, ``seed=5``
      - Small gain and skew mismatch on a 300 MHz tone at -0.3, -6 and
        -20.3 dBFS, from random fractions, 10 updates each: at every level
@@ -195,16 +198,16 @@ of the estimator revision.
        snapshots field of 6 (used as 4): no update moves a tap by half a
        code.
      - R3-3, R3-5
-     - {lms_tones}
+     - pass
    * - ``test=ring_reset``
      - The ring reset sweep of ``test=ring`` on its own, kept for debugging
        and not in the sign-off list.
      - DR-7
-     - {ring_reset}
+     - pass, by hand
    * - ``seed=2`` to ``seed=4``
      - Triggers, gaps and resets with other random draws.
      - as above
-     - {seeds}
+     - pass
    * - ``test=reset_matrix``, ``seed=6``
      - Each reset at minimum length in each smp_clk cycle of a trigger
        record transfer; all three together from random edges after odd and
@@ -212,7 +215,7 @@ of the estimator revision.
        cycle of a request handshake (75 positions) and of a held transfer;
        the LMS_STEP copy across each reset, alone and together (section 3).
      - DR-6
-     - {reset_matrix}
+     - pass
    * - ``test=ring_stopped``
      - ring_rst_n released in the cycle in which smp_clk stops. The same
        case now runs inside ``test=resets``, so this run is kept for
@@ -291,24 +294,24 @@ until the smp_clk copies change.
        request only
      - miss
    * - LMS_STEP at power-up: reads 0x0047, and the first passes use 16
-       snapshots and step 6
+       snapshots and step 7
      - ``test=ring`` (read), ``test=lms`` (matched section)
-     - {lms_reset}
+     - pass
    * - LMS_STEP after smp_rst_n alone, in a fill: the copy returns to the
        reset value and takes the ring value again when the ring side sends
        the held registers, and the next passes use it (step 3, two
        snapshots, shown by bit-exact updates and pass_count from 0)
      - ``test=reset_matrix``, seed 6
-     - {lms_reset}
+     - pass
    * - LMS_STEP after tb_rst_n alone, in a fill: unchanged, and the pass
        goes on to a bit-exact update
      - ``test=reset_matrix``, seed 6
-     - {lms_reset}
+     - pass
    * - LMS_STEP after ring_rst_n alone and after all three resets together,
        in a fill: the pass ends, the register reads 0x0047, and passes
        started again without an LMS_STEP write use 16 snapshots and step 7
      - ``test=reset_matrix``, seed 6
-     - {lms_reset}
+     - pass
    * - ring_rst_n with smp_clk stopped (specification, section 8.4)
      - ``test=held_stopped``, seed 1
      - fail, listed miss
@@ -332,9 +335,9 @@ without a request, held writes included, pass.
 4 Mutants
 =========
 
-The survivors of the mutant draw before this revision are listed below. Each
-one was applied by hand to a copy of the RTL outside the repository and run
-through the bench runs of the sign-off list.
+The survivors of the mutant draw on revision 2.0 are listed below. The draw
+holds 30 mutants over all modules and 20 in control logic. Each survivor was
+read against the RTL and the runs of the sign-off list.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -343,56 +346,45 @@ through the bench runs of the sign-off list.
    * - Mutant
      - Outcome
      - Status
-   * - ring_bridge, held reload enable taken from the inverted copy of
-       ring_rst_n (draw 6)
-     - The copies follow the ring registers in every cycle outside the
-       ring reset. After smp_rst_n they take the ring values at once instead
-       of their reset values, which the held-copy check of the resets runs
-       now catches (``test=resets``, seeds 1 and 4, first failure at
-       8577.2 ns).
-     - caught
-   * - ring_bridge, held_seen forced to 1 outside smp_rst_n (draw 92)
-     - Caught by ``test=resets`` in the sign-off run (first failure at
-       20918.8 ns, a filter output after smp_rst_n). A hand-made RTL copy
-       that forces held_seen to 1 in both branches passes the resets runs,
-       so it is not an exact copy of the netlist mutant. Forced in the ring
-       reset branch alone the change is equivalent, because held_reload
-       reloads the copies and sets held_seen to held_sync at the edge where
-       the copy of ring_rst_n ends.
-     - caught
-   * - coef_store, update capture enable inverted (draw 108)
-     - Equivalent. The capture then loads in the cycle before the update
-       pulse. The LMS latches the pass's set when the fill starts and
-       forms the tap steps several cycles before the pulse, so both cycles
-       carry the same set and steps, and the captured words are used only
-       in the write cycle after the pulse.
-     - equivalent
+   * - lms_gradient, ``word_valid && !word_first`` of window_load stuck at 1
+       (draw 4)
+     - The load flag of the first window then also rises while words_seen
+       is 2 without a valid word, or on the first word of a new readback
+       after one that stopped at two words. The gradient reads a snapshot
+       back in 256 consecutive cycles and stops early only when the pass
+       breaks, and a broken pass discards its sums. The extra flag travels
+       with an invalid window, so it reaches no sum that a later update
+       reads.
+     - equivalent at the ports
    * - phase_table, write gate clock inverted (draw 16)
      - The table write moves half a cycle earlier, so a write meets a
        trigger read one cycle earlier than in the RTL. This is the RTL with
        a request crossing one smp_clk cycle shorter, and the interface gives
        no request latency, so no port check can tell them apart.
      - equivalent at the ports
-   * - ring_bridge, reload condition of the TRIG_HYST copy forced to 1
-       (draw 107)
-     - The hysteresis copy changes up to two smp_clk cycles before the
-       other copies. The interface bounds a held transfer from above only,
-       and after smp_rst_n the hysteresis acts only once the trig_enable
-       copy loads with the others. It differs only in the case of section
-       8.4 of the specification, outside the minimum reset length.
+   * - lms_update, end of the item sequence never clears running (draw 101,
+       control)
+     - The twelve step and offset items then run again and again after the
+       last one. Between the start at the sums slot and the update pulse
+       the sums, the latched step and K, and the offsets do not change, and
+       a new start restarts the sequence 27 cycles before the next pulse,
+       which is more than the 16 cycles that the items need. Every step that
+       an update takes is therefore the same, and only the activity differs.
      - equivalent at the ports
-   * - lms_gradient, gradient store read data bit 40 stuck at 1 (draw 0)
-       and address constant of grad_low (draw 22)
-     - Not analysed, because the accumulator structure of lms_gradient is
-       being changed and the draw there will move.
-     - open
+
+Draw 10 (bit 1 of the leading-one position of phase 0's power stuck at 0)
+survived the first run of this revision, because that bit of the encoder
+matters only when the power's leading one lies at bit 7 or below. The lms
+run now ends with a case in which phase 0 sits at one output LSB (OFFSET0 =
+1 on a zero input), so its power is 254 and the gain shift at step 15 depends
+on that bit, and the draw is caught there.
 
 5 Results
 =========
 
 The figures of the last run of the bench, coverage and mutant checks of the
-sign-off command (``--only lock,design,bench,coverage,mutants``) are listed
-below.
+sign-off command (``signoff run signoff/dorsten_acq.toml --only
+bench,coverage,mutants``) are listed below.
 
 ========================  ==============  =========
 Figure                    Value           Limit
@@ -400,24 +392,64 @@ Figure                    Value           Limit
 bench runs passing        12 of 12
 latency_cycles            15              16 max
 samples_per_cycle         4.000           4 min
-simulation, all runs      3.8 s           40 s
-line coverage             99.0 %          90 % min
-branch coverage           98.4 %          90 % min
-mutants caught, all       27 of 30        26 min
-mutants caught, control   18 of 20        14 min
+simulation, all runs      10.8 s          40 s
+line coverage             99.5 %          90 % min
+branch coverage           98.8 %          90 % min
+mutants caught, all       28 of 30        26 min
+mutants caught, control   19 of 20        14 min
 ========================  ==============  =========
 
-The survivors of that run are draws 0, 16, 22, 107 and 108 of section 4.
-The held_stopped run is not in the list and fails (section 3).
+The survivors of that run are draws 4, 16 and 101 of section 4. The
+held_stopped run is not in the list and fails (section 3).
+
+The LMS runs print the properties that they check. The figures of the last
+run are listed below, each from the run named.
+
+.. list-table:: LMS properties
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Property
+     - Value
+     - Run
+   * - Phase 1 outer taps after 48 updates, 5 ps skew on phase 1
+     - +-10693/512 code (20.9 codes)
+     - ``test=lms_skew``
+   * - Largest move of any tap of phases 2 and 3 on the way, same case
+     - 2683/512 code (5.2 codes, after 8 updates)
+     - ``test=lms_skew``
+   * - Largest tap move of phases 2 and 3 after 48 updates, same case
+     - 341/512 code
+     - ``test=lms_skew``
+   * - Image with phase 1 2 ps late, start and after 12 updates, at 2.40,
+       2.43 and 2.46 GHz
+     - -37.8 to -58.1, -37.6 to -54.4, -37.4 to -37.9 dBc
+     - ``test=lms_skew``
+   * - Updates within the fraction and carries at -0.3, -6 and -20.3 dBFS
+     - 80 and 10, 72 and 18, 69 and 21
+     - ``test=lms_tones``, seed 5
+   * - Largest step of one update, matched, tones 20 MHz from multiples of
+       fs/8, 16 snapshots, step 7
+     - 5 to 7/512 code
+     - ``test=lms_tones``, seed 5
+   * - Updates that saturated a tap high and low, clamped steps
+     - 3, 7 and 8
+     - ``test=lms``
+
+At 2.46 GHz the difference power lies more than DIFF_CAP places below the
+power of phase 0, so the timing step is held at 0 and the outer taps do not
+move, as the block specification states (section 4.4). After a skew on
+phase 1 alone the three timing loops are coupled, so phase 2's outer pair
+first moves by up to 5.2 codes and then settles back. The run therefore
+bounds phases 2 and 3 at 2 codes from their start at the end, against the
+12 to 13 codes of the release 1.0 rule, rather than at their start.
 
 6 Open items
 ============
 
 The ring run failed on the first RTL because the target node ORed its header
 error flag into ring_out_data through a path from ring_in_data. The node now
-forwards each byte two ring_clk cycles later, and the run passes. Coefficient
-requests carry ``12 TAPS`` data bits, with higher bits ignored on writes and
-read as 0 (interface 4.3).
+forwards each byte two ring_clk cycles later, and the run passes.
 
 The ring_stopped run failed on the first RTL: a ring_rst_n released while
 smp_clk was stopped made the ring side send the held registers while the
@@ -425,7 +457,20 @@ smp_clk side still saw the ring reset, so the copies kept the old values. The
 smp_clk side now reloads its copies once after it sees the ring reset end,
 and the run is in the run list and passes.
 
-Gate-level simulation, coverage and mutants are run by the sign-off command,
-and their state is recorded in the run records. ring_rst_n is not stepped
+The first runs of revision 2.0 failed after the first update of every LMS
+case, for example the workload run at cycle 42767 (acq_sample c83b2ea369a3,
+reference c84b31a389a3). The reference model still read the tap fraction as
+unsigned, clamped taps to -2^20 .. 2^20 - 1 and truncated the offsets, where
+the block specification (section 4.4) gives a signed fraction, the limits
+0x7ff/0x0ff and 0x800/0x100 and rounded offsets. The model was corrected,
+and the RTL then matched it in every run. A later run found LMS_STEP at
+0x0047 after reset while the interface document gave 0x0046. The document
+now gives 0x0047 (step 7, 16 snapshots), as the design package does.
+
+The sign-off list holds twelve runs, the most that the sign-off command
+accepts, so the ring reset sweep runs as the last section of the ring run,
+and the LMS run with another seed gave its place to ``test=lms_tones``. The
+pass count wrap at 65535 is not reached by any run. Gate-level simulation is
+run by the sign-off command and was not run here. ring_rst_n is not stepped
 through the cycles of a request handshake or a held transfer, and pass_busy
 is checked only with the LMS off.

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# place.tcl : timing-driven placement and repair
+# place.tcl : repair and legalization after the scan order
 # ----------------------------------------------------------------------------
 
-set input $::env(BUILD_DIR)/4_scan.odb
+set input $::env(BUILD_DIR)/5_2_order.odb
 source flow/load.tcl
 read_sdc constraints/flow.sdc
 
@@ -10,32 +10,13 @@ read_sdc constraints/flow.sdc
 # Settings
 # ============================================================================
 
-set density        0.62
 set setup_margin   0
 set max_utilization 80
 
 # ============================================================================
-# Port buffers
+# Parasitics
 # ============================================================================
 
-# Every port that switches gets its own buffer next to the pin.
-buffer_ports -inputs -outputs
-
-# ============================================================================
-# Global placement
-# ============================================================================
-
-global_placement -timing_driven -routability_driven -density $density
-
-# ============================================================================
-# Scan chain order
-# ============================================================================
-
-# The scan stage stitched the chains on a rough placement. Each chain is
-# ordered again on this one, and the placement buffers come out of the nets
-# whose scan load changed, so that repair_design buffers them for their new
-# loads.
-source flow/scan_order.tcl
 estimate_parasitics -placement
 
 # ============================================================================
@@ -95,8 +76,13 @@ proc clock_slacks {side corner} {
 foreach line [concat [clock_slacks max ss] [clock_slacks min ff]] {
     puts $summary $line
 }
-puts $summary [format "scan inputs add %.0f um of net half perimeter, %.0f um as first stitched" \
-    [dict get $figures_after added] [dict get $figures_before added]]
+set channel [open $build/scan_order.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[string match "*net half perimeter*" $line]} {
+        puts $summary "scan order: $line"
+    }
+}
+close $channel
 puts $summary [format "design area %.1f um2, utilization %.1f%%" \
     [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
 close $summary

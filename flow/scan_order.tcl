@@ -2,8 +2,9 @@
 # scan_order.tcl : scan chain order by placed location
 # ----------------------------------------------------------------------------
 
-# place.tcl sources this after global placement. Run alone with ORDER_IN and
-# ORDER_OUT, it orders the chains of a placed database and legalizes it.
+# The place stage runs this alone between global placement and repair, with
+# ORDER_IN and ORDER_OUT. It orders the chains of the placed database,
+# legalizes it and writes it.
 set order_alone [info exists ::env(ORDER_IN)]
 if {$order_alone} {
     set input $::env(ORDER_IN)

@@ -2346,8 +2346,8 @@ module dorsten_acq_tb;
     tone_cycles = 0.0613;
     noise_amplitude = 8;
 
-    // Matched converter at the reset step, taps started mid-code: no tap may
-    // move by half a code
+    // Matched converter at the reset value of LMS_STEP, taps started
+    // mid-code: no tap may move by half a code
     load_fraction_set(3, 0);
     for (int p = 0; p < PHASES; p++)
       start_words[p] = coef_mem[p][3];
@@ -2444,7 +2444,7 @@ module dorsten_acq_tb;
     phase_skew = '{0.0, 0.0, 0.0, 0.0};
 
     // Centre taps started near the limits are driven into them at step 0,
-    // the upper one with phase gains of 0.45 and -0.45 and the lower one with
+    // which counts as 2, the upper one with phase gains of 0.45 and -0.45 and the lower one with
     // phase 0 weak, so the write-back saturates both ways and the steps clamp
     tone_amplitude = 400.0;
     tone_cycles = 0.0613;
@@ -2472,7 +2472,7 @@ module dorsten_acq_tb;
       lms_stop();
       lms_readback(21);
     end
-    $display("note: %0d tap updates at 0x7ff/0x1ff, %0d at 0x800/0x000, %0d clamped steps",
+    $display("note: %0d tap updates at 0x7ff/0x0ff, %0d at 0x800/0x100, %0d clamped steps",
              taps_at_max, taps_at_min, step_clamps);
     check(taps_at_max > 0 && taps_at_min > 0,
           $sformatf("taps reached the limits %0d and %0d times in the reference, both needed",
@@ -2607,7 +2607,8 @@ module dorsten_acq_tb;
 
     // Phase 1 samples 5 ps late on a noise-like input. Its outer taps move as
     // an antisymmetric pair, and phases 2 and 3, whose taps start mid-code,
-    // settle where they started.
+    // settle within 2 codes of where they started. The coupled timing loops
+    // move phase 2 further on the way, so that bound holds at the end only.
     draw_tones(6);
     tone_amplitude = 150.0;
     noise_amplitude = 2;
@@ -2735,7 +2736,7 @@ module dorsten_acq_tb;
       tone_cycles = near_eighths[i % 4];
       load_fraction_set(set, 0);
       update_step_max = 0;
-      lms_configure(set, 16'(field << 4 | 6));
+      lms_configure(set, 16'(field << 4 | 7));
       count = passes_seen;
       wait_passes(count + 2, 40000);
       lms_stop();
