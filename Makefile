@@ -87,7 +87,7 @@ $(BUILD)/4_scan.odb: $(BUILD)/scan.md5
 	$(OPENROAD_RUN) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
 	@cat $(BUILD)/scan_chains.rpt
 
-$(BUILD)/place.md5: $(BUILD)/4_scan.odb flow/load.tcl flow/place_global.tcl flow/place.tcl flow/scan_order.tcl flow/scan_trace.tcl $(SDC_FILES) FORCE
+$(BUILD)/place.md5: $(BUILD)/4_scan.odb flow/load.tcl flow/place_global.tcl flow/place.tcl flow/scan_order.tcl flow/scan_trace.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 # Global placement, the scan order by placed location and the repair run in

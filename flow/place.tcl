@@ -13,6 +13,21 @@ read_sdc constraints/flow.sdc
 set setup_margin   0
 set max_utilization 80
 
+# The clock tree will put the scheduled read clocks early. With ideal clocks
+# the coefficient loops would otherwise show a miss that no placement repair
+# can fix, and repair_timing grinds on them (more than 40 minutes on a trial
+# placement of revision 2.0). The latencies last for this stage only, since
+# the later stages read the constraints again on the built tree.
+set channel [open constraints/skew_schedule.csv]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line ,] sink offset
+    set pins [get_pins $sink]
+    if {[llength $pins] != 1} { error "skew schedule sink $sink matches [llength $pins] pins" }
+    set_clock_latency $offset $pins
+}
+close $channel
+
 # ============================================================================
 # Parasitics
 # ============================================================================
