@@ -42,6 +42,10 @@ area that the placer reports.
 | release-1 eco2 | 9493593 | 3 | routed ECO round 2, macro clocks (0 pins moved), fill, GDS, views, sign-off | +4.9 | 0 | +4.3 (both modes, FF) | 0 | 0 router, 0 DRC | 12,413.7 (60.7%) | release_1.0.rst |
 | release-1b | 33915f7 | 3 | `make signoff` on release-1's build folder (no stage rebuilt): SIGNOFF PASS, own checks passed | +4.9 | 0 | +4.3 (both modes, FF) | 0 | 0 router, 0 DRC | 12,413.7 (60.7%) | release_1.0.rst |
 | release 1.0 | a03a792 | 3 | `make signoff` from a clean checkout and an empty build folder, 249 min: SIGNOFF PASS (30 passed, lock included), own checks passed | +4.9 | 0 | +4.3 (FF) | 0 | 0 router, 0 DRC | as release-1 | release_1.0.rst |
+| trial-1 | working tree (first rev 2.0 RTL) | 3 | placement | -106.0 | -23.69 | -8.4 | not routed | not routed | 11,603.9 (56.7%) | rev2_trials.rst |
+| trial-1 | working tree | 3 | clock tree | -39.1 | -1.20 | +4.7 | not routed | not routed | | rev2_trials.rst |
+| trial-1 | working tree | 3 | global route | -50.0 | -1.88 | +1.4 | 0 | | 11,989.7 (58.6%) | rev2_trials.rst |
+| trial-2 | working tree (loop fix, scan order) | 3 | placement, stopped in repair_timing after 40 min (WNS -231.6 at ideal clocks) | | | | not routed | not routed | | rev2_trials.rst |
 
 The layout picture of place-3 is place.png, and that of release-1 is final.png
 (`make image-final`, resized to 1400 pixels with ImageMagick's convert).
@@ -57,3 +61,9 @@ The stages of closure-1 up to global route were built with the lockup
 latches' functional paths cut; 6b22f91 and 337af98 bounded them and
 disabled the latch's D to Q arc, so `make` would build those stages again
 from the current files.
+
+Revision 2.0 adds three records that are not flow runs: lms_study_2.rst
+(the LMS study that set the estimator's constants), scan_order.rst (the
+scan order by placed location, measured on release-1's placement) and
+rev2_trials.rst (the trial placements of the revision 2.0 RTL, made on
+copies of the working tree rather than on commits).
