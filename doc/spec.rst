@@ -284,9 +284,10 @@ update. A[p] also holds a term in the gain difference of the two neighbours
 of phase ``p`` times the lag-one correlation, which moves the outer taps
 while the gain loops settle and vanishes when they have. D falls towards DC
 and towards fs/2. Where its leading one lies more than DIFF_CAP places below
-that of P[0], which is D under about 1/32 of P[0] (tones within about 50 to
-100 MHz of DC or of fs/2, and DC itself), the ratio rests on too little
-signal, so the timing step is held at 0. The outer taps move as an
+that of P[0], the ratio rests on too little signal, so the timing step is
+held at 0. This holds it for every D below 1/64 of P[0] and for none above
+1/32, which for a tone (D = 4 sin^2(w) P) is within about 50 to 70 MHz of
+DC or of fs/2, and DC itself. The outer taps move as an
 antisymmetric pair and their sum, the symmetric part that a bandwidth
 correction loaded over the ring sets, is left alone.
 
@@ -355,7 +356,9 @@ word with the fractions, and bit 63 reads as 0.
 
 A tone at a multiple of fs/8 (fs/4 included) makes the per-phase statistics
 differ as a mismatch would, so the estimator cannot tell the two apart and
-must be frozen (lms_enable = 0) while such a tone is present. Second-order
+must be frozen (lms_enable = 0) while such a tone is present. At DC the
+gain and the offset of a phase change the mean alike, so the estimator must
+be frozen for a DC input too (the study has no DC case). Second-order
 statistics at lags of one sample give three conditions per phase for gain and
 timing, so a bandwidth mismatch is measured by the host and loaded as a set,
 and the estimator tracks gain, timing and offset around it.
@@ -375,8 +378,12 @@ The limits below were measured by the LMS study (section 10.9):
   full-scale 2400 MHz tone the image of a 1100 MHz tone was -21.9 dBc on the
   mismatched front end.
 - The timing step is held where D[p] lies more than DIFF_CAP places below
-  P[0] by the leading ones, which is tones within 50 to 100 MHz of DC and of
+  P[0] by the leading ones, which is tones within about 50 to 70 MHz of DC and of
   fs/2, so a skew is not corrected there (-43.9 dBc at 2450 MHz).
+- A[p] reads a gain difference between the neighbours of phase p as a timing
+  error, so at low frequencies the outer taps swing while the gain loops
+  settle (by up to 94 codes below a few hundred MHz) and come back once the
+  gains match. The image converges, but not monotonically.
 
 5 Fine trigger
 ==============
@@ -1115,9 +1122,9 @@ and 7 and by 2 codes at 5. At 5 the timing step is held at 2450 MHz, so the
 mismatched image at full scale ends at -43.9 dBc against -65.0 dBc at 6 and
 -78.1 dBc at 7, and the skew-only image at -20.3 dBFS stays at -38.7 dBc
 against -64.3 dBc at 6. DIFF_CAP = 5 holds the timing step where the leading
-one of D[p] lies more than five places below that of P[0], which is D[p]
-under 1/64 to 1/16 of P[0] by the leading ones, or tones within 50 to 100 MHz
-of DC and of fs/2. The runs at 6 and 7 used binaries built from a copy of the
+one of D[p] lies more than five places below that of P[0], which holds it
+for every D[p] below 1/64 of P[0] and for none above 1/32, or for tones
+within about 50 to 70 MHz of DC and of fs/2. The runs at 6 and 7 used binaries built from a copy of the
 design package with that one constant changed (``sed``) in build/study3_c6
 and build/study3_c7, as shown in section 10.9, with the sweep commands of
 this section limited by ``+first=2300 +last=2450``. The matched figures at 6
@@ -1194,7 +1201,7 @@ The following remain. Section 4.6 gives them as limitations.
   updates on a full-scale 2400 MHz tone the mismatched front end leaves the
   1100 MHz probe at -21.9 dBc, and after a full-scale 100 MHz tone at -54.3
   dBc.
-- Within 50 to 100 MHz of fs/2 and of DC the timing step is held, so a skew is
+- Within about 50 to 70 MHz of fs/2 and of DC the timing step is held, so a skew is
   not corrected there (-43.9 dBc at 2450 MHz on the mismatched front end).
 - The skew-only front end at -20.3 dBFS ended 1.7 dB worse at 250 MHz, near
   the measurement floor.

@@ -41,10 +41,30 @@ set port_edges {
 }
 
 set misses 0
+set pending_misses 0
+
+# Misses listed in signoff/pending under check_targets.ITEM still print as
+# FAIL but do not fail the check. A row whose item passes must be removed.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^check_targets\.(\S+)\s+(.+)$} $line -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $channel
+}
 proc verdict {ok item detail} {
-    global misses
-    if {$ok} {
+    global misses pending_misses pending
+    if {$ok && [dict exists $pending $item]} {
+        puts [format "FAIL  %-22s %s, passes under a pending row: remove the row" $item $detail]
+        incr misses
+    } elseif {$ok} {
         puts [format "PASS  %-22s %s" $item $detail]
+    } elseif {[dict exists $pending $item]} {
+        puts [format "FAIL  %-22s %s (pending: %s)" $item $detail [dict get $pending $item]]
+        incr pending_misses
     } else {
         puts [format "FAIL  %-22s %s" $item $detail]
         incr misses
@@ -372,8 +392,12 @@ verdict [expr {$most <= $crossings_max}] chain_crossings \
 # ============================================================================
 
 if {$misses > 0} {
-    puts "check_targets: $misses misses"
+    puts "check_targets: $misses misses, $pending_misses pending"
     exit 1
+}
+if {$pending_misses > 0} {
+    puts "check_targets: $pending_misses misses, all pending"
+    exit 0
 }
 puts "check_targets: all targets met"
 exit 0

@@ -609,17 +609,6 @@ while {$found} {
 # ============================================================================
 
 # Traced again, every chain must hold the same registers as before.
-proc successors {chains} {
-    set next [dict create]
-    foreach chain $chains {
-        set names [lmap element [lindex $chain 0] {[lindex $element 1] getName}]
-        foreach name $names following [lrange $names 1 end] {
-            dict set next $name $following
-        }
-    }
-    return $next
-}
-
 set chains_after [trace_all]
 for {set k 0} {$k < $chain_count} {incr k} {
     set before [lsort [lmap element [lindex $chains_before $k 0] {[lindex $element 1] getName}]]
@@ -629,48 +618,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 }
 
-# Timing-driven global placement keeps the buffers of its own repair, which
-# it placed for the old scan loads. They come out of every register output
-# net whose scan load changed, so that repair_design buffers the net again
-# for the loads that it has now. Port buffers stay.
-proc unbuffer {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set buffer [$iterm getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} continue
-        set output [lsearch -inline -not -exact [lmap pin [$buffer getITerms] {
-            expr {[$pin isOutputSignal] ? [$pin getNet] : "NULL"}
-        }] NULL]
-        if {$output eq "" || [llength [$output getBTerms]] > 0 ||
-            [string match scan_out_buffer_* [$buffer getName]]} continue
-        incr count [unbuffer $output]
-        foreach load [$output getITerms] {
-            if {[$load getInst] eq $buffer} continue
-            $load disconnect
-            $load connect $net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        incr count
-    }
-    return $count
-}
-
-set next_before [successors $chains_before]
-set next_after  [successors $chains_after]
-set unbuffered 0
-foreach chain $chains_after {
-    foreach element [lindex $chain 0] {
-        lassign $element kind inst
-        if {$kind ne "flop"} continue
-        set name [$inst getName]
-        if {[dict exists $next_before $name] && [dict exists $next_after $name] &&
-            [dict get $next_before $name] eq [dict get $next_after $name]} continue
-        incr unbuffered [unbuffer [[$inst findITerm QN] getNet]]
-    }
-}
-set chains_after  [trace_all]
+# The buffers that timing-driven global placement inserted stay where they
+# are. Taking them out of every net whose scan load changed (2,846 on a
+# trial placement) left the repair after it at -226 ps on 1,380 endpoints,
+# and repair_timing had not finished after 40 minutes.
 set figures_after [chain_figures $chains_after]
 set order_seconds [expr {([clock milliseconds] - $order_start) / 1000.0}]
 
@@ -692,8 +643,8 @@ foreach line [concat [figure_lines before $figures_before] [figure_lines after $
     puts $report $line
     puts "Scan order: $line"
 }
-set counts [format "%d scan inputs reconnected, %d buffers left without load and %d on changed nets removed, %.1f s" \
-    $moved $removed $unbuffered $order_seconds]
+set counts [format "%d scan inputs reconnected, %d buffers left without load removed, %.1f s" \
+    $moved $removed $order_seconds]
 puts $report $counts
 close $report
 puts "Scan order: $counts"

@@ -112,7 +112,7 @@ MHz, and on noise its 100 MHz probe went from -66.8 to -60.4 dBc, because tap
 jitter of a few codes outweighs a skew image that starts near -65 dBc. A
 single tone trains the outer taps for its own frequency, so after a
 full-scale 2400 MHz tone the 1100 MHz probe of the mismatched front end was
-at -21.9 dBc. The timing step is held within 50 to 100 MHz of fs/2, so the
+at -21.9 dBc. The timing step is held within about 50 to 70 MHz of fs/2, so the
 mismatched image at 2450 MHz ends at -43.9 dBc. These are in the block
 specification, section 4.6.
 
