@@ -679,9 +679,8 @@ global placement each run is ordered again by placed location
 (flow/scan_order.tcl), so that the scan input of each register's successor
 lies beside that register's functional loads rather than beside the register
 alone. The order keeps the members, the runs, the latches and the port order
-of every chain, and the buffers on a register output whose scan load moved
-are taken out, so that the electrical repair after it buffers the net for
-its new loads. The run record runs/scan_order.rst gives the figures on release-1's
+of every chain, and the buffers that timing-driven placement put on the
+register outputs stay in place. The run record runs/scan_order.rst gives the figures on release-1's
 placement.
 
 Note that the latch at the end of the tb_clk run opens on the falling edge of

@@ -95,7 +95,7 @@ pending list, in 26.7 minutes:
 Its report.json gives the verdict PASS with the release flag set.
 
 3.1 Release 1.0 from an empty build folder
------------------------------------------
+------------------------------------------
 
 Release 1.0 is commit a03a792, which differs from 9493593 only in
 documents, run records and the pending list. ``make signoff`` from a clean
@@ -127,7 +127,7 @@ IR drop, VDD / VSS             1.31 / 1.25%     1.24 / 1.18%
 Die area                       21,837 um2       21,837 um2
 Standard cells (no fill, tap)  75,962           76,113
 Hold buffers                   2,415, 1.79%     2,577, 1.90%
-DRC, router violations         0, 0            0, 0
+DRC, router violations         0, 0             0, 0
 =============================  ===============  =======================
 
 The insertion delay (298.4 ps latest, 281.5 ps mean, 39.0 ps skew at SS)

@@ -92,3 +92,14 @@ loops cannot be closed by placement repair, since the early read clocks
 close them. The place stage now gives the scheduled read clocks their
 offsets as ideal latencies for its own repair (flow/place.tcl), and the
 later stages read the constraints again on the built tree.
+
+4 First release attempts
+========================
+
+``make signoff`` was started twice on clean checkouts before the release
+run. On 27213bb it was stopped in the floorplan stage to add the ideal read
+clock latencies to the place stage (ffe1fd7). On ffe1fd7 the repair session
+started at -226.0 ps on 1,380 endpoints, worst on u_resampler.part[3][36],
+no longer on the coefficient loop, after the scan order had taken the
+placement buffers out of every net whose scan load changed. That run was stopped, and the scan order now keeps
+the placer's buffers (426b8fc).

@@ -41,17 +41,24 @@ nearest one. The chain never ends on a synchronizer's first stage.
 Each lockup latch is clocked like the register that it follows and is placed
 beside it, and each chain's last register drives scan_out through a buffer
 of its own beside it (scan_out_buffer_0 to _7). The long wires of the chain
-then lie on nets that only shift uses. On every register output net whose
-scan load changed, the buffers that the timing-driven placement had inserted
-are taken out, so that repair_design buffers the net again for the loads that
-it has now. The script traces the chains again and stops if any chain lost
+then lie on nets that only shift uses. A first version also took the
+buffers that timing-driven placement had inserted out of every register
+output net whose scan load changed, so that repair_design would buffer the
+net again for its new loads. On the revision 2.0 placements that removed
+2,846 buffers, crashed repair_design when run in the placer's own session,
+and in a session of its own left the timing repair at -226 ps on 1,380
+endpoints for over 40 minutes (runs/rev2_trials.rst). The buffers now stay,
+and the place stage runs global placement, the order and the repair in three
+sessions. The script traces the chains again and stops if any chain lost
 or gained a register. It writes the chains and the figures below to
 scan_order.rpt.
 
 3 Result on release-1's placement
 =================================
 
-The figures were measured on a copy of release-1's placed database
+The figures of this section were made by the first version of the
+script, which also took the placement buffers out of the nets whose scan
+load changed (section 2). The figures were measured on a copy of release-1's placed database
 (5_place.odb), with the script run alone on it, which also legalizes the
 result (with DESIGN and PLATFORM_DIR set as make exports them, and
 NUM_THREADS=1):
