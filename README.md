@@ -123,14 +123,57 @@ project's own checks (`make own-checks`):
 
 Each own check has a fault case that must make it fail (`make
 check-targets-fault check-clocks-fault check-area-fault`, and the [[fault]]
-entries of the sign-off configuration). `make loops` reports the loop,
+entries of the sign-off configuration). The target check also reads rows
+`check_targets.ITEM` of signoff/pending: a listed miss still prints FAIL
+with its reason but does not fail the check, and a row whose item passes
+fails it (tried once with a row for aspect_ratio on the globally placed
+database of 426b8fc, which failed as it must). `make loops` reports the loop,
 divider and east port paths of the final database. The LMS study runs with
 the command given in the specification, section 10.
 
 The block is flat, so the sign-off timing is flat timing of the whole
 block; no hierarchy is timed separately.
 
-## Status
+## Status of revision 2.0
+
+Revision 2.0 is not signed off and is not released. Closed and open items
+are listed below.
+
+- Estimator (specification, sections 4.2 to 4.6): per-phase sums P, A, D and
+  M of corrected samples over K snapshots, normalised gain and timing steps,
+  the outer taps as an antisymmetric pair, signed 9-bit tap fractions in the
+  set word, offsets with 6 fraction bits. The LMS study meets the three
+  targets of the revision (runs/lms_study_2.rst): matched taps move at most
+  8 codes (1 on full-scale tones, 8 on the worst of five noise seeds) and
+  offsets at most 1 LSB, no mismatched image ends above its start (worst
+  change -3.0 dB), and mismatched full-scale tones to 1.1 GHz end at
+  -64.6 dBc or better and noise at -60.3 dBc by the 100 MHz probe.
+- Review: the findings R3-1 to R3-6 and the review of the present rule
+  (V-1 to V-10) are in doc/design_review.rst with their covers. V-1 (the
+  gain term in A[p]) and V-2 (DC) stay open as limitations.
+- Bench: every LMS case is compared bit-exactly with the model; new runs
+  `test=lms_skew` and `test=lms_tones` cover R3-2 to R3-5. CI (`bash
+  .ci/run`, empty HOME, clean clone of 426b8fc) passed: design, bench (18
+  items, latency 15 cycles, 4 samples a cycle), coverage (99.5% of lines,
+  98.8% of branches), mutants (93.3% of all, 95.0% of control; three
+  survivors judged equivalent at the ports, doc/test_plan.rst), global
+  placement, the target check with its pending utilization row, and the
+  early check.
+- Synthesis: 62,799 cells and 7,909.9 um2 of standard cells (release 1.0:
+  67,303 cells, 8,393 um2).
+- Floorplan utilization is 50.6% on the release 1.0 outline, which the
+  revision keeps, against the target of 53% +- 2; it stands in
+  signoff/pending as the project's own miss.
+- Flow changes: the scan chains are ordered by placed location after global
+  placement (runs/scan_order.rst), the place stage runs in three sessions and
+  gives its repair the scheduled read clocks as ideal latencies, the
+  coefficient loop saturates both carry-select sums before the select, and
+  `make clock-path` reports smp_clk paths.
+- RELEASE_RUN_STATUS
+- R2-1 stays open: the write clocks keep their balanced place; the release
+  run of revision 2.0 has not yet measured them.
+
+## Status of release 1.0
 
 The last runs of this revision gave the following results (runs/README.md
 lists every run):
