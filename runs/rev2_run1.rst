@@ -1,0 +1,47 @@
+..
+   ----------------------------------------------------------------------------
+   rev2_run1.rst : first whole flow of revision 2.0
+   ----------------------------------------------------------------------------
+
+=====================================
+Run rev2-1
+=====================================
+
+1 Run
+=====
+
+Run rev2-1 is ``make signoff`` on a clean checkout of commit 426b8fc with an
+empty build folder and the locked limits beside it, started at the
+Makefile's thread counts (8, and 12 for detailed routing). It is the first
+run of revision 2.0 from synthesis through the whole flow. The stage figures
+below come from the stage summaries of its build folder (worst slack at SS
+for setup and at FF for hold, smp_clk).
+
+============  ==========  ==========  ==========  ==========  ===============
+Stage         Minutes     WNS (ps)    TNS (ps)    Hold (ps)   Area (um2)
+============  ==========  ==========  ==========  ==========  ===============
+synthesis     3                                               7,909.9
+placement     54          +0.1        0           -9.4        11,653.8 (57.0%)
+clock tree    25          -1.69       -3.3        +3.9        11,997 (59%)
+global route  10          -47.0       -303.9      -0.6        12,075.4 (59.0%)
+============  ==========  ==========  ==========  ==========  ===============
+
+Synthesis gave 62,799 cells (release 1.0: 67,303). The place stage's global
+placement took 10 minutes, the scan order 1 minute (5,833 scan inputs
+reconnected, net half perimeter added by scan inputs 10,592.9 um as
+stitched and 7,094.7 um after the order and legalization), and the repair
+session 43 minutes. Its repair_timing started at -224.1 ps on 1,067
+endpoints (worst on the gradient unit's digit products) and ended at
++0.001 ps; the worst paths after it end at the resampler's partial
+products. With the read clocks given their scheduled latencies, no
+coefficient loop is among the worst placement paths. After the tree the
+mean smp_clk arrival is 274.2 ps at SS (release-1: 281.5 ps), and hold repair
+started at -108.2 ps on 1,377 endpoints.
+
+Global route ended with no overflow and -47.0 ps of setup on its estimates
+(release-1: -44.7 ps). Its worst paths are the same class as release-1's:
+from the filter tap register taps[134] into u_fir3's product registers
+(-47.0 ps), and from the set select into the tap registers (-34.3 ps, the
+reload path). The scan order by placed location did not change this class,
+since the tap register itself stands far from its loads (runs/scan_order.rst
+gives the same finding on release-1's placement).
