@@ -169,7 +169,12 @@ are listed below.
   gives its repair the scheduled read clocks as ideal latencies, the
   coefficient loop saturates both carry-select sums before the select, and
   `make clock-path` reports smp_clk paths.
-- RELEASE_RUN_STATUS
+- Run rev2-1, `make signoff` on a clean checkout of 426b8fc with an empty
+  build folder (runs/rev2_run1.rst), reached the stages recorded there:
+  placement +0.1 ps of setup, clock tree -1.69 ps of setup and +3.9 ps of
+  hold, global route -47.0 ps with no overflow (release-1: -44.7 ps). No
+  sign-off verdict of revision 2.0 exists yet, so the targets table above
+  still gives release 1.0's figures.
 - R2-1 stays open: the write clocks keep their balanced place; the release
   run of revision 2.0 has not yet measured them.
 
