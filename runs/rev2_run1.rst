@@ -24,6 +24,7 @@ synthesis     3                                               7,909.9
 placement     54          +0.1        0           -9.4        11,653.8 (57.0%)
 clock tree    25          -1.69       -3.3        +3.9        11,997 (59%)
 global route  10          -47.0       -303.9      -0.6        12,075.4 (59.0%)
+routing       22          -38.4       -288.8      -6.4        12,075.4 (59.0%)
 ============  ==========  ==========  ==========  ==========  ===============
 
 Synthesis gave 62,799 cells (release 1.0: 67,303). The place stage's global
@@ -45,3 +46,9 @@ from the filter tap register taps[134] into u_fir3's product registers
 reload path). The scan order by placed location did not change this class,
 since the tap register itself stands far from its loads (runs/scan_order.rst
 gives the same finding on release-1's placement).
+
+Detailed routing ended with 0 router violations and 0 antenna violations,
+and on extracted parasitics at -38.4 ps of setup (release-1: -14.8 ps) and
+-6.4 ps of functional hold at FF (-14.4 ps in shift). Its worst setup paths
+now run from the set select into the tap registers (the reload read of a
+new set, -38.4 ps into taps[47]), which the routed ECO rounds repair next.
