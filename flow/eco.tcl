@@ -107,7 +107,26 @@ puts "eco: $changed nets changed"
 # keeps the wires that are left and routes only the nets without them.
 if {$changed > 0} {
     global_route -congestion_iterations 30 -congestion_report_file $build/${eco_to}_congestion.rpt
-    detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1
+    # The router can stop on a pin without an access point (DRT-1231) of an
+    # instance whose nets kept their wires, beside a newly placed buffer
+    # (rev2-1's first round, at u_lms.u_update.minuend[3]/SE). Every signal
+    # wire then goes, and the whole block is routed again on the same guides.
+    if {[catch {detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1} message]} {
+        if {$message ne "DRT-1231"} {
+            error $message
+        }
+        set removed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+        }
+        puts "eco: DRT-1231, wires of $removed nets removed, routing again"
+        detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1
+    }
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     if {$violations > 0} {
