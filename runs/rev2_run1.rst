@@ -52,3 +52,23 @@ and on extracted parasitics at -38.4 ps of setup (release-1: -14.8 ps) and
 -6.4 ps of functional hold at FF (-14.4 ps in shift). Its worst setup paths
 now run from the set select into the tap registers (the reload read of a
 new set, -38.4 ps into taps[47]), which the routed ECO rounds repair next.
+
+2 Routed ECO
+============
+
+The first ECO round stopped after its repair and global route, in the
+detailed router's pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lms.u_update.minuend\[3\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 116 DRT-1231
+   make: *** [Makefile:131: build/dorsten_acq/9_eco.odb] Error 1
+
+``make signoff`` therefore ended after 123 minutes with exit 2 and no
+sign-off run. The pin belongs to a register whose nets kept their wires,
+beside a buffer that the round placed. flow/eco.tcl now catches DRT-1231,
+removes every signal wire and routes the whole block again on the same
+guides (eba47c9). The ECO stage was then run again on rev2-1's build folder
+with that script, by ``make eco NUM_THREADS=14`` in the same checkout moved
+to eba47c9, outside ``make signoff``.
