@@ -72,3 +72,23 @@ removes every signal wire and routes the whole block again on the same
 guides (eba47c9). The ECO stage was then run again on rev2-1's build folder
 with that script, by ``make eco NUM_THREADS=14`` in the same checkout moved
 to eba47c9, outside ``make signoff``.
+
+The rerun repaired setup from -38.4 to -21.6 ps and hold from -14.4 to
++5.0 ps on estimates, changed 848 nets, and stopped again with DRT-1231 on
+the same pin. The catch then removed the wires of 73,659 nets, and the
+second detailed route in the same session ended with two violations, so
+the stage failed:
+
+.. code-block:: text
+
+   eco: DRT-1231, wires of 73659 nets removed, routing again
+   eco: 2 router violations
+   violation type: Short    srcs: net:_007609_ net:VDD     on Layer M3
+   violation type: Recheck  srcs: net:net23058             on Layer M2
+
+The same pin failed with the kept wires and with none, so the access point
+is lost to the placement around u_lms.u_update.minuend[3] after the
+round's detailed_placement, not to wires. The next step is to find what the
+round placed beside that register and to legalize it with room for the pin,
+and to look at the short to VDD at (148.41, 47.23) um on M3. No later stage
+of rev2-1 ran (second ECO round, fill, GDS, views, sign-off, own checks).

@@ -174,9 +174,11 @@ are listed below.
   placement +0.1 ps of setup, clock tree -1.69 ps of setup and +3.9 ps of
   hold, global route -47.0 ps with no overflow (release-1: -44.7 ps),
   detailed routing -38.4 ps of setup and -6.4 ps of hold with no router
-  violation (release-1: -14.8 and -15.2 ps). No
-  sign-off verdict of revision 2.0 exists yet, so the targets table above
-  still gives release 1.0's figures.
+  violation (release-1: -14.8 and -15.2 ps). The first routed ECO round
+  stopped on a pin without an access point (DRT-1231) and, with every wire
+  removed and routed again, on two router violations, so the run ended
+  there. No sign-off verdict of revision 2.0 exists yet, so the targets
+  table above still gives release 1.0's figures.
 - R2-1 stays open: the write clocks keep their balanced place; the release
   run of revision 2.0 has not yet measured them.
 

@@ -50,6 +50,7 @@ area that the placer reports.
 | rev2-1 cts | 426b8fc | 3 | clock tree | -1.69 | -0.003 | +3.9 | not routed | not routed | 11,997 | rev2_run1.rst |
 | rev2-1 grt | 426b8fc | 3 | global route | -47.0 | -0.304 | -0.6 | 0 | | 12,075.4 (59.0%) | rev2_run1.rst |
 | rev2-1 route | 426b8fc | 3 | detailed route | -38.4 | -0.289 | -6.4 (func), -14.4 (shift) | 0 | 0 router | 12,075.4 (59.0%) | rev2_run1.rst |
+| rev2-1 eco | 426b8fc, ECO stage rerun at eba47c9 | 3 | routed ECO round 1: stopped on DRT-1231 (u_lms.u_update.minuend[3]/SE), then 2 router violations after a full reroute | -21.6 (estimates) | | +5.0 (estimates) | | 2 router | | rev2_run1.rst |
 
 The layout picture of place-3 is place.png, and that of release-1 is final.png
 (`make image-final`, resized to 1400 pixels with ImageMagick's convert).
