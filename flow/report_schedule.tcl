@@ -197,6 +197,32 @@ foreach clock $port_clocks {
 }
 
 # ============================================================================
+# Macro clock pins without an offset
+# ============================================================================
+
+# The write clocks of the coefficient memories are balanced sinks whose rule
+# (specification 9.4) is to arrive at or after the balanced mean. Every macro
+# clock pin on smp_clk that carries no offset is listed against the mean.
+set macro_names {}
+foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] isBlock]} { lappend macro_names [$macro getName] }
+}
+set macro_rows {}
+foreach pin $sinks {
+    set name [sta::get_full_name $pin]
+    if {[dict exists $offsets $name]} continue
+    if {[sta::get_full_name [$pin instance]] ni $macro_names} continue
+    set late_ss [arrival $pin ss max]
+    set late_ff [arrival $pin ff max]
+    lappend macro_rows [list $name [expr {$late_ss - $mean(ss,max)}] \
+        [expr {$late_ff - $mean(ff,max)}] $late_ss]
+    puts [format "schedule: %s (no offset) %.1f ps against the mean at SS" \
+        $name [expr {$late_ss - $mean(ss,max)}]]
+}
+set macro_rows [lsort -index 0 $macro_rows]
+if {[llength $macro_rows] == 0} { error "schedule: no macro clock pin on $clock_name without an offset" }
+
+# ============================================================================
 # Offset sinks against the balanced mean
 # ============================================================================
 
@@ -426,7 +452,26 @@ puts $output [rule $widths]
 puts $output ""
 puts $output "Means and the latest figure are late arrivals, the earliest an early one."
 puts $output ""
-puts $output "4 Method"
+puts $output "4 Macro clock pins without an offset"
+puts $output "===================================="
+puts $output ""
+puts $output "Every macro clock pin on $clock_name that carries no offset (among them the"
+puts $output "write clocks of the coefficient memories, which should arrive at or after"
+puts $output "the balanced mean) is listed with its late arrival against the balanced"
+puts $output "mean at SS and at FF. A negative figure is an arrival before the mean."
+puts $output ""
+set widths {44 9 9 9}
+puts $output [rule $widths]
+puts $output [line $widths {"Pin" "Against" "At FF" "Insertion"}]
+puts $output [line $widths {"" "mean (ps)" "(ps)" "(ps)"}]
+puts $output [rule $widths]
+foreach row $macro_rows {
+    lassign $row name against against_ff insertion
+    puts $output [line $widths [list $name [cell $against] [cell $against_ff] [cell $insertion]]]
+}
+puts $output [rule $widths]
+puts $output ""
+puts $output "5 Method"
 puts $output "========"
 puts $output ""
 puts $output "Arrivals are those of the rising $clock_name edge, with the derates of the"
