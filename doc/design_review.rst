@@ -220,8 +220,14 @@ own reports and its sign-off run on extracted parasitics.
        the fraction's carry select in the loop, the read clocks of sets 1
        to 3 are 94.7 to 98.1 ps early (all scheduled 80 ps), and the write
        clocks of sets 0, 2 and 3 arrive 10.5, 1.4 and 8.4 ps before the
-       mean in a scratch measurement (runs/rev2_closure.rst, section 6);
-       still open.
+       mean in a scratch measurement (runs/rev2_closure.rst, section 6).
+       Release 2.0, run rel23 (signed off): the write data endpoints have
+       +7.5 ps at SS (``make loops``), the read clocks of sets 1 to 3 are
+       95.4 to 98.6 ps early, and the skew schedule report (section 4,
+       ``make schedule``) gives the write clocks of sets 0 to 3 at -13.7,
+       +4.5, -4.7 and -11.2 ps against the balanced mean of 283.8 ps at SS,
+       so the write clocks of sets 0, 2 and 3 are before the mean
+       (runs/release_2.0.rst, section 4). The rule is not met; still open.
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps

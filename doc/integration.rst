@@ -15,13 +15,12 @@ register ring and the scan chains on the south edge. The ports, the ring and
 the ordering rules are specified in the interface document, and the
 function in the block specification.
 
-The figures below are those of the release run, release-1, a clean
-checkout of commit 9493593 built by ``make signoff`` (the README and the
-release record name both commits of release 1.0). Figures of the earlier
-routed runs route-1 (commit aeef51e) and closure-1 that are left in these
-notes are comparisons, named as such. Release-1 is signed off; section 9
-lists the limitations that remain. The hand-off views of release-1
-(section 8) are the reference where they differ from these notes.
+The figures below are those of release 2.0, run rel23: a clean checkout
+of commit 1fa63f4 built by ``make signoff`` (runs/release_2.0.rst). Figures
+of release 1.0 (run release-1, runs/release_1.0.rst) that are left in these
+notes are comparisons, named as such. Rel23 is signed off; section 9 lists
+the limitations that remain. The hand-off views of rel23 (section 8) are the
+reference where they differ from these notes.
 
 1 Outline and pins
 ==================
@@ -31,8 +30,8 @@ lists the limitations that remain. The hand-off views of release-1
 
 The outline is a rectangle of 230.418 x 94.770 um, long from west to east,
 with the core inset by 2.16 um on every side (226.098 x 90.450 um, 20,450.6
-um2). Rows are 0.27 um high. Standard cells and macros fill 60.7% of the core
-in release-1 (12,413.7 um2). The block routes signals on M2 to M7 and uses
+um2). Rows are 0.27 um high. Standard cells and macros fill 58.5% of the core
+in rel23 (9,511.0 um2 of cells and 2,442.9 um2 of macros, flow/check_area.tcl). The block routes signals on M2 to M7 and uses
 M1 for cell pins and rails only. The abstract (LEF) is written with the
 occupied layers bloated, so the top routes over the block on M8 and M9 only.
 
@@ -47,9 +46,9 @@ middle, and the snapshot memories along the south edge in the middle.
 Each interface has its own edge, and its pins are placed by the pin placer
 within a span of that edge set by the floorplan script. Pins on the west and
 east edges are on M4, pins on the north and south edges on M5. The spans
-of release-1 are listed below, as pin centres from the lower-left corner of
-the die (from its final DEF), the same spans as those of closure-1 and
-route-1. The placer may
+of rel23 are listed below, as pin centres from the lower-left corner of
+the die (from its final DEF), the same spans as those of release-1,
+closure-1 and route-1. The placer may
 move pins within their span from one run to the next, so the LEF of the
 hand-off views is the reference for the abutment.
 
@@ -88,27 +87,29 @@ scan_clk is used in scan shift only. Each functional clock passes a clock
 mux at its port that selects scan_clk while test_mode is 1.
 
 The insertion delay of each functional clock, from its port to its sinks,
-was measured on release-1 by the skew schedule report and is listed below.
+was measured on rel23 by the skew schedule report and is listed below.
 The smp_clk figures include the read clock pins of coefficient sets 1 to 3,
 which are scheduled about 100 ps ahead of the mean, so the earliest FF
 arrival is that of a read clock. The tb_clk tree is padded at its root so
-that its mean arrival matches that of smp_clk at SS.
+that its mean arrival comes near that of smp_clk at SS (8.9 ps later in
+rel23).
 
 ==========  ======  ===========  ===========  ===========  ===========
 Clock       Sinks   Mean SS      Latest SS    Mean FF      Earliest FF
                     (ps)         (ps)         (ps)         (ps)
 ==========  ======  ===========  ===========  ===========  ===========
-smp_clk     6,765   281.5        298.4        190.3        104.5
-tb_clk      19      284.4        285.1        168.8        145.8
-ring_clk    334     162.5        165.4        110.6        92.8
+smp_clk     6,474   283.8        320.0        189.9        109.5
+tb_clk      19      292.7        293.1        170.2        148.0
+ring_clk    353     143.6        145.9        94.8         78.6
 ==========  ======  ===========  ===========  ===========  ===========
 
 Means and the latest figure are late arrivals and the earliest an early
 one, each with 5% derates. The smp_clk mean is that of the balanced sinks.
 The specification limits the smp_clk insertion delay to 350 ps at SS and the
 skew among balanced sinks to 80 ps. The project's clock check on its own
-extraction of release-1 gives 298.4 ps at the latest sink and 39.0 ps of
-skew over 6,762 balanced sinks.
+extraction of rel23 gives 320.0 ps at the latest sink and 68.5 ps of skew
+over 6,471 balanced sinks (release-1: 298.4 and 39.0 ps). The sign-off run
+of rel23 gives an smp_clk port skew of 31.8 ps at SS (limit 40 ps).
 
 2.2 Mean arrival convention
 ---------------------------
@@ -196,37 +197,39 @@ tied or driven to 0.
 ----------
 
 The block has eight chains, from scan_in[k] to scan_out[k]. Every register
-except the first stage of each reset chain is a scan flop. The chains are
-stitched over the whole block in eight slices of equal register count, and
-each runs north and back south, so both of its ends lie near the scan pins.
-The ring_clk registers form one run inside chain 4 and the tb_clk registers
-one run inside chain 5. The chains of release-1, from its scan report, are
-listed below.
+except the first stage of each reset chain is a scan flop. The scan stage
+stitches the chains over the whole block in eight slices of equal register
+count, each running north and back south, so both of its ends lie near the
+scan pins. After global placement each clock-tree run is ordered again by
+placed location, keeping its members, its place in the chain and the
+chain's ports (runs/scan_order.rst). The ring_clk registers form one run
+inside chain 4 and the tb_clk registers one run inside chain 3. The chains
+of rel23, from its scan report, are listed below.
 
 =======  ===========================  =========
 Chain    Clock trees, in shift order  Registers
 =======  ===========================  =========
-0        smp_clk                      887
-1        smp_clk                      887
-2        smp_clk                      887
-3        smp_clk                      887
-4        smp_clk, ring_clk, smp_clk   886
-5        smp_clk, tb_clk, smp_clk     887
-6        smp_clk                      887
-7        smp_clk                      887
+0        smp_clk                      853
+1        smp_clk                      853
+2        smp_clk                      853
+3        smp_clk, tb_clk, smp_clk     853
+4        smp_clk, ring_clk, smp_clk   852
+5        smp_clk                      853
+6        smp_clk                      853
+7        smp_clk                      853
 =======  ===========================  =========
 
 A chain passes from one clock tree to another only through a lockup latch
 (DLLx1, transparent while its clock is low), clocked from the tree that
-launches into it. The four latches of release-1 are listed below.
+launches into it. The four latches of rel23 are listed below.
 
 =========================  =====  =========  =========
 Latch                      Chain  From tree  To tree
 =========================  =====  =========  =========
 scan_lockup_smp_to_ring    4      smp_clk    ring_clk
 scan_lockup_ring_to_smp    4      ring_clk   smp_clk
-scan_lockup_smp_to_tb      5      smp_clk    tb_clk
-scan_lockup_tb_to_smp      5      tb_clk     smp_clk
+scan_lockup_smp_to_tb      3      smp_clk    tb_clk
+scan_lockup_tb_to_smp      3      tb_clk     smp_clk
 =========================  =====  =========  =========
 
 The scan-input arcs of the kit's scan flops are not conditioned on scan_en,
@@ -256,24 +259,24 @@ reach the macro's M4 supply pins.
 6.2 Power and IR drop
 ---------------------
 
-The sign-off run of release-1 measured the power and the static IR drop
+The sign-off run of rel23 measured the power and the static IR drop
 below, with the activity of the testbench's sustained workload. The macro
 power of the IR analysis is the specification's (3.0 mW for each coefficient
 memory, 1.2 mW for each snapshot memory and 0.3 mW for the phase table).
 
 ==================================  ========================================
-Figure                              release-1
+Figure                              rel23
 ==================================  ========================================
-Power at the workload               75.4 mW, of which 48.6 mW in the macros
-Four instances                      301 mW
-Static IR drop inside the block     1.31% of the supply on VDD (9.2 mV),
-                                    1.25% on VSS (8.8 mV)
+Power at the workload               76.2 mW, of which 48.6 mW in the macros
+Four instances                      305 mW
+Static IR drop inside the block     1.14% of the supply on VDD (8.0 mV),
+                                    1.11% on VSS (7.8 mV)
 ==================================  ========================================
 
 The specification's limit of 3% applies to each rail from the chip's supply
 pins to the cells, so the chip's own grid drop adds to the block's. With
-the block at 1.31%, the chip's grid must keep its drop at the block's M7 pins
-to 1.69% (about 11.8 mV) or less on each rail. The macro figures rest on
+the block at 1.14%, the chip's grid must keep its drop at the block's M7 pins
+to 1.86% (about 13.0 mV) or less on each rail. The macro figures rest on
 typical-only models (section 7), so the power and the drop are estimates.
 
 7 Macro views
@@ -316,41 +319,48 @@ and fillers, and the one with supplies keeps every cell, as the GDS does.
 9 Known misses and limitations
 ==============================
 
-The block is signed off: the sign-off run of release 1.0 ended in SIGNOFF
-PASS (runs/release_1.0.rst). The worst slacks of release-1's sign-off run,
-on its own extraction, are listed below.
+The block is signed off: the sign-off run of release 2.0 (rel23) ended in
+SIGNOFF PASS, and so did its run with the release bars
+(runs/release_2.0.rst). The worst slacks of rel23's sign-off run, on its
+own extraction, are listed below.
 
 =======================  ===========  ===========
 Check                    SS (ps)      FF (ps)
 =======================  ===========  ===========
-Functional setup         +4.9         +236.0
-Functional hold          +18.4        +4.3
-Shift setup              +4,699       +4,803
-Shift hold               +18.4        +4.3
+Functional setup         +5.5         +210.9
+Functional hold          +19.1        +3.0
+Shift setup              +4,709.5     +4,817.6
+Shift hold               +10.3        +3.0
 =======================  ===========  ===========
 
-The clock pin slew at TT is 38.4 ps at the worst of 7,104 register and
-latch clock pins (limit 60 ps); closure-1 had 78.6 ps there before each
-macro clock pin got a leaf buffer of its own. The memory write clocks,
-driven by their clock gates, reach up to 66.5 ps of slew at SS; the
-sign-off slew item does not count macro clock pins.
+The clock pin slew at TT is 36.6 ps at the worst of 6,832 register and
+latch clock pins (limit 60 ps). The memory write clocks, driven by their
+clock gates, reach up to 76.2 ps of rising slew (u_coef2's write clock; the
+largest of the SS and FF figures) on rel23's final database with its SPEF,
+in a measurement outside make; the read clocks and the snapshot memories'
+clocks stay at 31.4 ps or less. The sign-off slew item does not count
+macro clock pins, and the macro clock slew was not measured at TT.
 
-The hold buffers of release-1 take 1.79% of the standard-cell area (2,415
-buffers, 176.1 um2), against the specification's limit of 8% (hold-buffer
-report). Of these, 1,152 serve scan paths. Route-1 had 3,038 hold buffers,
-1,590 of them on scan paths.
+The hold buffers of rel23 take 2.25% of the standard-cell area (2,940
+buffers, 214.3 um2), against the specification's limit of 8% (hold-buffer
+report). Of these, 1,547 serve scan paths. Release-1 had 2,415 hold
+buffers (1.79%).
 
-The write clocks of coefficient sets 1 and 0 arrive 22.2 and 19.4 ps before
-the balanced mean at SS, against the plan's rule that write clock pins stay
-at or after the mean (design review, R2-1); the coefficient loop meets
-setup with them there.
+The write clocks of coefficient sets 0, 2 and 3 arrive 13.7, 4.7 and
+11.2 ps before the balanced mean at SS in rel23 (skew schedule report,
+section 4), against the plan's rule that write clock pins stay at or after
+the mean (design review, R2-1); the coefficient loop meets setup with them
+there (+7.5 ps on its write data).
 
-The background LMS estimator has known limits of its gradient rule and of the
-three-tap filter (block specification, section 4.6). It should be frozen
-(lms_enable = 0) for inputs above 1.1 GHz, for a tone at fs/4 and for
-broadband noise. Full-scale tones from about 1.55 to 2.45 GHz make the
-image of mismatched converters grow, and whole-code updates stop the loops
-short of their target. The fixed latency from phy_* to acq_* is 15 smp_clk
+The background LMS estimator has known limits of its per-phase statistics
+and of the three-tap filter (block specification, section 4.6). It must be
+frozen (lms_enable = 0) while a tone at a multiple of fs/8 (fs/4 included)
+or a DC input is present. Its gain loops wander on noise, three taps
+correct a skew through a first-order delay only, a single tone trains the
+outer taps for its own frequency, and the timing step is held for tones
+within about 50 to 70 MHz of DC and of fs/2. (Release 1.0's gradient rule
+also had to be frozen for inputs above 1.1 GHz and for broadband noise.)
+The fixed latency from phy_* to acq_* is 15 smp_clk
 cycles, as the testbench measures it.
 
 10 Changes in revision 2.0
@@ -387,11 +397,8 @@ Scan chains                 same members and runs as the scan stage sets
 
 A host that loads a set with only the integer taps (zeros above bit 35)
 starts every tap in the middle of its code, which is the intended start.
-The figures of sections 1 to 9 are those of release 1.0 until the release
-run of revision 2.0 replaces them. Run rel21 of revision 2.0, which is not
-signed off (runs/rev2_closure.rst, section 6), measured what the top level
-would see move: a mean smp_clk arrival of 284.5 ps at SS (release 1.0:
-281.5 ps) and a latest one of 319.0 ps (298.4 ps), an smp_clk port skew of
-30.3 ps at SS (limit 40 ps), and 76.22 mW on the workload at TT (75.4 mW),
-the power measured on a copy of rel21's final database with the scan
-order's fault reconnected by hand.
+The figures of sections 1 to 9 are those of release 2.0 (rel23). What the
+top level sees move against release 1.0: a mean smp_clk arrival of
+283.8 ps at SS (release-1: 281.5 ps) and a latest one of 320.0 ps
+(298.4 ps), a tb_clk mean of 292.7 ps (284.4 ps), a ring_clk mean of
+143.6 ps (162.5 ps), and 76.2 mW on the workload at TT (75.4 mW).

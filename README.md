@@ -22,50 +22,61 @@ signoff` into an empty build folder.
 | Release | Commit | Estimator | State |
 |---|---|---|---|
 | 1.0 | a03a792 | release 1.0 gradient rule (error times corrected sample) | signed off |
-| 2.0 | not yet cut | per-phase statistics with normalised steps and tap fractions (specification, section 4) | in work |
+| 2.0 | 1fa63f4 | per-phase statistics with normalised steps and tap fractions (specification, section 4) | signed off |
 
 Release 1.0 is commit a03a792. `make signoff` from a clean checkout of it,
 with an empty build folder and the locked limits beside it, gave
 `SIGNOFF PASS dorsten_acq: 30 passed; not applicable: frozen, antenna,
 rebuilt, levels` with the lock check included, and every own check passed,
-in 249 minutes. Its figures equal those of release-1 in the table below
-(runs/release_1.0.rst records release-1, the first run from an empty
+in 249 minutes. Its figures equal those of release-1 (runs/release_1.0.rst
+records release-1, the first run from an empty
 build folder, on commit 9493593, whose RTL and flow a03a792 keeps). The RTL
 was frozen at commit 78864bc (runs/freeze.rst). Two changes after the
 freeze, the coefficient saturation (5adcfb7) and the LMS sum blocks
 (f7c823c), give route-1's loop report as their reason
 (runs/closure_setup.rst), and the outline stayed that of the freeze.
 
-Revision 2.0 replaces the estimator's statistics and update, keeps the
-ports, ring protocol, macros, latency, clocks, floorplan regions and outline
-of release 1.0, and is taken through the whole flow again.
+Release 2.0 is commit 1fa63f4. Revision 2.0 replaces the estimator's
+statistics and update, and keeps the ports, ring protocol, macros, latency,
+clocks, floorplan regions and outline of release 1.0. `make signoff` from a
+clean checkout of 1fa63f4 (run rel23), with an empty build folder and the
+locked limits beside it, gave `SIGNOFF PASS dorsten_acq: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels` with the lock check included,
+in 190 minutes, and `signoff run signoff/dorsten_acq.toml --release` on the
+same checkout and build gave SIGNOFF PASS with the release flag set
+(runs/release_2.0.rst). Of the own checks, four passed and the target check
+printed one miss, its listed utilization row (50.6% at the floorplan
+against 53% +- 2, in signoff/pending), which it does not count as a
+failure. Later commits change documents, run records and report scripts
+that `make signoff` does not run.
 
 ## Targets
 
-The targets of the statement of work and the figures of release 1.0,
-measured on release-1 (commit 9493593, the RTL and flow of a03a792), are
-listed below. Each figure names the check that made it
-(records in runs/).
+The targets of the statement of work and the figures of release 2.0,
+measured on run rel23 (a clean checkout of 1fa63f4), are listed below. Each
+figure names the check that made it (runs/release_2.0.rst). Release 1.0's
+figures are in runs/release_1.0.rst.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +4.9 ps (functional), +4,699 ps (shift) | release-1, signoff slack | closed |
-| hold at SS and FF, both modes | WNS >= 0 | +18.4 / +4.3 ps functional, +18.4 / +4.3 ps shift | release-1, signoff slack | closed |
-| slew, capacitance, fanout | Liberty and SDC limits | no violation at either corner | release-1, signoff electrical | closed |
-| clock pin slew at TT | 60 ps | 38.4 ps, 0 of 7,104 pins over | release-1, signoff clocks | closed |
-| smp_clk insertion delay at SS | 350 ps | 298.4 ps, mean 281.5 ps (plan 300 ps) | release-1, flow/check_clocks.tcl | closed |
-| skew among balanced sinks | 80 ps | 39.0 ps (plan 60 ps) | release-1, flow/check_clocks.tcl | closed |
-| scheduled offsets | 120 ps | -92.3 to -107.4 ps (3 read clocks) | release-1, flow/check_clocks.tcl, doc/skew_schedule.rst | closed |
-| sample latency | at most 16 cycles | 15 cycles | release-1, signoff bench | closed |
-| throughput | 4 samples per cycle | 4.000 | release-1, signoff bench | closed |
-| hold buffers | 8% of cell area | 1.79% (2,415 buffers, 176.1 um2) | release-1, doc/hold_buffers.rst | closed |
-| SLVT share | 35% of instances | 14.5% (11,023 of 75,962) | release-1, flow/check_area.tcl | closed |
-| die area | at most 21,840 um2 | 21,837 um2 (230.418 x 94.770 um) | release-1, signoff goals | closed |
-| placed standard cells | reported | 75,962 instances without 237,150 fill and 3,948 tap cells, 9 macros | release-1, final.def | |
-| scan chains | longest at most 1.02 x mean | 887 x 7 and 886, 4 lockup latches | release-1, flow/check_targets.tcl | closed |
-| power at the workload | reported | 75.4 mW | release-1, signoff power | |
-| static IR drop | 3% per rail | 1.31% VDD, 1.25% VSS | release-1, signoff ir | closed |
-| DRC, LVS, routing | no marker | 0 violations, passed | release-1, signoff drc, lvs, routing | closed |
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +5.5 ps (functional), +4,709.5 ps (shift) | rel23, signoff slack | closed |
+| hold at SS and FF, both modes | WNS >= 0 | +19.1 / +3.0 ps functional, +10.3 / +3.0 ps shift | rel23, signoff slack | closed |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | rel23, signoff electrical | closed |
+| clock pin slew at TT | 60 ps | 36.6 ps, 0 of 6,832 pins over | rel23, signoff clocks | closed |
+| smp_clk insertion delay at SS | 350 ps | 320.0 ps, mean 283.8 ps (plan 300 ps) | rel23, flow/check_clocks.tcl | closed |
+| skew among balanced sinks | 80 ps | 68.5 ps (plan 60 ps) | rel23, flow/check_clocks.tcl | closed |
+| scheduled offsets | 120 ps | -95.4 to -98.6 ps (3 read clocks) | rel23, flow/check_clocks.tcl, doc/skew_schedule.rst | closed |
+| sample latency | at most 16 cycles | 15 cycles | rel23, signoff bench | closed |
+| throughput | 4 samples per cycle | 4.000 | rel23, signoff bench | closed |
+| hold buffers | 8% of cell area | 2.25% (2,940 buffers, 214.3 um2) | rel23, doc/hold_buffers.rst | closed |
+| SLVT share | 35% of instances | 14.2% (10,529 of 74,077) | rel23, flow/check_area.tcl | closed |
+| die area | at most 21,840 um2 | 21,837 um2 (230.418 x 94.770 um) | rel23, signoff goals | closed |
+| floorplan utilization | 53% +- 2 | 50.6% (outline of release 1.0 kept) | rel23, flow/check_targets.tcl | open, listed in signoff/pending |
+| placed standard cells | reported | 74,077 instances without 249,054 fill and 3,948 tap cells, 9 macros | rel23, final.def | |
+| scan chains | longest at most 1.02 x mean | 853 x 7 and 852, 4 lockup latches | rel23, flow/check_targets.tcl | closed |
+| power at the workload | reported | 76.2 mW | rel23, signoff power | |
+| static IR drop | 3% per rail | 1.14% VDD, 1.11% VSS | rel23, signoff ir | closed |
+| DRC, LVS, routing | no marker | 0 violations, passed | rel23, signoff drc, lvs, routing | closed |
 
 The figures of the SRAM macros rest on their typical-only timing views and
 are estimates.
@@ -134,10 +145,10 @@ the command given in the specification, section 10.
 The block is flat, so the sign-off timing is flat timing of the whole
 block; no hierarchy is timed separately.
 
-## Status of revision 2.0
+## Status of release 2.0
 
-Revision 2.0 is not signed off and is not released. Closed and open items
-are listed below.
+Revision 2.0 is signed off and released as release 2.0 (commit 1fa63f4,
+run rel23, runs/release_2.0.rst). Closed and open items are listed below.
 
 - Estimator (specification, sections 4.2 to 4.6): per-phase sums P, A, D and
   M of corrected samples over K snapshots, normalised gain and timing steps,
@@ -197,18 +208,28 @@ are listed below.
   (record). The first two are fixed in 6f36d7e and 8c21ec0; with the four
   inputs reconnected by hand in a copy of rel21's final database, equiv,
   rtl, gatesim (24 of 24), power (76.22 mW) and ir (1.14%) passed.
-  runs/signoff.csv holds rel21's figures, renewed by `signoff run --record`
-  (power from the corrected copy).
+  runs/signoff.csv then took rel21's figures, renewed by `signoff run
+  --record` (power from the corrected copy).
 - Run rel22 (clean clone of 6f36d7e with the scan order fix, moved to
   f49fc29 during placement) reached the first routed ECO round at +5.5 ps
   of setup and +2.7 ps of hold with no router violation, and ended there
   (runs/rev2_closure.rst, section 8).
-- Not yet done: a `make signoff` of the fixed flow from a clean checkout,
-  and with it release 2.0 (`signoff run --release`) and a targets table of
-  release 2.0's figures; the targets table above gives release 1.0's.
-- R2-1 stays open: on rel21 the write clocks of sets 0, 2 and 3 arrive
-  10.5, 1.4 and 8.4 ps before the mean smp_clk arrival (a scratch
-  measurement, runs/rev2_closure.rst).
+- Run rel23 (runs/release_2.0.rst): `make signoff` from a clean clone of
+  1fa63f4 in 190 minutes, SIGNOFF PASS with 30 checks passed, and the
+  release bars passed. Setup +5.5 ps at SS (taps[128] to u_fir3's
+  products), hold +3.0 ps at FF, clock slew 36.6 ps at TT, insertion
+  320.0 ps, skew 68.5 ps, 76.22 mW, IR drop 1.14%, hold buffers 2.25%, 0
+  DRC markers in the sampled windows. runs/signoff.csv holds rel23's
+  figures (`signoff run --record`).
+- Open: floorplan utilization 50.6% against 53% +- 2 (signoff/pending), on
+  the kept outline of release 1.0.
+- Open: R2-1. On rel23 the write clocks of coefficient sets 0, 2 and 3
+  arrive 13.7, 4.7 and 11.2 ps before the balanced mean of 283.8 ps at SS
+  (`make schedule`, doc/skew_schedule.rst, section 4); the rule asks for
+  them at or after the mean. The loop meets setup (+7.5 ps on its write
+  data, `make loops`).
+- The sign-off DRC samples 48 of the die's 240 windows; the other windows
+  were not checked by it in rel23.
 
 ## Status of release 1.0
 

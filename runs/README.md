@@ -66,9 +66,15 @@ area that the placer reports.
 | rel22 grt | 6f36d7e (clone moved to f49fc29 during placement) | 3 | global route | -3.5 | -0.031 | +4.7 | 0 | | 12,052.9 (58.9%) | rev2_closure.rst |
 | rel22 route | f49fc29 (M6 trunk width) | 3 | detailed route | -2.6 | -0.004 | -5.6 (func), -5.6 (shift) | 0 | 0 router | 12,052.9 (58.9%) | rev2_closure.rst |
 | rel22 eco | f49fc29 | 3 | routed ECO round 1, 434 nets changed; the run ended here with the session | +5.5 | 0 | +2.7 | 0 | 0 router | | rev2_closure.rst |
+| rel23 place | 1fa63f4 | 3 | placement (clean checkout, `make signoff`, release 2.0) | +0.1 | 0 | -9.4 | not routed | not routed | 11,653.0 (57.0%) | release_2.0.rst |
+| rel23 grt | 1fa63f4 | 3 | global route | -3.5 | -0.031 | +4.7 | 0 | | 12,052.9 (58.9%) | release_2.0.rst |
+| rel23 route | 1fa63f4 | 3 | detailed route | -2.6 | -0.004 | -5.6 (func), -5.6 (shift) | 0 | 0 router | 12,052.9 (58.9%) | release_2.0.rst |
+| rel23 eco | 1fa63f4 | 3 | routed ECO round 1, 434 nets changed | +5.5 | 0 | +2.7 | 0 | 0 router | 12,068.5 (59.0%) | release_2.0.rst |
+| rel23 eco2 | 1fa63f4 | 3 | routed ECO round 2 (16 nets), macro clocks (0 pins moved), fill, GDS, views, sign-off: SIGNOFF PASS (30 passed), release bars PASS, 190 min | +5.5 (sign-off) | 0 | +3.0 (sign-off, FF) | 0 | 0 router, 0 DRC | 12,069.1 (59.0%) | release_2.0.rst |
 
-The layout picture of place-3 is place.png, and that of release-1 is final.png
-(`make image-final`, resized to 1400 pixels with ImageMagick's convert).
+The layout picture of place-3 is place.png, and that of rel23 (release 2.0)
+is final.png (flow/image.tcl of `make image-final`, resized to 1400 pixels
+with ImageMagick's convert).
 place_units.png shows closure-1's placement (5_place.def) with the cells
 coloured by unit, made by `make place-units RUN_NAME=closure-1`. Synthesis
 flattens the hierarchy, so only registers keep a unit's name (7,126 of
