@@ -237,6 +237,24 @@ $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.py
 image-final: $(BUILD)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
 
+# Placement density and routing congestion maps with their column and row
+# profile, of this build or of another (MAPS_BUILD=...), written to
+# MAPS_DIR. The clock tree database is routed in the session when there is
+# no globally routed one.
+MAPS_BUILD    ?= $(BUILD)
+MAPS_DIR      ?= $(BUILD)
+MAPS_ROUTE_DB  = $(firstword $(wildcard $(MAPS_BUILD)/7_grt.odb) $(MAPS_BUILD)/6_cts.odb)
+MAPS_ENV       = QT_QPA_PLATFORM=offscreen MAPS_PLACE_DB=$(MAPS_BUILD)/5_place.odb \
+                 MAPS_ROUTE_DB=$(MAPS_ROUTE_DB) MAPS_OUT=$(MAPS_DIR)/maps MAPS_RUN="$(RUN_NAME)"
+
+.PHONY: maps
+maps: flow/image_maps.tcl
+	@test -n "$(RUN_NAME)" || { echo "name the run that made $(MAPS_BUILD): RUN_NAME=..."; exit 1; }
+	@mkdir -p $(MAPS_DIR)
+	$(MAPS_ENV) MAPS_MAP=density $(OPENROAD_RUN) flow/image_maps.tcl
+	$(MAPS_ENV) MAPS_MAP=congestion $(OPENROAD_RUN) flow/image_maps.tcl
+	@cat $(MAPS_DIR)/maps_profile.rpt
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -279,20 +297,25 @@ check-clocks:
 check-area:
 	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/check_area.tcl
 
-# A copy with one smp_clk leaf slowed must fail on skew, and copies with hold
+# A copy with one smp_clk leaf slowed must fail on skew, one with the write
+# clock of coefficient set 1 slowed on write_clocks, and copies with hold
 # buffers over their share or cells swapped to SLVT on those targets.
 check-clocks-fault: $(FINAL_DB)
 	@mkdir -p $(SCRATCH)
-	FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/slow_clock_leaf.odb \
-	    $(OPENROAD_RUN) tests/faults/slow_clock_leaf.tcl
-	@if CHECK_DB=$(SCRATCH)/slow_clock_leaf.odb CHECK_ESTIMATE=$(CHECK_ESTIMATE) \
-	    $(OPENROAD_RUN) flow/check_clocks.tcl > $(SCRATCH)/slow_clock_leaf.log 2>&1; then \
-	    echo "check-clocks-fault: the damaged copy passed"; exit 1; \
-	fi
-	@grep "^FAIL" $(SCRATCH)/slow_clock_leaf.log
-	@grep -q "^FAIL  skew" $(SCRATCH)/slow_clock_leaf.log || \
-	    { echo "check-clocks-fault: the damaged copy failed, but not on skew"; exit 1; }
-	@echo "check-clocks-fault: the damaged copy failed on skew, as it must"
+	@for fault in slow_clock_leaf:skew late_write_clock:write_clocks; do \
+	    name=$${fault%%:*}; item=$${fault##*:}; \
+	    FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/$$name.odb \
+	        $(OPENROAD_RUN) tests/faults/$$name.tcl > $(SCRATCH)/$$name.log 2>&1 || \
+	        { tail -5 $(SCRATCH)/$$name.log; exit 1; }; \
+	    if CHECK_DB=$(SCRATCH)/$$name.odb CHECK_ESTIMATE=$(CHECK_ESTIMATE) \
+	        $(OPENROAD_RUN) flow/check_clocks.tcl >> $(SCRATCH)/$$name.log 2>&1; then \
+	        echo "check-clocks-fault: $$name passed"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $(SCRATCH)/$$name.log; \
+	    grep -q "^FAIL  $$item" $(SCRATCH)/$$name.log || \
+	        { echo "check-clocks-fault: $$name failed, but not on $$item"; exit 1; }; \
+	    echo "check-clocks-fault: $$name failed on $$item, as it must"; \
+	done
 
 check-area-fault: $(FINAL_DB)
 	@mkdir -p $(SCRATCH)

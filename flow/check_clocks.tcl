@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_clocks.tcl : smp_clk insertion delay, skew and scheduled offsets
+# check_clocks.tcl : smp_clk insertion delay, skew, offsets, write clocks
 # ----------------------------------------------------------------------------
 
 set input $::env(CHECK_DB)
@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 
 set clock_name      smp_clk
 set corner          ss
+set fast_corner     ff
 set insertion_limit 350.0
 set skew_limit      80.0
 set offset_limit    120.0
+set write_window    30.0
 set schedule_file   constraints/skew_schedule.csv
 set schedule_header sink_pin,offset_ps,slack_bought_ps,reason
 if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE) }
@@ -31,6 +33,7 @@ set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE
 
 set misses 0
 set summary {}
+set fast_fault ""
 proc verdict {ok item detail} {
     global misses summary
     set line [format "%s  %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
@@ -169,6 +172,13 @@ if {$unrouted == 0} {
     read_spef -corner $corner $build/check_clocks.spef
     set origin extracted
     verdict 1 parasitics "extracted from the routed layout at $corner ($build/check_clocks.spef)"
+
+    # Each corner reads the SPEF on its own. Read once for all corners, it is
+    # reduced with the first corner's library data and the FF arrivals move
+    # by several ps. Only the write clock window uses the fast corner.
+    if {[catch {read_spef -corner $fast_corner $build/check_clocks.spef} message]} {
+        set fast_fault "SPEF not read at $fast_corner: [string trim $message]"
+    }
 } elseif {$estimate} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -193,11 +203,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 sta::find_timing_cmd 1
 
-# Latest arrival of the rising clock edge at a pin, at the slow corner with
-# the SDC's derates, in ps from the edge at the port.
+# Latest arrival of the rising clock edge at a pin, at one corner with the
+# SDC's derates, in ps from the edge at the port.
 set edge_time [[sta::find_clock $clock_name] time rise]
-proc arrival {iterm} {
-    global clock_name corner edge_time
+proc arrival {iterm corner} {
+    global clock_name edge_time
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "NULL"} { return "" }
     set latest ""
@@ -220,7 +230,7 @@ set latency  [dict create]
 set unreached {}
 foreach sink $sinks {
     lassign $sink name kind iterm
-    set time [arrival $iterm]
+    set time [arrival $iterm $corner]
     if {$time eq ""} {
         lappend unreached $name
     } else {
@@ -292,10 +302,122 @@ if {[dict size $schedule] == 0} {
 }
 
 # ============================================================================
+# Write clocks
+# ============================================================================
+
+# Each coefficient write pin must arrive 0 to 30 ps after the balanced mean
+# at both corners, each corner against its own mean over the same balanced
+# sinks (design review record, R4-4). A missing pin or arrival fails.
+set sink_iterms [dict create]
+foreach sink $sinks { dict set sink_iterms [lindex $sink 0] [lindex $sink 2] }
+
+if {$fast_fault eq ""} {
+    set fast_total 0.0
+    set fast_missing {}
+    foreach name $balanced {
+        set time [arrival [dict get $sink_iterms $name] $fast_corner]
+        if {$time eq ""} {
+            lappend fast_missing $name
+        } else {
+            set fast_total [expr {$fast_total + $time}]
+        }
+    }
+    if {[llength $fast_missing] > 0} {
+        set fast_fault "[llength $fast_missing] balanced sinks without a $fast_corner arrival [lrange $fast_missing 0 2]"
+    } else {
+        set fast_mean [expr {$fast_total / [llength $balanced]}]
+    }
+}
+
+set write_lines {}
+set write_faults {}
+foreach unit {0 1 2 3} {
+    set name      u_coef$unit.u_mem.u_ram/wclk
+    set own_gate  u_coef$unit.u_mem.u_write_gate.u_icg
+    set faults    {}
+    set figures   {}
+    set reached   none
+    if {![dict exists $sink_iterms $name]} {
+        if {[$block findInst u_coef$unit.u_mem.u_ram] eq "NULL"} {
+            lappend faults "no such pin"
+        } else {
+            lappend faults "not reached by $clock_name"
+        }
+        set figures {"" "" "" ""}
+    } else {
+        set iterm [dict get $sink_iterms $name]
+
+        # Window at both corners
+        foreach at [list $corner $fast_corner] {
+            if {$at eq $corner} {
+                set time [dict get $latency $name]
+                set center $mean
+            } elseif {$fast_fault eq ""} {
+                set time [arrival $iterm $at]
+                set center $fast_mean
+            } else {
+                set time ""
+            }
+            if {$time eq ""} {
+                lappend faults "no arrival at $at"
+                lappend figures "" ""
+                continue
+            }
+            set against [expr {$time - $center}]
+            lappend figures $time $against
+            if {$against < 0.0 || $against > $write_window} {
+                lappend faults [format "%+.1f ps at %s" $against $at]
+            }
+        }
+
+        # Up the tree through buffers and inverters to the first other cell
+        set net [$iterm getNet]
+        set hops 0
+        set reached ""
+        while {$reached eq ""} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq ""} {
+                set reached "port of [$net getName]"
+                break
+            }
+            set inst [$driver getInst]
+            set buffer_input [$inst findITerm A]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $buffer_input ne "NULL" &&
+                [$buffer_input getNet] ne "NULL" && [incr hops] < 64} {
+                set net [$buffer_input getNet]
+            } else {
+                set reached [$inst getName]
+            }
+        }
+        if {$reached ne $own_gate} { lappend faults "behind $reached" }
+    }
+    lappend write_lines [format "%-36s %8s %8s %8s %8s  %s" $name \
+        {*}[lmap figure $figures { expr {$figure eq "" ? "none" : [format %.1f $figure]} }] $reached]
+    if {[llength $faults] > 0} { lappend write_faults "$name ([join $faults {, }])" }
+}
+
+set means [format "%.1f ps at %s" $mean $corner]
+if {$fast_fault eq ""} {
+    append means [format ", %.1f ps at %s" $fast_mean $fast_corner]
+} else {
+    append means ", none at $fast_corner: $fast_fault"
+}
+if {[llength $write_faults] == 0} {
+    verdict 1 write_clocks [format "4 coefficient write pins 0 to %.0f ps after the balanced mean (%s), each behind its own write gate (%s)" \
+        $write_window $means $origin]
+} else {
+    verdict 0 write_clocks [format "%d of 4 coefficient write pins outside 0 to %.0f ps after the balanced mean (%s) or not behind their own write gate (%s): %s" \
+        [llength $write_faults] $write_window $means $origin [join $write_faults "; "]]
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 
-set sections [list "" "Parasitics: $origin. Latest rising arrival at $corner, with the SDC's derates." ""]
+set sections [list "" "Parasitics: $origin. Latest rising arrival at $corner (write clocks also at $fast_corner), with the SDC's derates." ""]
 set by_time {}
 dict for {name time} $latency { lappend by_time [list $time $name] }
 lappend sections "Latest sinks (ps)"
@@ -319,6 +441,9 @@ if {[llength $schedule_faults] > 0} {
 lappend sections "" [format "%-60s %8s %8s %8s  %s" "Offset sink" planned measured bought reason]
 if {[llength $offset_lines] == 0} { lappend sections "  none" }
 lappend sections {*}$offset_lines
+lappend sections "" [format "Write clocks against the balanced mean (%s), window 0 to %.0f ps" $means $write_window]
+lappend sections [format "%-36s %8s %8s %8s %8s  %s" "Write pin" "at $corner" against "at $fast_corner" against "first cell above"]
+lappend sections {*}$write_lines
 write_report $sections
 
 # ============================================================================

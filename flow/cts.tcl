@@ -225,8 +225,7 @@ puts "CTS: $macro_leaves macro clock pins on leaf buffers of their own"
 # whose input moves up the branch one level at a time while that makes the
 # sink earlier. A late sink gets delay buffers in front of its pin. Only the
 # coefficient macros' read clocks are listed. Their read data feeds the
-# update loop back into the same macro and the filter taps, while the write
-# clocks stay balanced, since a late write clock adds to the insertion delay.
+# update loop back into the same macro and the filter taps.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -240,6 +239,19 @@ proc pin_arrival {name} {
 
 set delay_cell BUFx4f_ASAP7_75t_SL
 set early_cell BUFx16f_ASAP7_75t_SL
+
+# Each level of a branch moves a pin by 15 to 20 ps, so the climb alone
+# overshoots: rel23 asked -80 ps and got -95.4 to -98.6 ps. The climb
+# therefore goes one level past the aim, and the offset buffer's cell is then
+# chosen for the arrival nearest to it. The aim lies offset_bias after the
+# scheduled offset, because rel23's routed offsets came out 6.3 to 10.8 ps
+# (mean 8.8 ps) earlier than the placement estimates here, chiefly as the
+# routed mean grew.
+set offset_bias 8.8
+set offset_candidates {}
+foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2} {
+    foreach tag {SL L R} { lappend offset_candidates ${size}_ASAP7_75t_$tag }
+}
 set schedule [open $schedule_file]
 gets $schedule
 set mean [mean_clock_arrival smp_clk ss]
@@ -251,6 +263,7 @@ while {[gets $schedule line] >= 0} {
     set iterm [$inst findITerm $pin_name]
     set moves 0
     set arrival [pin_arrival $sink]
+    set aim [expr {$offset < 0 ? $offset + $offset_bias : $offset}]
     if {$offset < 0} {
         # The sink gets a buffer of its own next to its pin, whose input
         # then climbs its branch while that makes the sink earlier.
@@ -258,10 +271,11 @@ while {[gets $schedule line] >= 0} {
         set name clock_offset_[regsub -all {[^A-Za-z0-9]} $sink _]
         insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $sink] -buffer_cell $early_cell \
             -buffer_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set input [[net_driver [$iterm getNet]] findITerm A]
+        set buffer [net_driver [$iterm getNet]]
+        set input [$buffer findITerm A]
         estimate_parasitics -placement
         set arrival [pin_arrival $sink]
-        while {$arrival - $mean > $offset && $moves < 10} {
+        while {$arrival - $mean > $aim && $moves < 10} {
             set lower  [$input getNet]
             set driver [net_driver $lower]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
@@ -278,6 +292,17 @@ while {[gets $schedule line] >= 0} {
             set arrival $earlier
             incr moves
         }
+        set best ""
+        foreach cell $offset_candidates {
+            replace_cell [$buffer getName] $cell
+            set measured [expr {[pin_arrival $sink] - $mean}]
+            if {$best eq "" || abs($measured - $aim) < abs([lindex $best 1] - $aim)} {
+                set best [list $cell $measured]
+            }
+        }
+        replace_cell [$buffer getName] [lindex $best 0]
+        set arrival [expr {$mean + [lindex $best 1]}]
+        puts [format "CTS: %s offset buffer %s, aim %.1f ps" $sink [lindex $best 0] $aim]
     } else {
         lassign [$iterm getAvgXY] found x y
         while {$arrival - $mean < $offset && $moves < 12} {
@@ -293,6 +318,79 @@ while {[gets $schedule line] >= 0} {
         $sink $moves [expr {$arrival - $mean}] $offset]
 }
 close $schedule
+
+# ============================================================================
+# Write clocks
+# ============================================================================
+
+# A coefficient write pin is driven by its write gate alone, and the tree
+# builder taps the gate early: rel23's write pins arrived 14 ps before the
+# balanced mean to 5 ps after it. A write pin must arrive between the mean
+# and 30 ps after it at SS and at FF, so a buffer goes between the gate and
+# the pin. The gate and the buffer slow down more at SS against FF than the
+# tree does, so every picosecond that they add at SS adds only about half
+# of one at FF. The buffer therefore stands beside the gate, which then
+# drives a short wire and a sharp edge, and the buffer's cell and place
+# (beside the gate or at the pin) are those that keep the widest margin to
+# both ends of the window at both corners.
+proc corner_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    if {![dict exists $arrivals smp_clk $corner]} { error "CTS: no smp_clk arrival at $name at $corner" }
+    return [expr {[dict get $arrivals smp_clk $corner] * 1e12}]
+}
+
+set write_window 30.0
+set write_candidates {}
+foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f} {
+    foreach tag {R L SL} { lappend write_candidates ${size}_ASAP7_75t_$tag }
+}
+estimate_parasitics -placement
+set write_means [dict create ss [mean_clock_arrival smp_clk ss] ff [mean_clock_arrival smp_clk ff]]
+set write_pins 0
+set coefficient_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend coefficient_macros [$inst getName] }
+}
+foreach inst [lsort $coefficient_macros] {
+    set sink $inst/wclk
+    set iterm [[$block findInst $inst] findITerm wclk]
+    set gate  [net_driver [$iterm getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "CTS: $sink is not driven by a clock gate"
+    }
+    lassign [location $gate] gx gy
+    lassign [$iterm getAvgXY] found px py
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $sink] \
+        -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clock_write_[regsub -all {[^A-Za-z0-9]} $inst _] \
+        -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]]
+    set buffer [net_driver [$iterm getNet]]
+    if {$buffer eq $gate} { error "CTS: no buffer between [$gate getName] and $sink" }
+
+    set best ""
+    foreach place [list [list $gx $gy] [list $px $py]] {
+        $buffer setLocation {*}$place
+        estimate_parasitics -placement
+        foreach cell $write_candidates {
+            replace_cell [$buffer getName] $cell
+            set offsets {}
+            foreach corner {ss ff} {
+                lappend offsets [expr {[corner_arrival $sink $corner] - [dict get $write_means $corner]}]
+            }
+            set margin [tcl::mathfunc::min {*}$offsets {*}[lmap offset $offsets { expr {$write_window - $offset} }]]
+            if {$best eq "" || $margin > [lindex $best 2]} { set best [list $place $cell $margin {*}$offsets] }
+        }
+    }
+    lassign $best place cell margin ss ff
+    $buffer setLocation {*}$place
+    replace_cell [$buffer getName] $cell
+    estimate_parasitics -placement
+    incr write_pins
+    puts [format "CTS: %s behind %s on %s %s, %.1f ps at SS and %.1f ps at FF from the mean%s" \
+        $sink [$gate getName] $cell [expr {$place eq [list $gx $gy] ? "beside the gate" : "at the pin"}] \
+        $ss $ff [expr {$margin < 0 ? ", OUTSIDE the window" : ""}]]
+}
+puts "CTS: $write_pins write clock buffers"
 
 # ============================================================================
 # Leaf split

@@ -23,12 +23,16 @@ proc instances_of {master_name} {
 # Outline
 # ============================================================================
 
-# The outline was fixed at the RTL freeze: the frozen synthesized area
-# (8,393.2 um2 of cells, 2,442.9 um2 of macros) at 53% in a core 2.5 times
-# as wide as it is tall, which gives a core of 226.098 x 90.450 um. Later
-# RTL changes keep that outline and report their utilization.
-set core_width  226.098
-set core_height 90.450
+# Revision 2.0 synthesizes to 7,909.9 um2 of cells beside 2,442.9 um2 of
+# macros. At 53% and 2.5:1 that asks for about 221.2 x 88.4 um, rounded to
+# the site (0.054 um) and the row (0.27 um) only: 4,093 sites by 327 rows.
+# The straps keep their own pitch and offsets and end where the core ends.
+set site_width  0.054
+set row_height  0.27
+set core_sites  4093
+set core_rows   327
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set margin      2.16
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -66,13 +70,14 @@ set core_top    [expr {$margin + $core_height}]
 
 # Every macro has its signal pins on the west edge, so R0 faces them west and
 # a channel on that side carries the wiring to their logic.
-set channel 12.0
-set halo    2.0
+set halo 2.0
 
 # A row of macros from west to east, each with its channel on its pin side:
-# west of an R0 macro, east of an MY one.
-proc place_row {names x y_of orientations channel} {
-    foreach name $names orientation $orientations {
+# west of an R0 macro, east of an MY one. Positions count from the core's
+# west edge.
+proc place_row {names x y_of orientations channels} {
+    set x [expr {$::core_left + $x}]
+    foreach name $names orientation $orientations channel $channels {
         set master [[[ord::get_db_block] findInst $name] getMaster]
         set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
         set width  [expr {double([$master getWidth]) / $dbu}]
@@ -81,6 +86,7 @@ proc place_row {names x y_of orientations channel} {
             set x [expr {$x + $channel}]
         }
         place_macro -macro_name $name -location [list $x [{*}$y_of $height]] -orientation $orientation
+        set ::channel_of($name) $channel
         set x [expr {$x + $width}]
         if {$orientation eq "MY"} {
             set x [expr {$x + $channel}]
@@ -93,17 +99,20 @@ proc north_edge {height} { return [expr {$::core_top - $height - 0.1}] }
 proc south_edge {height} { return $::core_bottom }
 
 # Coefficient sets, phase 0 to 3 from the west, along the north edge above
-# the FIRs. Phase 0's logic lies east of it, so it is mirrored to face east.
-place_row [instances_of fakeregfile_64x64] \
-    [expr {$core_left + 0.07 * $core_width}] north_edge {MY R0 R0 R0} $channel
+# the FIRs, where release 2.0 had them. Phase 0's logic lies east of it, so
+# it is mirrored to face east.
+place_row [instances_of fakeregfile_64x64] 15.827 north_edge {MY R0 R0 R0} {12 12 12 12}
 
-# Phase table at the north edge, east of the trigger
-place_row [instances_of fakeregfile_32x46] \
-    [expr {$core_left + 0.64 * $core_width}] north_edge {R0} $channel
+# Snapshots along the south edge, east of the FIRs. Release 2.0's core was
+# 5.08 um wider. Its placement and routing maps showed the least demand over
+# snapshots 1 to 3 (x 142 to 182 um: 37 to 53% cell density against 56%
+# overall, the lowest routing use), so the width comes out of their three
+# channels, from 12 to 10.31 um, and all east of them moves west with them.
+place_row [instances_of fakeram7_256x32] 101.744 south_edge {R0 R0 R0 R0} {12 10.308 10.308 10.308}
 
-# Snapshots along the south edge, east of the FIRs
-place_row [instances_of fakeram7_256x32] \
-    [expr {$core_left + 0.45 * $core_width}] south_edge {R0 R0 R0 R0} $channel
+# Phase table at the north edge, east of the trigger and over snapshot 2,
+# which it follows west.
+place_row [instances_of fakeregfile_32x46] 141.319 north_edge {R0} {12}
 
 # Halos keep cells off the macro edges. The channel on the pin side is a
 # soft blockage: global placement leaves it to the wiring, and legalization
@@ -111,6 +120,7 @@ place_row [instances_of fakeram7_256x32] \
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst setPlacementStatus FIRM
+    set channel $channel_of([$inst getName])
     set box [$inst getBBox]
     set lx [expr {double([$box xMin]) / $dbu}]
     set ly [expr {double([$box yMin]) / $dbu}]

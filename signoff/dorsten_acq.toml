@@ -156,6 +156,14 @@ command = "make check-clocks"
 says    = "FAIL  skew"
 needs   = ["build/dorsten_acq/final.odb"]
 
+# Slows the cell that drives the write clock of coefficient set 1.
+[[fault]]
+name    = "late_write_clock"
+build   = "env FAULT_IN=build/dorsten_acq/final.odb FAULT_OUT=build/dorsten_acq/final.odb openroad -no_init -threads 4 -exit tests/faults/late_write_clock.tcl"
+command = "make check-clocks"
+says    = "FAIL  write_clocks"
+needs   = ["build/dorsten_acq/final.odb"]
+
 # Schedules an offset of -150 ps on the read clock of coefficient set 1.
 [[fault]]
 name    = "offset_beyond_limit"

@@ -129,7 +129,7 @@ project's own checks (`make own-checks`):
 | four-state reset simulation (Icarus) | `tests/xprop/run.sh` | no control or valid output unknown after reset |
 | scan shift through all eight chains | `tests/scan/run.sh` | every chain shifts its length, no X |
 | floorplan and scan targets | `flow/check_targets.tcl` | utilization, keep-outs, pin sides, macro orientation, chains (longest at most 1.02 times the mean, at most two tree boundaries each), layers |
-| smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps |
+| smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps, coefficient write clocks 0 to 30 ps after the balanced mean at SS and FF and behind their own write gate |
 | cell shares | `flow/check_area.tcl` | hold buffers 8% of cell area, SLVT 35% of instances, utilization reported |
 
 Each own check has a fault case that must make it fail (`make
