@@ -28,17 +28,36 @@ reference where they differ from these notes.
 1.1 Outline
 -----------
 
-The outline is a rectangle of 230.418 x 94.770 um, long from west to east,
-with the core inset by 2.16 um on every side (226.098 x 90.450 um, 20,450.6
-um2). Rows are 0.27 um high. Standard cells and macros fill 58.5% of the core
-in rel23 (9,511.0 um2 of cells and 2,442.9 um2 of macros, flow/check_area.tcl). The block routes signals on M2 to M7 and uses
-M1 for cell pins and rails only. The abstract (LEF) is written with the
-occupied layers bloated, so the top routes over the block on M8 and M9 only.
+The outline and pins of this section are those of release 2.1, from the
+floorplan and grid databases of its flow (commit 262aaa3). Release 2.0
+(rel23) had a larger outline, given below for comparison. The other
+sections still give rel23's figures.
+
+The outline is a rectangle of 225.342 x 92.610 um (20,868.9 um2), long from
+west to east, with the core inset by 2.16 um on every side (221.022 x
+88.290 um, 19,514.0 um2). The abstract (LEF) has the same size as the
+outline. Rows are 0.27 um high. Standard cells and macros fill 53.1% of the
+core at the floorplan (7,909.9 um2 of synthesized cells and 2,442.9 um2 of
+macros, as flow/floorplan.tcl reports them). The block routes signals on M2
+to M7 and uses M1 for cell pins and rails only. The abstract is written with
+the occupied layers bloated, so the top routes over the block on M8 and M9
+only.
+
+The outline against release 2.0 is listed below, in um.
+
+================  =====================  =====================
+Figure            Release 2.1            Release 2.0 (rel23)
+================  =====================  =====================
+Die and abstract  225.342 x 92.610       230.418 x 94.770
+Core              221.022 x 88.290       226.098 x 90.450
+Core origin       2.160, 2.160           2.160, 2.160
+================  =====================  =====================
 
 The nine macros are inside the outline and are not seen by the top. Their
 positions, from the floorplan script, are the coefficient memories along the
 north edge in the west half, the phase table at the north edge east of the
-middle, and the snapshot memories along the south edge in the middle.
+middle, and the snapshot memories along the south edge in the middle (block
+specification, section 9.2).
 
 1.2 Pins
 --------
@@ -46,25 +65,24 @@ middle, and the snapshot memories along the south edge in the middle.
 Each interface has its own edge, and its pins are placed by the pin placer
 within a span of that edge set by the floorplan script. Pins on the west and
 east edges are on M4, pins on the north and south edges on M5. The spans
-of rel23 are listed below, as pin centres from the lower-left corner of
-the die (from its final DEF), the same spans as those of release-1,
-closure-1 and route-1. The placer may
-move pins within their span from one run to the next, so the LEF of the
-hand-off views is the reference for the abutment.
+of release 2.1 are listed below, as pin centres from the lower-left corner
+of the die, read from its floorplan database. The placer may move pins
+within their span from one run to the next, so the LEF of the hand-off
+views is the reference for the abutment.
 
 ==============================  ======  =====  ======  ========================
 Pins                            Edge    Layer  Count   Span (um)
 ==============================  ======  =====  ======  ========================
-phy_sample, phy_overrange,      west    M4     45      y 45.228 to 49.452
+phy_sample, phy_overrange,      west    M4     45      y 44.172 to 48.396
 phy_valid
-acq_sample, acq_valid           east    M4     49      y 45.036 to 49.644
-smp_clk, tb_clk, smp_rst_n,     north   M5     4       x 114.828 to 115.116
+acq_sample, acq_valid           east    M4     49      y 43.980 to 48.588
+smp_clk, tb_clk, smp_rst_n,     north   M5     4       x 112.332 to 112.620
 tb_rst_n
-trig_*                          north   M5     14      x 119.820 to 121.068
-scan_in                         south   M5     8       x 20.268 to 20.940
-scan_clk, test_mode, scan_out,  south   M5     11      x 64.428 to 65.388
+trig_*                          north   M5     14      x 117.132 to 118.380
+scan_in                         south   M5     8       x 19.884 to 20.556
+scan_clk, test_mode, scan_out,  south   M5     11      x 63.084 to 64.044
 scan_en
-ring_*, ring_clk, ring_rst_n    south   M5     20      x 95.244 to 97.068
+ring_*, ring_clk, ring_rst_n    south   M5     20      x 93.132 to 94.956
 ==============================  ======  =====  ======  ========================
 
 The west and east pins sit at the same height, so the sample stream can pass
@@ -73,6 +91,27 @@ script allows the west and east pins anywhere on their edge, the clock pins
 from 44% to 50% of the core width on the north edge and the trigger record
 from 52% to 62%, the scan pins from 8% to 28% and the ring from 30% to 42% on
 the south edge.
+
+Every pin keeps the edge, the layer and the order along the edge that it
+had in release 2.0. The spans are fractions of the core width, so the pins
+move with the shorter edges, as listed below (in um, negative towards the
+west or the south).
+
+==============================  ======  ==============  ===============
+Pins                            Edge    Along the edge  Across the edge
+==============================  ======  ==============  ===============
+phy_*                           west    -1.056          0
+acq_*                           east    -1.056          -5.076
+smp_clk, tb_clk, resets         north   -2.496          -2.160
+trig_*                          north   -2.688          -2.160
+scan_in                         south   -0.384          0
+scan_clk, test_mode, scan_out,  south   -1.344          0
+scan_en
+ring_*, ring_clk, ring_rst_n    south   -2.112          0
+==============================  ======  ==============  ===============
+
+The block's M7 supply pins (section 6.1) keep their positions, 21 straps of
+each net, because the grid keeps its offsets from the core's corner.
 
 2 Clocks
 ========

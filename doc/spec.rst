@@ -598,11 +598,32 @@ cycles, or must check the written word by a read.
 9.1 Outline
 -----------
 
-The core is a rectangle of about 2.5:1, long from west to east, sized from the
-first synthesis so that standard cells and macros fill 53% of it. Samples
-enter on the west edge and leave on the east edge. The trigger record and the
-smp_clk and tb_clk roots use the north edge, the ring and scan the south edge.
-Signals route on M1 to M7.
+The core is a rectangle of about 2.5:1 (2.4 to 2.6), long from west to east,
+sized so that the synthesized standard cells and the macros fill 53% +- 2 of
+it. Release 2.1 has 7,909.9 um2 of cells and 2,442.9 um2 of macros, which at
+53% need 19,534 um2, or about 221.0 x 88.4 um at 2.5:1. The core is rounded
+to the site (0.054 um) and the row (0.27 um) only, and a margin of 2.16 um
+surrounds it. Samples enter on the west edge and leave on the east edge.
+The trigger record and the smp_clk and tb_clk roots use the north edge, the
+ring and scan the south edge. Signals route on M2 to M7, and M1 carries cell
+pins and rails only.
+
+The outline of release 2.1 is given below.
+
+=========================  ===========================  ==============
+Figure                     Value                        Area (um2)
+=========================  ===========================  ==============
+Core                       4,093 sites by 327 rows,     19,514.0
+                           221.022 x 88.290 um
+Core origin                (2.160, 2.160) um
+Die                        225.342 x 92.610 um          20,868.9
+Aspect of the core         2.503
+Utilization                53.05% (cells and macros
+                           over the core, taps
+                           excluded)
+=========================  ===========================  ==============
+
+Release 2.0 had the core of release 1.0, 226.098 x 90.450 um, at 50.6%.
 
 9.2 Regions
 -----------
@@ -614,16 +635,58 @@ the trigger at the north edge by the trig_* pins, with the phase table beside
 it; the resampler in the middle of the east half; and the output register at
 the east edge. The ring node sits at the south edge by its pins. The macros'
 signal pins are on M4 on their west edge, so macros are placed R0 or MY with
-that edge towards their logic and a channel of at least 10 um.
+that edge towards their logic and a channel of at least 10 um. A halo of
+2 um keeps cells off every macro edge.
+
+The macros of release 2.1 are placed as listed below (lower-left corners
+from the die origin). The coefficient row sits against the north edge of
+the core with 24 um between sets 0 and 1, whose pins face each other, and
+12 um channels west of sets 2 and 3. The snapshot row sits on the south
+edge of the core with 10.308 um channels west of snapshots 1 to 3. The
+phase table stands at the north edge over snapshot 2.
+
+======================================  ==================  ======  ================  =============
+Instance                                Macro               Orient  Lower left (um)   Channel (um)
+======================================  ==================  ======  ================  =============
+u_coef0.u_mem.u_ram                     fakeregfile_64x64   MY      17.987, 62.352    24.000 east
+u_coef1.u_mem.u_ram                     fakeregfile_64x64   R0      50.347, 62.352    24.000 west
+u_coef2.u_mem.u_ram                     fakeregfile_64x64   R0      70.707, 62.352    12.000 west
+u_coef3.u_mem.u_ram                     fakeregfile_64x64   R0      91.067, 62.352    12.000 west
+u_lms.g_snapshot[0].u_snapshot.u_ram    fakeram7_256x32     R0      115.904, 2.160    113.744 west
+u_lms.g_snapshot[1].u_snapshot.u_ram    fakeram7_256x32     R0      134.572, 2.160    10.308 west
+u_lms.g_snapshot[2].u_snapshot.u_ram    fakeram7_256x32     R0      153.240, 2.160    10.308 west
+u_lms.g_snapshot[3].u_snapshot.u_ram    fakeram7_256x32     R0      171.908, 2.160    10.308 west
+u_resampler.u_table.u_ram               fakeregfile_32x46   R0      155.479, 73.584   56.052 west
+======================================  ==================  ======  ================  =============
+
+The width that release 2.1 gives up against release 2.0 (5.076 um) comes
+from the channels of snapshots 1 to 3, where the placement and congestion
+maps of release 2.0 show the least demand. The height (2.160 um) comes out
+of every column.
 
 9.3 Power grid
 --------------
 
 M1 and M2 carry the follow-pin rails, M5 vertical and M6 horizontal straps, and
-M7 vertical straps that are the block's VDD and VSS pins. M5 straps over each
-macro reach its M4 supply pins. The static drop is planned at 2% against the
-3% limit, with 3.0 mW for each 64x64 coefficient macro, 1.2 mW for each
-snapshot macro and 0.3 mW for the phase table.
+M7 vertical straps that are the block's VDD and VSS pins. The straps below
+keep their pitch and their offset from the core's lower-left corner whatever
+the outline, and end where the core ends, so the core is never rounded to a
+strap pitch. Each strap of the table is the VSS strap of a pair, and its VDD
+strap lies east or north of it at the pitch of the pair (0.192, 0.384 and
+0.960 um).
+
+=====  ==========  ==========  ===========  ==================
+Layer  Direction   Width (um)  Pitch (um)   First centre (um)
+=====  ==========  ==========  ===========  ==================
+M5     vertical    0.120       5.40         0.300
+M6     horizontal  0.288       5.40         0.513
+M7     vertical    0.544       10.80        2.000
+=====  ==========  ==========  ===========  ==================
+
+M5 straps at a pitch of 2.16 um over each macro reach its M4 supply pins.
+The static drop is planned at 2% against the 3% limit, with 3.0 mW for each
+64x64 coefficient macro, 1.2 mW for each snapshot macro and 0.3 mW for the
+phase table.
 
 9.4 Clock trees
 ---------------
@@ -637,10 +700,16 @@ the read clock pin of a coefficient macro, passes the saturating subtraction
 and ends at the write data of the same macro, and the read data also feeds
 the filter taps. The read clocks of coefficient sets 1 to 3 are therefore
 scheduled early, each by a buffer of its own driven from higher up its
-branch, while every write clock stays balanced at or after the mean. A late
-write clock would add to the insertion delay and gives the taps nothing.
-Set 0 never adapts, so its read clock stays balanced. The offset sinks are
-listed in constraints/skew_schedule.csv, at most 120 ps from the mean. Loops
+branch. Each offset is sized from its loop's routed slack, the worse of the
+write data and the filter taps, bounded by the read address slack and
+120 ps, and the tree places it within about 5 ps of the schedule. Set 0
+never adapts, so its read clock stays balanced. The offset sinks are listed
+in constraints/skew_schedule.csv, at most 120 ps from the mean.
+
+Every coefficient write clock pin is driven by its own write gate through
+one buffer, and must arrive between the balanced mean and 30 ps after it, at
+SS and at FF. An earlier write clock would shorten the loop, and one later
+than about 47 ps after the mean would break the 80 ps skew limit. Loops
 through one register (the LMS sums, the offset accumulators and the
 hysteresis state) close in logic. The tb_clk tree is matched to the smp_clk
 mean arrival by buffers at its root.

@@ -43,7 +43,7 @@ proc worst {side} {
 # their extracted parasitics. Estimates from global routes stopped repair
 # with RSZ-0074 on nets whose route reached only one of their pins.
 estimate_parasitics -placement
-read_spef $build/$eco_from.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/$eco_from.spef }
 
 # The global router follows the round's changes from here on, and routes
 # only the changed nets when the round ends; the other nets keep their
@@ -200,10 +200,12 @@ if {$changed > 0} {
 write_db $build/$eco_to.odb
 
 # Extracted in a session with both corners, the parasitics reach only one
-# of them, so they are written out and read back for both.
+# of them, so they are written out and read back for each corner on its
+# own. Read once for both, they were reduced with one corner's library data
+# and put rel23's FF arrivals 4 to 11 ps early.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$eco_to.spef
-read_spef $build/$eco_to.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/$eco_to.spef }
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 source flow/report_stage.tcl

@@ -29,9 +29,11 @@ check_placement -verbose
 write_db $build/final.odb
 
 # Extracted in a session with both corners, the parasitics reach only one
-# of them, so they are written out and read back for both.
+# of them, so they are written out and read back for each corner on its
+# own. Read once for both, they were reduced with one corner's library data
+# and put rel23's FF arrivals 4 to 11 ps early.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/final.spef }
 source flow/report_stage.tcl
 report_stage final

@@ -24,7 +24,7 @@ proc instances_of {master_name} {
 # ============================================================================
 
 # Revision 2.0 synthesizes to 7,909.9 um2 of cells beside 2,442.9 um2 of
-# macros. At 53% and 2.5:1 that asks for about 221.2 x 88.4 um, rounded to
+# macros. At 53% and 2.5:1 that asks for about 221.0 x 88.4 um, rounded to
 # the site (0.054 um) and the row (0.27 um) only: 4,093 sites by 327 rows.
 # The straps keep their own pitch and offsets and end where the core ends.
 set site_width  0.054
@@ -104,10 +104,11 @@ proc south_edge {height} { return $::core_bottom }
 place_row [instances_of fakeregfile_64x64] 15.827 north_edge {MY R0 R0 R0} {12 12 12 12}
 
 # Snapshots along the south edge, east of the FIRs. Release 2.0's core was
-# 5.08 um wider. Its placement and routing maps showed the least demand over
-# snapshots 1 to 3 (x 142 to 182 um: 37 to 53% cell density against 56%
-# overall, the lowest routing use), so the width comes out of their three
-# channels, from 12 to 10.31 um, and all east of them moves west with them.
+# 5.08 um wider. Its placement and routing maps showed the least demand
+# around snapshots 1 to 3 (x 142 to 182 um: 37 to 53% cell density against
+# 56% overall, and the lowest vertical routing use), so the width comes out
+# of the channels west of them, from 12 to 10.31 um, and all east of them
+# moves west with them.
 place_row [instances_of fakeram7_256x32] 101.744 south_edge {R0 R0 R0 R0} {12 10.308 10.308 10.308}
 
 # Phase table at the north edge, east of the trigger and over snapshot 2,

@@ -92,9 +92,13 @@ if {[llength $unplaced] > 0} {
 # Timing
 # ============================================================================
 
+# Each corner reads the SPEF on its own. Read once for both corners, the
+# parasitics are reduced with the slow corner's library data and the FF
+# hold figures move.
+foreach corner {ss ff} { read_spef -corner $corner $spef }
+
 # The flow constraints are those that the repair worked against: both modes,
 # with test_mode and scan_en free.
-read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 sta::find_timing_cmd 1
@@ -337,7 +341,7 @@ puts $output ""
 puts $output "This file and hold_buffers.csv are written by flow/report_holdbuffers.tcl"
 puts $output "(``make holdbuffers``). The figures below are those of run **$run_name**,"
 puts $output "measured on ``$input`` and the stage databases beside it, with the"
-puts $output "parasitics of ``$spef`` read for both corners and the flow"
+puts $output "parasitics of ``$spef`` read for each corner on its own and the flow"
 puts $output "constraints (both modes) with propagated clocks."
 if {[info exists ::env(RUN_NOTE)] && [string trim $::env(RUN_NOTE)] ne ""} {
     puts $output ""

@@ -19,10 +19,12 @@ if {$tree} { set ::clock_tree_built 1 }
 read_sdc constraints/flow.sdc
 if {$routed} {
     # Extracted in a session with both corners, the parasitics reach only
-    # one of them, so they are written out and read back for both.
+    # one of them, so they are written out and read back by each corner on
+    # its own. A single read for both would reduce them with the slow
+    # corner's library data at FF too.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/loops.spef
-    read_spef $build/loops.spef
+    foreach corner {ss ff} { read_spef -corner $corner $build/loops.spef }
 } else {
     estimate_parasitics -placement
 }

@@ -53,7 +53,10 @@ if {[dict size $offsets] == 0} { error "schedule: $schedule_file lists no offset
 # Timing
 # ============================================================================
 
-read_spef $spef
+# Each corner reads the SPEF on its own. Read once for both corners, the
+# parasitics are reduced with the slow corner's library data and the FF
+# arrivals move by several ps.
+foreach corner {ss ff} { read_spef -corner $corner $spef }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 sta::find_timing_cmd 1
@@ -382,7 +385,7 @@ puts $output ""
 puts $output "This file and skew_schedule.csv are written by flow/report_schedule.tcl"
 puts $output "(``make schedule``). The figures below are those of run **$run_name**,"
 puts $output "measured on ``$database`` with the parasitics of"
-puts $output "``$spef`` read for both corners and the"
+puts $output "``$spef`` read for each corner on its own and the"
 puts $output "functional constraints with propagated clocks."
 if {[info exists ::env(RUN_NOTE)] && [string trim $::env(RUN_NOTE)] ne ""} {
     puts $output ""

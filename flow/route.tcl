@@ -52,10 +52,12 @@ check_antennas -report_file $build/route_antennas.rpt
 write_db $build/8_route.odb
 
 # Extracted in a session with both corners, the parasitics reach only one
-# of them, so they are written out and read back for both.
+# of them, so they are written out and read back for each corner on its
+# own. Read once for both, they were reduced with one corner's library data
+# and put rel23's FF arrivals 4 to 11 ps early.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_route.spef
-read_spef $build/8_route.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/8_route.spef }
 source flow/report_stage.tcl
 report_stage route
 
