@@ -99,7 +99,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.md5
 	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/place_summary.rpt
 
-$(BUILD)/cts.md5: $(BUILD)/5_place.odb flow/load.tcl flow/scan_trace.tcl flow/cts.tcl flow/report_stage.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
+$(BUILD)/cts.md5: $(BUILD)/5_place.odb flow/load.tcl flow/scan_trace.tcl flow/clock_arrivals.tcl flow/cts.tcl flow/report_stage.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.md5
@@ -142,7 +142,7 @@ $(BUILD)/9_eco2.odb: $(BUILD)/eco2.md5
 	ECO_FROM=9_eco ECO_TO=9_eco2 $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2.log; exit 1; }
 	@cat $(BUILD)/eco2_summary.rpt
 
-$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb flow/load.tcl flow/macro_clocks.tcl FORCE
+$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb flow/load.tcl flow/clock_arrivals.tcl flow/macro_clocks.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/9_macro_clocks.odb: $(BUILD)/macro_clocks.md5

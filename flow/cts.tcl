@@ -244,9 +244,11 @@ set early_cell BUFx16f_ASAP7_75t_SL
 # overshoots: rel23 asked -80 ps and got -95.4 to -98.6 ps. The climb
 # therefore goes one level past the aim, and the offset buffer's cell is then
 # chosen for the arrival nearest to it. The aim lies offset_bias after the
-# scheduled offset, because rel23's routed offsets came out 6.3 to 10.8 ps
-# (mean 8.8 ps) earlier than the placement estimates here, chiefly as the
-# routed mean grew.
+# scheduled offset, because rel23's routed offsets in the clock check came
+# out 6.3 to 10.8 ps (mean 8.8 ps) earlier than the placement estimates
+# here. Most of that is the measure: these arrivals are the midpoint of the
+# early and late ones, while the clock check takes the late arrival, and 5%
+# of OCV lengthens a 90 ps offset by about 7 ps.
 set offset_bias 8.8
 set offset_candidates {}
 foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2} {
@@ -332,13 +334,9 @@ close $schedule
 # of one at FF. The buffer therefore stands beside the gate, which then
 # drives a short wire and a sharp edge, and the buffer's cell and place
 # (beside the gate or at the pin) are those that keep the widest margin to
-# both ends of the window at both corners.
-proc corner_arrival {name corner} {
-    sta::worst_slack_cmd max
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-    if {![dict exists $arrivals smp_clk $corner]} { error "CTS: no smp_clk arrival at $name at $corner" }
-    return [expr {[dict get $arrivals smp_clk $corner] * 1e12}]
-}
+# both ends of the window at both corners. Arrivals are the late ones of
+# the clock check, against the late mean of the registers.
+source flow/clock_arrivals.tcl
 
 set write_window 30.0
 set write_candidates {}
@@ -346,7 +344,7 @@ foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f} {
     foreach tag {R L SL} { lappend write_candidates ${size}_ASAP7_75t_$tag }
 }
 estimate_parasitics -placement
-set write_means [dict create ss [mean_clock_arrival smp_clk ss] ff [mean_clock_arrival smp_clk ff]]
+set write_means [dict create ss [late_mean ss] ff [late_mean ff]]
 set write_pins 0
 set coefficient_macros {}
 foreach inst [$block getInsts] {
@@ -373,10 +371,7 @@ foreach inst [lsort $coefficient_macros] {
         estimate_parasitics -placement
         foreach cell $write_candidates {
             replace_cell [$buffer getName] $cell
-            set offsets {}
-            foreach corner {ss ff} {
-                lappend offsets [expr {[corner_arrival $sink $corner] - [dict get $write_means $corner]}]
-            }
+            set offsets [late_offsets [get_pins $sink] $write_means]
             set margin [tcl::mathfunc::min {*}$offsets {*}[lmap offset $offsets { expr {$write_window - $offset} }]]
             if {$best eq "" || $margin > [lindex $best 2]} { set best [list $place $cell $margin {*}$offsets] }
         }

@@ -118,4 +118,86 @@ if {[llength $changed] > 0} {
 }
 puts "macro clocks: [expr {[llength $changed] / 2}] pins moved"
 
+# ============================================================================
+# Clock buffer flavours
+# ============================================================================
+
+# Each coefficient write pin must arrive between the balanced mean and 30 ps
+# after it at SS and at FF, and each read clock near its scheduled offset.
+# The tree stage places them on placement estimates, and the routed wires
+# move them by a few picoseconds. The Vt flavours of a cell share its
+# footprint and pin shapes, so on the routed layout the write buffer, the
+# write gate and the read offset buffer take the flavours that fit best on
+# extracted parasitics, without new wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/macro_clocks.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/macro_clocks.spef }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+source flow/clock_arrivals.tcl
+set late_means [dict create ss [late_mean ss] ff [late_mean ff]]
+
+proc flavours {inst} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem]} {
+        error "macro clocks: [$inst getName] has no Vt flavours"
+    }
+    return [lmap tag {SL L R} { [ord::get_db] findMaster $stem$tag }]
+}
+
+set write_window 30.0
+foreach set_index {0 1 2 3} {
+    set iterm [[$block findInst u_coef$set_index.u_mem.u_ram] findITerm wclk]
+    set buffer [net_driver [$iterm getNet]]
+    set gate [net_driver [[$buffer findITerm A] getNet]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "macro clocks: u_coef$set_index write pin is not behind a buffer and its gate"
+    }
+    set pin [get_pins u_coef$set_index.u_mem.u_ram/wclk]
+    set before [late_offsets $pin $late_means]
+    set best ""
+    foreach gate_master [flavours $gate] {
+        $gate swapMaster $gate_master
+        foreach buffer_master [flavours $buffer] {
+            $buffer swapMaster $buffer_master
+            lassign [late_offsets $pin $late_means] ss ff
+            set margin [tcl::mathfunc::min $ss $ff [expr {$write_window - $ss}] [expr {$write_window - $ff}]]
+            if {$best eq "" || $margin > [lindex $best 0]} {
+                set best [list $margin $gate_master $buffer_master $ss $ff]
+            }
+        }
+    }
+    lassign $best margin gate_master buffer_master ss ff
+    $gate swapMaster $gate_master
+    $buffer swapMaster $buffer_master
+    puts [format "macro clocks: u_coef%d write pin %.1f / %.1f ps from the late mean at SS / FF, was %.1f / %.1f, gate %s, buffer %s%s" \
+        $set_index $ss $ff {*}$before [$gate_master getName] [$buffer_master getName] \
+        [expr {$margin < 0 ? ", OUTSIDE the window" : ""}]]
+}
+
+set schedule [open constraints/skew_schedule.csv]
+gets $schedule
+while {[gets $schedule line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line ,] sink scheduled
+    lassign [split $sink /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set buffer [net_driver [$iterm getNet]]
+    set pin [get_pins $sink]
+    set before [lindex [late_offsets $pin $late_means] 0]
+    set best ""
+    foreach buffer_master [flavours $buffer] {
+        $buffer swapMaster $buffer_master
+        set offset [lindex [late_offsets $pin $late_means] 0]
+        if {$best eq "" || abs($offset - $scheduled) < abs([lindex $best 0] - $scheduled)} {
+            set best [list $offset $buffer_master]
+        }
+    }
+    lassign $best offset buffer_master
+    $buffer swapMaster $buffer_master
+    puts [format "macro clocks: %s %.1f ps from the late mean at SS (scheduled %s), was %.1f, buffer %s" \
+        $sink $offset $scheduled $before [$buffer_master getName]]
+}
+close $schedule
+
 write_db $build/9_macro_clocks.odb

@@ -71,6 +71,24 @@ if {[llength $tap_cells] <= 16} { error "no filter tap registers found" }
 set taps [get_pins -of_objects $tap_cells -filter "direction == input"]
 set paths [find_timing_paths -to $taps -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
 puts $report [format "%-28s %10d %12.1f" "coefficient filter taps" [llength $tap_cells] [expr {[[lindex $paths 0] slack] * 1e12}]]
+# Each coefficient set on its own: the paths that start at its read clock
+# (write data and filter taps) and the read address and enable into that
+# pin, from which its read clock offset is sized. Set 0 never adapts, so no
+# write data path starts at its read clock.
+proc worst_setup {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -corner ss -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} { return "no path" }
+    return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+set set_rows {}
+foreach set_index {0 1 2 3} {
+    set ram u_coef$set_index.u_mem.u_ram
+    set rclk [get_pins $ram/rclk]
+    lappend set_rows [format "set %d from its read clock: write data %s, filter taps %s; read address into it %s ps" \
+        $set_index [worst_setup -from $rclk -to [get_pins $ram/wdata_in*]] [worst_setup -from $rclk -to $taps] \
+        [worst_setup -to [get_pins "$ram/raddr_in* $ram/ren_in"]]]
+}
+
 # East port budget: the late clock latency of each acq_* register against
 # the mean arrival that the output delays count from, and the output slack
 set mean [mean_clock_arrival smp_clk ss]
@@ -86,5 +104,6 @@ set paths [find_timing_paths -to $outputs -path_delay max -corner ss -group_path
 puts $report [format "%-28s %10d %12.1f" "east outputs (acq_*)" [llength $outputs] [expr {[[lindex $paths 0] slack] * 1e12}]]
 puts $report [format "%d acq_* register clocks against the mean arrival (%.1f ps at SS): %.1f to %.1f ps" \
     [llength $spread] $mean [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+foreach row $set_rows { puts $report $row }
 puts $report "parasitics: [expr {$routed ? {extracted} : {estimated from placement}}], clocks: [expr {$tree ? {propagated} : {ideal}}]"
 close $report

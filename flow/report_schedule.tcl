@@ -203,9 +203,10 @@ foreach clock $port_clocks {
 # Macro clock pins without an offset
 # ============================================================================
 
-# The write clocks of the coefficient memories are balanced sinks whose rule
-# (specification 9.4) is to arrive at or after the balanced mean. Every macro
-# clock pin on smp_clk that carries no offset is listed against the mean.
+# The write clocks of the coefficient memories are balanced sinks that must
+# arrive between the balanced mean and 30 ps after it (specification 9.4).
+# Every macro clock pin on smp_clk that carries no offset is listed against
+# the mean, with its slew and the slack of the data that it captures.
 set macro_names {}
 foreach macro [[ord::get_db_block] getInsts] {
     if {[[$macro getMaster] isBlock]} { lappend macro_names [$macro getName] }
@@ -217,8 +218,10 @@ foreach pin $sinks {
     if {[sta::get_full_name [$pin instance]] ni $macro_names} continue
     set late_ss [arrival $pin ss max]
     set late_ff [arrival $pin ff max]
+    set slew [expr {[get_property $pin slew_max] * 1e12}]
     lappend macro_rows [list $name [expr {$late_ss - $mean(ss,max)}] \
-        [expr {$late_ff - $mean(ff,max)}] $late_ss]
+        [expr {$late_ff - $mean(ff,max)}] $late_ss $slew \
+        [worst_slack capture $pin ss max] [worst_slack capture $pin ff min]]
     puts [format "schedule: %s (no offset) %.1f ps against the mean at SS" \
         $name [expr {$late_ss - $mean(ss,max)}]]
 }
@@ -459,18 +462,22 @@ puts $output "4 Macro clock pins without an offset"
 puts $output "===================================="
 puts $output ""
 puts $output "Every macro clock pin on $clock_name that carries no offset (among them the"
-puts $output "write clocks of the coefficient memories, which should arrive at or after"
-puts $output "the balanced mean) is listed with its late arrival against the balanced"
-puts $output "mean at SS and at FF. A negative figure is an arrival before the mean."
+puts $output "write clocks of the coefficient memories, which must arrive between the"
+puts $output "balanced mean and 30 ps after it at SS and at FF) is listed with its late"
+puts $output "arrival against the balanced mean at SS and at FF, its insertion delay, its"
+puts $output "worst slew over the corners, and the worst setup slack at SS and hold slack"
+puts $output "at FF of the data that it captures. A negative arrival is one before the"
+puts $output "mean."
 puts $output ""
-set widths {44 9 9 9}
+set widths {44 9 9 9 9 9 9}
 puts $output [rule $widths]
-puts $output [line $widths {"Pin" "Against" "At FF" "Insertion"}]
-puts $output [line $widths {"" "mean (ps)" "(ps)" "(ps)"}]
+puts $output [line $widths {"Pin" "Against" "At FF" "Insertion" "Slew" "Setup" "Hold"}]
+puts $output [line $widths {"" "mean (ps)" "(ps)" "(ps)" "(ps)" "SS (ps)" "FF (ps)"}]
 puts $output [rule $widths]
 foreach row $macro_rows {
-    lassign $row name against against_ff insertion
-    puts $output [line $widths [list $name [cell $against] [cell $against_ff] [cell $insertion]]]
+    lassign $row name against against_ff insertion slew setup hold
+    puts $output [line $widths [list $name [cell $against] [cell $against_ff] [cell $insertion] \
+        [cell $slew] [cell $setup] [cell $hold]]]
 }
 puts $output [rule $widths]
 puts $output ""
