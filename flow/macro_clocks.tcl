@@ -145,6 +145,37 @@ proc flavours {inst} {
     return [lmap tag {SL L R} { [ord::get_db] findMaster $stem$tag }]
 }
 
+# A flavour is taken only if it keeps every path that the macro's pins
+# launch or capture at no less than 0 ps of setup at SS and 2 ps of hold at
+# FF, or no worse than before where a path was already below that. Hold is
+# repaired before this stage and nowhere after it.
+proc macro_slacks {inst_name} {
+    set setup ""
+    set hold ""
+    set data {}
+    foreach pin [get_pins $inst_name/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {rclk wclk}} { lappend data $pin }
+    }
+    set clocks [get_pins "$inst_name/rclk $inst_name/wclk"]
+    foreach {corner delay} {ss max ff min} {
+        set paths [concat \
+            [find_timing_paths -to $data -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] \
+            [find_timing_paths -from $clocks -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]]
+        foreach path $paths {
+            set slack [expr {[$path slack] * 1e12}]
+            if {$delay eq "max" && ($setup eq "" || $slack < $setup)} { set setup $slack }
+            if {$delay eq "min" && ($hold eq "" || $slack < $hold)} { set hold $slack }
+        }
+    }
+    return [list $setup $hold]
+}
+
+proc keeps {before after} {
+    lassign $before setup hold
+    lassign $after new_setup new_hold
+    return [expr {$new_setup >= min(0.0, $setup) && $new_hold >= min(2.0, $hold)}]
+}
+
 set write_window 30.0
 foreach set_index {0 1 2 3} {
     set iterm [[$block findInst u_coef$set_index.u_mem.u_ram] findITerm wclk]
@@ -155,14 +186,15 @@ foreach set_index {0 1 2 3} {
     }
     set pin [get_pins u_coef$set_index.u_mem.u_ram/wclk]
     set before [late_offsets $pin $late_means]
-    set best ""
+    set slacks [macro_slacks u_coef$set_index.u_mem.u_ram]
+    set best [list -1e9 [$gate getMaster] [$buffer getMaster] {*}$before]
     foreach gate_master [flavours $gate] {
         $gate swapMaster $gate_master
         foreach buffer_master [flavours $buffer] {
             $buffer swapMaster $buffer_master
             lassign [late_offsets $pin $late_means] ss ff
             set margin [tcl::mathfunc::min $ss $ff [expr {$write_window - $ss}] [expr {$write_window - $ff}]]
-            if {$best eq "" || $margin > [lindex $best 0]} {
+            if {$margin > [lindex $best 0] && [keeps $slacks [macro_slacks u_coef$set_index.u_mem.u_ram]]} {
                 set best [list $margin $gate_master $buffer_master $ss $ff]
             }
         }
@@ -185,11 +217,12 @@ while {[gets $schedule line] >= 0} {
     set buffer [net_driver [$iterm getNet]]
     set pin [get_pins $sink]
     set before [lindex [late_offsets $pin $late_means] 0]
-    set best ""
+    set slacks [macro_slacks $inst_name]
+    set best [list $before [$buffer getMaster]]
     foreach buffer_master [flavours $buffer] {
         $buffer swapMaster $buffer_master
         set offset [lindex [late_offsets $pin $late_means] 0]
-        if {$best eq "" || abs($offset - $scheduled) < abs([lindex $best 0] - $scheduled)} {
+        if {abs($offset - $scheduled) < abs([lindex $best 0] - $scheduled) && [keeps $slacks [macro_slacks $inst_name]]} {
             set best [list $offset $buffer_master]
         }
     }

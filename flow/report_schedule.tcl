@@ -218,7 +218,7 @@ foreach pin $sinks {
     if {[sta::get_full_name [$pin instance]] ni $macro_names} continue
     set late_ss [arrival $pin ss max]
     set late_ff [arrival $pin ff max]
-    set slew [expr {[get_property $pin slew_max] * 1e12}]
+    set slew [get_property $pin slew_max]
     lappend macro_rows [list $name [expr {$late_ss - $mean(ss,max)}] \
         [expr {$late_ff - $mean(ff,max)}] $late_ss $slew \
         [worst_slack capture $pin ss max] [worst_slack capture $pin ff min]]
