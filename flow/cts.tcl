@@ -303,6 +303,7 @@ while {[gets $schedule line] >= 0} {
             }
         }
         replace_cell [$buffer getName] [lindex $best 0]
+        estimate_parasitics -placement
         set arrival [expr {$mean + [lindex $best 1]}]
         puts [format "CTS: %s offset buffer %s, aim %.1f ps" $sink [lindex $best 0] $aim]
     } else {
