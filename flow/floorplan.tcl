@@ -100,8 +100,12 @@ proc south_edge {height} { return $::core_bottom }
 
 # Coefficient sets, phase 0 to 3 from the west, along the north edge above
 # the FIRs, where release 2.0 had them. Phase 0's logic lies east of it, so
-# it is mirrored to face east.
-place_row [instances_of fakeregfile_64x64] 15.827 north_edge {MY R0 R0 R0} {12 12 12 12}
+# it is mirrored to face east. On the shorter core, set 3's place of release
+# 2.0 left more of its nets' logic east of it than west (96 against 110 on
+# the first placement of this outline, 121 against 86 on rel23's), because
+# the write-back logic lies east of it by the snapshots. Set 3 therefore
+# stands 6 um further east, with an 18 um channel.
+place_row [instances_of fakeregfile_64x64] 15.827 north_edge {MY R0 R0 R0} {12 12 12 18}
 
 # Snapshots along the south edge, east of the FIRs. Release 2.0's core was
 # 5.08 um wider. Its placement and routing maps showed the least demand
