@@ -434,3 +434,70 @@ bench runs are named by their plusargs.
      - 4.5 states both. No flag was added.
      - ``test=lms`` checks pass_count against the model's updates. The
        wrap at 65535 is not tested.
+
+5 Review of the outline for release 2.1
+=======================================
+
+Release 2.1 takes revision 2.0 onto a core sized for 53% utilization
+(specification, section 9.1). The plan for it was read against the
+requirements, the released floorplan, grid and clock scripts and rel23's
+records, and the findings below were found. Their covers are the runs of
+release 2.1 named in each row (runs/README.md).
+
+.. list-table:: Findings of the review of the release 2.1 outline
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R4-1
+     - The straps stand at 5.40 um on M5 and M6 and 10.80 um on M7. A core
+       rounded to those pitches is 216.0 x 86.4 um (55.5%), 226.8 um wide
+       (2.63:1) or 221.4 x 86.4 um (54.1%), so no legal outline lies on
+       them.
+     - serious
+     - The core is rounded to the site and the row only, 4,093 sites by
+       327 rows (221.022 x 88.290 um). The straps keep their pitch and
+       offsets and end where the core ends.
+     - COVER_R4_1
+   * - R4-2
+     - The height comes out of every column, the filters' included, where
+       rel23's worst paths sit (+5.5 ps into u_fir3, +8.3 ps filter taps,
+       +7.5 ps write data).
+     - moderate
+     - The filter columns lose 2.16 um of height like every column, and
+       their paths are judged against rel23's at placement and global
+       route. More of the cut may come from the width, down to 2.45:1.
+     - COVER_R4_2
+   * - R4-3
+     - rel23 scheduled -80 ps for the read clocks and got -95.4 to
+       -98.6 ps, and its loops closed on that overshoot, so a tree that
+       met the schedule would fail the write data and the filter taps.
+     - serious
+     - Each read offset is scheduled at what its loop needs, from the worse
+       of its write data and filter tap slack on a routed run of 2.1,
+       bounded by its read address slack and 120 ps, and the tree places
+       it within about 5 ps.
+     - COVER_R4_3
+   * - R4-4
+     - The rule that write clocks arrive at or after the mean had no bound,
+       no mechanism and no check. A write pin later than about 47 ps after
+       the mean breaks the 80 ps skew limit.
+     - moderate
+     - A buffer behind each write gate places each write pin between the
+       balanced mean and 30 ps after it at SS and at FF, and the clock
+       check tests that window, with a fault case.
+     - COVER_R4_4
+   * - R4-5
+     - The figure record holds rel23's die and core areas, which the new
+       outline changes by -4.4% and -4.6%, beyond the 2% that the record
+       check allows.
+     - moderate
+     - The figure record is renewed from a full run of 2.1 and committed
+       before the release run. The die-area goal stays at 21,840 um2 as an
+       upper bound.
+     - COVER_R4_5
+

@@ -641,7 +641,8 @@ that edge towards their logic and a channel of at least 10 um. A halo of
 The macros of release 2.1 are placed as listed below (lower-left corners
 from the die origin). The coefficient row sits against the north edge of
 the core with 24 um between sets 0 and 1, whose pins face each other, and
-12 um channels west of sets 2 and 3. The snapshot row sits on the south
+channels of 12 um west of set 2 and 18 um west of set 3, whose write-back
+logic lies east of it by the snapshots. The snapshot row sits on the south
 edge of the core with 10.308 um channels west of snapshots 1 to 3. The
 phase table stands at the north edge over snapshot 2.
 
@@ -651,12 +652,12 @@ Instance                                Macro               Orient  Lower left (
 u_coef0.u_mem.u_ram                     fakeregfile_64x64   MY      17.987, 62.352    24.000 east
 u_coef1.u_mem.u_ram                     fakeregfile_64x64   R0      50.347, 62.352    24.000 west
 u_coef2.u_mem.u_ram                     fakeregfile_64x64   R0      70.707, 62.352    12.000 west
-u_coef3.u_mem.u_ram                     fakeregfile_64x64   R0      91.067, 62.352    12.000 west
+u_coef3.u_mem.u_ram                     fakeregfile_64x64   R0      97.067, 62.352    18.000 west
 u_lms.g_snapshot[0].u_snapshot.u_ram    fakeram7_256x32     R0      115.904, 2.160    113.744 west
 u_lms.g_snapshot[1].u_snapshot.u_ram    fakeram7_256x32     R0      134.572, 2.160    10.308 west
 u_lms.g_snapshot[2].u_snapshot.u_ram    fakeram7_256x32     R0      153.240, 2.160    10.308 west
 u_lms.g_snapshot[3].u_snapshot.u_ram    fakeram7_256x32     R0      171.908, 2.160    10.308 west
-u_resampler.u_table.u_ram               fakeregfile_32x46   R0      155.479, 73.584   56.052 west
+u_resampler.u_table.u_ram               fakeregfile_32x46   R0      155.479, 73.584   50.052 west
 ======================================  ==================  ======  ================  =============
 
 The width that release 2.1 gives up against release 2.0 (5.076 um) comes

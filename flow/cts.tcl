@@ -243,7 +243,9 @@ set early_cell BUFx16f_ASAP7_75t_SL
 # Each level of a branch moves a pin by 15 to 20 ps, so the climb alone
 # overshoots: rel23 asked -80 ps and got -95.4 to -98.6 ps. The climb
 # therefore goes one level past the aim, and the offset buffer's cell is then
-# chosen for the arrival nearest to it. The aim lies offset_bias after the
+# chosen for the arrival nearest to it, among strong cells only: on run21b
+# a BUFx8_R and a BUFx3_SL, chosen so, drove their pins 22 to 29 ps later
+# once routed than estimated here. The aim lies offset_bias after the
 # scheduled offset, because rel23's routed offsets in the clock check came
 # out 6.3 to 10.8 ps (mean 8.8 ps) earlier than the placement estimates
 # here. Most of that is the measure: these arrivals are the midpoint of the
@@ -251,7 +253,7 @@ set early_cell BUFx16f_ASAP7_75t_SL
 # of OCV lengthens a 90 ps offset by about 7 ps.
 set offset_bias 8.8
 set offset_candidates {}
-foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2} {
+foreach size {BUFx16f BUFx12f} {
     foreach tag {SL L R} { lappend offset_candidates ${size}_ASAP7_75t_$tag }
 }
 set schedule [open $schedule_file]
@@ -339,7 +341,11 @@ close $schedule
 # the clock check, against the late mean of the registers.
 source flow/clock_arrivals.tcl
 
+# A weak buffer gives the most delay, but run21b's BUFx3_L left 80.8 ps of
+# slew at set 3's routed write pin, so the estimated slew at the pin is kept
+# within write_slew.
 set write_window 30.0
+set write_slew   40.0
 set write_candidates {}
 foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f} {
     foreach tag {R L SL} { lappend write_candidates ${size}_ASAP7_75t_$tag }
@@ -373,10 +379,12 @@ foreach inst [lsort $coefficient_macros] {
         foreach cell $write_candidates {
             replace_cell [$buffer getName] $cell
             set offsets [late_offsets [get_pins $sink] $write_means]
+            if {[get_property [get_pins $sink] slew_max] > $write_slew} continue
             set margin [tcl::mathfunc::min {*}$offsets {*}[lmap offset $offsets { expr {$write_window - $offset} }]]
             if {$best eq "" || $margin > [lindex $best 2]} { set best [list $place $cell $margin {*}$offsets] }
         }
     }
+    if {$best eq ""} { error "CTS: no write buffer keeps $sink within $write_slew ps of slew" }
     lassign $best place cell margin ss ff
     $buffer setLocation {*}$place
     replace_cell [$buffer getName] $cell

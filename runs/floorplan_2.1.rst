@@ -55,7 +55,7 @@ Aspect                                 2.500                2.503
 u_coef0 (MY)                           17.987, 64.512       17.987, 62.352
 u_coef1 (R0)                           50.347, 64.512       50.347, 62.352
 u_coef2 (R0)                           70.707, 64.512       70.707, 62.352
-u_coef3 (R0)                           91.067, 64.512       91.067, 62.352
+u_coef3 (R0)                           91.067, 64.512       97.067, 62.352
 snapshot 0 (R0)                        115.904, 2.160       115.904, 2.160
 snapshot 1 (R0)                        136.264, 2.160       134.572, 2.160
 snapshot 2 (R0)                        156.624, 2.160       153.240, 2.160
@@ -71,8 +71,8 @@ Channel or gap                             rel23       2.1
 =========================================  ==========  ==========
 u_coef0 to u_coef1 (both pin sides)        24.000      24.000
 u_coef1 to u_coef2 (u_coef2 pin side)      12.000      12.000
-u_coef2 to u_coef3 (u_coef3 pin side)      12.000      12.000
-u_coef3 to phase table (its pin side)      59.436      56.052
+u_coef2 to u_coef3 (u_coef3 pin side)      12.000      18.000
+u_coef3 to phase table (its pin side)      59.436      50.052
 Phase table to the east core edge          63.315      61.623
 West core edge to snapshot 0 (pin side)    113.744     113.744
 Snapshot 0 to 1 (snapshot 1 pin side)      12.000      10.308
@@ -83,9 +83,15 @@ Snapshot 2 to the phase table (height)     31.584      29.424
 Core bottom to the coefficient row         62.352      60.192
 =========================================  ==========  ==========
 
-The coefficient row keeps its x positions and follows the north edge down
-by 2.16 um, so the filter columns under it lose that height, as every column
-does (design review, R4-2). The phase table keeps its place over snapshot 2
+The coefficient row follows the north edge down by 2.16 um, so the filter
+columns under it lose that height, as every column does (design review,
+R4-2). Sets 0 to 2 keep their x positions. Set 3 stood at its release 2.0
+place in the first floorplan of 2.1 (commit 262aaa3, run21b), where the
+target check found 110 of its nets' logic east of it against 96 on its pin
+side (macro_pins_to_logic, on run21b's placed database and in ``make ci``
+on the globally placed one). Its write-back logic lies east of it by the
+snapshots. Set 3 therefore stands 6 um further east from commit 7894cdd
+on, with an 18 um channel. The phase table keeps its place over snapshot 2
 (2.239 um east of its west edge) and moves west with it.
 
 flow/check_targets.tcl on the 2.1 grid database passed the aspect
