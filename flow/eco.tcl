@@ -83,6 +83,21 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
+
+# A buffer that electrical repair puts on a routed net leaves the old wire
+# on pins that the net no longer has, and setup repair then stopped in the
+# incremental global router (GRT-0703, run21b). The wires of nets whose
+# pins changed go before timing repair.
+set repaired [net_pins $block]
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+}
+puts "eco: wires of $dropped nets changed by electrical repair removed"
 # Setup repair on the database of a first round stopped with a crash in the
 # global router's net callback (signal 11 in addDirtyNet, closure-1), so a
 # round whose setup is met repairs hold alone.
