@@ -45,14 +45,11 @@ proc worst {side} {
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$eco_from.spef }
 
-# The global router follows the round's changes from here on, and routes
-# only the changed nets when the round ends; the other nets keep their
-# guides and their wires.
-global_route -start_incremental
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${eco_to}_electrical_before.rpt
+
 
 # ============================================================================
 # Repair
@@ -85,9 +82,10 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 
 # A buffer that electrical repair puts on a routed net leaves the old wire
-# on pins that the net no longer has, and setup repair then stopped in the
-# incremental global router (GRT-0703, run21b). The wires of nets whose
-# pins changed go before timing repair.
+# on pins that the net no longer has. Repaired with the incremental global
+# router running, setup repair then stopped in it (GRT-0703, run21b). The
+# wires of nets whose pins changed therefore go, and the router starts
+# after electrical repair.
 set repaired [net_pins $block]
 set dropped 0
 foreach net [$block getNets] {
@@ -98,6 +96,11 @@ foreach net [$block getNets] {
     incr dropped
 }
 puts "eco: wires of $dropped nets changed by electrical repair removed"
+
+# The global router follows the round's changes from here on, and routes
+# only the changed nets when the round ends; the other nets keep their
+# guides and their wires.
+global_route -start_incremental
 # Setup repair on the database of a first round stopped with a crash in the
 # global router's net callback (signal 11 in addDirtyNet, closure-1), so a
 # round whose setup is met repairs hold alone.
