@@ -45,11 +45,14 @@ proc worst {side} {
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$eco_from.spef }
 
+# The global router follows the round's changes from here on, and routes
+# only the changed nets when the round ends; the other nets keep their
+# guides and their wires.
+global_route -start_incremental
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${eco_to}_electrical_before.rpt
-
 
 # ============================================================================
 # Repair
@@ -80,32 +83,14 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
-
-# A buffer that electrical repair puts on a routed net leaves the old wire
-# on pins that the net no longer has. Repaired with the incremental global
-# router running, setup repair then stopped in it (GRT-0703, run21b). The
-# wires of nets whose pins changed therefore go, and the router starts
-# after electrical repair.
-set repaired [net_pins $block]
-set dropped 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]} continue
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-}
-puts "eco: wires of $dropped nets changed by electrical repair removed"
-
-# The global router follows the round's changes from here on, and routes
-# only the changed nets when the round ends; the other nets keep their
-# guides and their wires.
-global_route -start_incremental
 # Setup repair on the database of a first round stopped with a crash in the
 # global router's net callback (signal 11 in addDirtyNet, closure-1), so a
 # round whose setup is met repairs hold alone.
+# Removing a buffer merges the routes of two routed nets, and on run21b the
+# incremental router found no route segment at the removed buffer's pin
+# (GRT-0703) and stopped the round. Routed rounds keep their buffers.
 if {$setup_before < 0 || $eco_from eq "8_route"} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
 } else {
     puts "eco: setup met at [format %.1f [expr {$setup_before * 1e12}]] ps, hold repair only"
 }
