@@ -228,6 +228,8 @@ own reports and its sign-off run on extracted parasitics.
        +4.5, -4.7 and -11.2 ps against the balanced mean of 283.8 ps at SS,
        so the write clocks of sets 0, 2 and 3 are before the mean
        (runs/release_2.0.rst, section 4). The rule is not met; still open.
+       Release 2.1 bounds it as a window (R4-4) and tried two buffers
+       behind the gate (runs/run21.rst, section 4); neither met it.
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
@@ -462,7 +464,11 @@ release 2.1 named in each row (runs/README.md).
      - The core is rounded to the site and the row only, 4,093 sites by
        327 rows (221.022 x 88.290 um). The straps keep their pitch and
        offsets and end where the core ends.
-     - COVER_R4_1
+     - Covered by the 2.1 floorplan (runs/floorplan_2.1.rst): core 221.022 x
+       88.290 um, 2.503 to 1, 53.1% at the floorplan; the M5, M6 and M7
+       straps keep their 0.300, 0.513 and 2.000 um offsets. The target
+       check's aspect and utilization rows pass in ``make ci`` (8220d38,
+       ``ci: 5 passed, 0 failed``).
    * - R4-2
      - The height comes out of every column, the filters' included, where
        rel23's worst paths sit (+5.5 ps into u_fir3, +8.3 ps filter taps,
@@ -471,7 +477,13 @@ release 2.1 named in each row (runs/README.md).
      - The filter columns lose 2.16 um of height like every column, and
        their paths are judged against rel23's at placement and global
        route. More of the cut may come from the width, down to 2.45:1.
-     - COVER_R4_2
+     - At placement and global route run21b's filter paths are not
+       clearly worse than rel23's (-1.0 against +0.1 ps placed, -3.6
+       against -3.5 ps at global route, 0 overflow), so the core keeps
+       2.5:1 (runs/run21.rst, section 3). The filter loops are positive on
+       run21c's routed database before its ECO rounds (``make loops``). Set
+       3 moved 6 um east so that its logic lies on its pin side. No 2.1
+       run has reached sign-off; open.
    * - R4-3
      - rel23 scheduled -80 ps for the read clocks and got -95.4 to
        -98.6 ps, and its loops closed on that overshoot, so a tree that
@@ -481,7 +493,12 @@ release 2.1 named in each row (runs/README.md).
        of its write data and filter tap slack on a routed run of 2.1,
        bounded by its read address slack and 120 ps, and the tree places
        it within about 5 ps.
-     - COVER_R4_3
+     - Sized on run21b's routed database (-70, -72, -87 ps for 10 ps on
+       the worse loop slack) and routed once in run21c, where the offsets
+       came out at -75.9, -76.9 and -119.9 ps with every loop and read
+       address path positive before the ECO rounds. Set 3 lies 32.9 ps
+       early of its schedule, so placement within about 5 ps is not met;
+       open (runs/run21.rst, section 5).
    * - R4-4
      - The rule that write clocks arrive at or after the mean had no bound,
        no mechanism and no check. A write pin later than about 47 ps after
@@ -490,7 +507,13 @@ release 2.1 named in each row (runs/README.md).
      - A buffer behind each write gate places each write pin between the
        balanced mean and 30 ps after it at SS and at FF, and the clock
        check tests that window, with a fault case.
-     - COVER_R4_4
+     - The clock check tests the window (write_clocks), and fails on
+       rel23's database as it must; its fault case late_write_clock is
+       listed. Two attempts (runs/run21.rst, section 4): weak buffers put
+       three write pins in the window with set 2 at -4.2 ps at FF and up to
+       127.0 ps of slew (run21b, routed); strong buffers keep 37 ps of
+       slew and leave three pins 2.4 to 5.8 ps before the mean at FF
+       (run21c, routed). Not met; open, with R2-1.
    * - R4-5
      - The figure record holds rel23's die and core areas, which the new
        outline changes by -4.4% and -4.6%, beyond the 2% that the record
@@ -499,5 +522,6 @@ release 2.1 named in each row (runs/README.md).
      - The figure record is renewed from a full run of 2.1 and committed
        before the release run. The die-area goal stays at 21,840 um2 as an
        upper bound.
-     - COVER_R4_5
+     - Not yet covered: no full run of 2.1 reached sign-off, so
+       runs/signoff.csv still holds rel23's figures.
 

@@ -20,7 +20,10 @@ of commit 1fa63f4 built by ``make signoff`` (runs/release_2.0.rst). Figures
 of release 1.0 (run release-1, runs/release_1.0.rst) that are left in these
 notes are comparisons, named as such. Rel23 is signed off; section 9 lists
 the limitations that remain. The hand-off views of rel23 (section 8) are the
-reference where they differ from these notes.
+reference where they differ from these notes. Section 1 alone gives the
+outline and pins of release 2.1, which is not cut yet: its floorplan
+(runs/floorplan_2.1.rst) is final, but no run of it has reached sign-off,
+so its views and timing figures do not exist yet.
 
 1 Outline and pins
 ==================

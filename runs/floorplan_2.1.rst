@@ -181,15 +181,17 @@ macros.
 6 Placement and global route
 ============================
 
-.. note::
-
-   Figures of the first full run of release 2.1 follow.
+The first runs of the outline (run21.rst) placed and routed it globally
+with 0 overflow, level with rel23: -3.6 ps (run21b) and -2.4 ps (run21c,
+set 3 moved) of setup at global route against rel23's -3.5 ps, 465,533 and
+467,282 um of wire against 469,063 um. The filter region is not clearly
+worse, so the aspect stays at 2.5:1 (design review, R4-2).
 
 7 Not checked
 =============
 
-Nothing past the grid was run on the 2.1 outline for this record.
-Placement, the timing of the filter and coefficient paths, routing, the
-sign-off power grid check and the IR drop follow from the first full run.
+Nothing past the grid was run on the 2.1 outline for sections 1 to 5.
+The sign-off power grid check and the IR drop of the new outline have not
+run, since no run of it has reached sign-off (run21.rst).
 The grid stage's own check found every shape of VDD and VSS connected (the
 log lines of section 1).

@@ -23,6 +23,7 @@ signoff` into an empty build folder.
 |---|---|---|---|
 | 1.0 | a03a792 | release 1.0 gradient rule (error times corrected sample) | signed off |
 | 2.0 | 1fa63f4 | per-phase statistics with normalised steps and tap fractions (specification, section 4) | signed off |
+| 2.1 | not cut | as release 2.0, on a core sized for 53% utilization (specification, section 9) | in development, see Status of release 2.1 |
 
 Release 1.0 is commit a03a792. `make signoff` from a clean checkout of it,
 with an empty build folder and the locked limits beside it, gave
@@ -88,7 +89,7 @@ are estimates.
 | rtl/ | SystemVerilog RTL, one module per file, package dorsten_pkg |
 | models/ | simulation models of the register-file macros |
 | model/ | bit-exact reference model and the LMS study |
-| tb/ | self-checking top-level testbench and its pending list |
+| tb/ | self-checking top-level testbench, held equal to the locked copy |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | Yosys and OpenROAD stage scripts, target check, picture |
 | tests/ | the project's own checks and their fault inputs |
@@ -128,7 +129,7 @@ project's own checks (`make own-checks`):
 |---|---|---|
 | four-state reset simulation (Icarus) | `tests/xprop/run.sh` | no control or valid output unknown after reset |
 | scan shift through all eight chains | `tests/scan/run.sh` | every chain shifts its length, no X |
-| floorplan and scan targets | `flow/check_targets.tcl` | utilization, keep-outs, pin sides, macro orientation, chains (longest at most 1.02 times the mean, at most two tree boundaries each), layers |
+| floorplan and scan targets | `flow/check_targets.tcl` | aspect, utilization, keep-outs, pin sides, macro orientation and logic side, chains (longest at most 1.02 times the mean, at most two tree boundaries each), layers |
 | smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps, coefficient write clocks 0 to 30 ps after the balanced mean at SS and FF and behind their own write gate |
 | cell shares | `flow/check_area.tcl` | hold buffers 8% of cell area, SLVT 35% of instances, utilization reported |
 
@@ -144,6 +145,73 @@ the command given in the specification, section 10.
 
 The block is flat, so the sign-off timing is flat timing of the whole
 block; no hierarchy is timed separately.
+
+## Status of release 2.1
+
+Release 2.1 puts revision 2.0 on a core sized for 53% utilization, with the
+coefficient write clocks placed in a window after the balanced mean and the
+read clock offsets sized from a routed run of the new outline. It is not
+cut yet: no run of 2.1 has reached sign-off. The RTL, both modes'
+constraints, the limits, the testbench and its reference model are those
+of release 2.0, and the lock check passes on them (`signoff lock`).
+
+- Outline (runs/floorplan_2.1.rst, specification section 9): 4,093 sites
+  by 327 rows, a core of 221.022 x 88.290 um and a die of 225.342 x
+  92.610 um (20,869 um2 against 21,837), 53.1% at the floorplan and 2.503
+  to 1. The straps keep their pitch and offsets. The width came out of the
+  snapshot channels, where rel23's density and congestion maps
+  (runs/rel23_density.png, runs/rel23_congestion.png, `make maps`) show
+  the least demand. Coefficient set 3 stands 6 um further east than in
+  release 2.0, with an 18 um channel, so that its logic lies on its pin
+  side. Pins keep their edges, order and layers. The aspect and
+  utilization rows pass in `make ci`, and the utilization row has left
+  signoff/pending, which is now empty.
+- Flow changes: a buffer behind each coefficient write gate, chosen by
+  cell and place for the write window; the read offset buffer's cell chosen
+  for the scheduled offset; a Vt flavour step after the routed ECO that
+  moves the write and read clock pins towards their targets without new
+  wires, keeping every path of the macro met; each corner reads the
+  extracted SPEF on its own in the route, ECO, fill and report stages
+  (read once for both, rel23's FF arrivals came out 4 to 11 ps early);
+  routed ECO rounds no longer remove buffers (GRT-0703); `make loops`
+  gives each coefficient set's loop and read address slack, and `make
+  schedule` each macro clock pin's slew and captured slack.
+- The clock check tests the write window (write_clocks: every coefficient
+  write pin between the balanced mean and 30 ps after it at SS and at FF,
+  behind its own write gate), with a fault case that slows set 1's write
+  clock (`make check-clocks-fault`, [[fault]] late_write_clock). On
+  rel23's final database the row fails, as it must, with the write pins at
+  -13.7 / -16.8, +4.5 / -4.5, -4.7 / -10.8 and -11.2 / -15.4 ps at SS / FF.
+  The fault case has not yet been run on a database that passes the row.
+- Runs (runs/run21.rst, stage table in runs/README.md): run21a (clean
+  clone of 262aaa3) built synthesis to placement and stopped in the clock
+  tree stage (EST-0104, fixed). run21b continued from its placement and
+  was routed at -17.9 ps of setup (0 router violations); its first ECO
+  round stopped with GRT-0703 in setup repair (fixed by keeping buffers in
+  routed setup repair) and then left 385 router violations after a
+  DRT-1231 recovery. run21c (set 3 moved, sized schedule) was routed at
+  +0.4 ps of setup and -12.4 ps of hold with 0 overflow, skew 55.0 ps and
+  insertion 304.7 ps, and its first ECO round met DRT-1231 as well and
+  left 37 violations. The ECO stage now routes again, up to twice, while
+  violations remain; that change has not yet completed a round.
+  Placement and global route are level with rel23's (-3.6 and -2.4 ps
+  against -3.5 ps at global route), so the core keeps 2.5:1.
+- Open: no 2.1 run has reached sign-off. The routed ECO round's recovery
+  from DRT-1231 (wires of every net within 5 um routed again) left 385
+  violations on run21b; it has to be made to work at this size first.
+- Open: R2-1 and R4-4, the write window. Weak write buffers put three pins
+  in the window (set 2 at -4.2 ps at FF) with up to 127.0 ps of write clock
+  slew; strong ones keep 37 ps of slew and leave three pins 2.4 to 5.8 ps
+  before the mean at FF (runs/run21.rst, section 4). Two attempts recorded.
+- Open: R4-3. The sized schedule (-70, -72, -87 ps) was placed at -75.9,
+  -76.9 and -119.9 ps on run21c's routed database, so set 3 lies 32.9 ps
+  early, against about 5 ps asked.
+- Open: R4-5. runs/signoff.csv still holds rel23's figures, which the 2.1
+  outline will fail by its die and core areas until a full run of 2.1
+  renews it.
+- doc/skew_schedule.* and doc/hold_buffers.* give rel23's figures; their FF
+  columns were read with one SPEF read for both corners and are 3 to 11 ps
+  early (the FF mean is 196.6 ps rather than 189.9 ps).
 
 ## Status of release 2.0
 

@@ -71,6 +71,21 @@ area that the placer reports.
 | rel23 route | 1fa63f4 | 3 | detailed route | -2.6 | -0.004 | -5.6 (func), -5.6 (shift) | 0 | 0 router | 12,052.9 (58.9%) | release_2.0.rst |
 | rel23 eco | 1fa63f4 | 3 | routed ECO round 1, 434 nets changed | +5.5 | 0 | +2.7 | 0 | 0 router | 12,068.5 (59.0%) | release_2.0.rst |
 | rel23 eco2 | 1fa63f4 | 3 | routed ECO round 2 (16 nets), macro clocks (0 pins moved), fill, GDS, views, sign-off: SIGNOFF PASS (30 passed), release bars PASS, 190 min | +5.5 (sign-off) | 0 | +3.0 (sign-off, FF) | 0 | 0 router, 0 DRC | 12,069.1 (59.0%) | release_2.0.rst |
+| run21a | 262aaa3 | 3 | release 2.1 outline, clean checkout, `make signoff`: synthesis to placement (the clock tree stage stopped with EST-0104) | -1.0 | -0.002 | -10.1 | not routed | not routed | 11,664.8 (59.8%) | run21.rst |
+| run21b cts | 96bcdf5, run21a's placement | 3 | clock tree, write clock buffers (attempt 1), read offsets scheduled at -95, -96, -98 ps | -1.1 | -0.004 | +4.9 | not routed | not routed | 12,005 | run21.rst |
+| run21b grt | 96bcdf5 | 3 | global route | -3.6 | -0.021 | +3.9 | 0 | | 12,058.8 (61.8%) | run21.rst |
+| run21b route | 96bcdf5 | 3 | detailed route | -17.9 | -0.066 | -10.5 | 0 | 0 router | 12,058.8 (61.8%) | run21.rst |
+| run21b eco | 451bc33 (flow/eco.tcl) | 3 | routed ECO round 1: GRT-0703 twice, then 385 router violations after a DRT-1231 recovery; the run ended here | +5.9 (estimates) | | +5.0 (estimates) | | 385 router | | run21.rst |
+| run21c place | 7894cdd (set 3 moved) | 3 | placement, clean checkout | -0.7 | -0.001 | -9.2 | not routed | not routed | 11,633.5 (59.6%) | run21.rst |
+| run21c cts | b13edc1, run21c's placement | 3 | clock tree, sized schedule, strong write buffers (attempt 2) | -4.8 | -0.014 | +4.7 | not routed | not routed | 11,980 | run21.rst |
+| run21c grt | b13edc1 | 3 | global route | -2.4 | -0.016 | +1.2 | 0 | | 12,027.2 (61.6%) | run21.rst |
+| run21c route | b13edc1 | 3 | detailed route | +0.4 | 0 | -12.4 | 0 | 0 router | 12,027.2 (61.6%) | run21.rst |
+| run21c eco | 451bc33 (flow/eco.tcl) | 3 | routed ECO round 1: 37 router violations after a DRT-1231 recovery | +5.8 (estimates) | | +5.0 (estimates) | | 37 router | | run21.rst |
+
+Release 2.1's outline is recorded in floorplan_2.1.rst, with rel23's
+density and congestion maps (rel23_density.png, rel23_congestion.png, made
+by `make maps`) that decided where its width was taken. Its utilization
+column counts against its own, 4.6% smaller core.
 
 The layout picture of place-3 is place.png, and that of rel23 (release 2.0)
 is final.png (flow/image.tcl of `make image-final`, resized to 1400 pixels
