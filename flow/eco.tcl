@@ -189,17 +189,7 @@ if {$changed > 0} {
         }
         puts "eco: DRT-1231 on $pin_name, wires of $removed nets within 5 um removed, routing again"
     }
-    # After that recovery run21b kept 385 violations and run21c 37. The
-    # router then repairs what it left, with the wires of the other nets in
-    # place, up to twice more.
     set violations [detailed_route_num_drvs]
-    set repairs 0
-    while {$violations > 0 && $repairs < 2} {
-        incr repairs
-        puts "eco: $violations router violations, routing again ($repairs)"
-        detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1
-        set violations [detailed_route_num_drvs]
-    }
     puts "eco: $violations router violations"
     if {$violations > 0} {
         error "eco: $violations router violations remain, see $build/${eco_to}_drc.rpt"

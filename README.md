@@ -192,8 +192,9 @@ of release 2.0, and the lock check passes on them (`signoff lock`).
   DRT-1231 recovery. run21c (set 3 moved, sized schedule) was routed at
   +0.4 ps of setup and -12.4 ps of hold with 0 overflow, skew 55.0 ps and
   insertion 304.7 ps, and its first ECO round met DRT-1231 as well and
-  left 37 violations. The ECO stage now routes again, up to twice, while
-  violations remain; that change has not yet completed a round.
+  left 37 violations. Routing that round again twice with the other wires
+  kept left the same 37 violations (the second pass seen to 40%), so that
+  change was reverted.
   Placement and global route are level with rel23's (-3.6 and -2.4 ps
   against -3.5 ps at global route), so the core keeps 2.5:1.
 - Open: no 2.1 run has reached sign-off. The routed ECO round's recovery
