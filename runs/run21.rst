@@ -244,8 +244,8 @@ shorts, spread over the block, among them shorts on clock leaves at x 4 to
 DRT-1231 too (on u_lms.fill_word[1]/D, 660 nets' wires removed); its
 outcome is given in section 2. The recovery was written for one or two
 violations on rev2-1 and does not scale to this. Routing run21c's round
-again twice after the recovery, with the other wires kept (commit after
-da3fab3), left the same 37 violations in the first pass and still 37 at
+again twice after the recovery, with the other wires kept (56521bd,
+reverted in bf7a12d), left the same 37 violations in the first pass and still 37 at
 40% of the second, so that change was reverted. Placing the new and
 resized cells with room for pin access, or routing every net of the round
 again with the wires of the unchanged nets kept, are the next steps; neither
