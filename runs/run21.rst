@@ -246,7 +246,7 @@ outcome is given in section 2. The recovery was written for one or two
 violations on rev2-1 and does not scale to this. Routing run21c's round
 again twice after the recovery, with the other wires kept (56521bd,
 reverted in bf7a12d), left the same 37 violations in the first pass and still 37 at
-40% of the second, so that change was reverted. Placing the new and
+40% of the second. Placing the new and
 resized cells with room for pin access, or routing every net of the round
 again with the wires of the unchanged nets kept, are the next steps; neither
 was tried.
