@@ -298,7 +298,9 @@ check-area:
 	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/check_area.tcl
 
 # A copy with one smp_clk leaf slowed must fail on skew, one with the write
-# clock of coefficient set 1 slowed on write_clocks, and copies with hold
+# clock of coefficient set 1 slowed on write_clocks (both read no pending
+# list), the database itself with a pending row for skew, which passes, on
+# that row, and copies with hold
 # buffers over their share or cells swapped to SLVT on those targets.
 check-clocks-fault: $(FINAL_DB)
 	@mkdir -p $(SCRATCH)
@@ -307,7 +309,7 @@ check-clocks-fault: $(FINAL_DB)
 	    FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/$$name.odb \
 	        $(OPENROAD_RUN) tests/faults/$$name.tcl > $(SCRATCH)/$$name.log 2>&1 || \
 	        { tail -5 $(SCRATCH)/$$name.log; exit 1; }; \
-	    if CHECK_DB=$(SCRATCH)/$$name.odb CHECK_ESTIMATE=$(CHECK_ESTIMATE) \
+	    if CHECK_DB=$(SCRATCH)/$$name.odb CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_PENDING=/dev/null \
 	        $(OPENROAD_RUN) flow/check_clocks.tcl >> $(SCRATCH)/$$name.log 2>&1; then \
 	        echo "check-clocks-fault: $$name passed"; exit 1; \
 	    fi; \
@@ -316,6 +318,14 @@ check-clocks-fault: $(FINAL_DB)
 	        { echo "check-clocks-fault: $$name failed, but not on $$item"; exit 1; }; \
 	    echo "check-clocks-fault: $$name failed on $$item, as it must"; \
 	done
+	@echo "check_clocks.skew a pending row for an item that passes" > $(SCRATCH)/pending_row
+	@if CHECK_DB=$(FINAL_DB) CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_PENDING=$(SCRATCH)/pending_row \
+	    $(OPENROAD_RUN) flow/check_clocks.tcl > $(SCRATCH)/pending_row.log 2>&1; then \
+	    echo "check-clocks-fault: pending_row passed"; exit 1; \
+	fi; \
+	grep -q "^FAIL  skew .*passes under a pending row" $(SCRATCH)/pending_row.log || \
+	    { echo "check-clocks-fault: pending_row failed, but not on its row"; exit 1; }; \
+	echo "check-clocks-fault: pending_row failed on skew's row, as it must"
 
 check-area-fault: $(FINAL_DB)
 	@mkdir -p $(SCRATCH)

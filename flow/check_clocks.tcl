@@ -32,12 +32,40 @@ if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE
 set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"}]
 
 set misses 0
+set pending_misses 0
 set summary {}
 set fast_fault ""
+
+# Misses listed in signoff/pending under check_clocks.ITEM still print as
+# FAIL with their reason but do not fail the check. A row whose item passes
+# fails it: the row must then be removed. CHECK_PENDING names another list
+# (the fault cases read none).
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} { set pending_file $::env(CHECK_PENDING) }
+set pending [dict create]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^check_clocks\.(\S+)\s+(.+)$} $line -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $channel
+}
 proc verdict {ok item detail} {
-    global misses summary
-    set line [format "%s  %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-    if {!$ok} { incr misses }
+    global misses pending_misses pending summary
+    if {$ok && [dict exists $pending $item]} {
+        set line [format "FAIL  %-16s %s, passes under a pending row: remove the row" $item $detail]
+        incr misses
+    } elseif {$ok} {
+        set line [format "PASS  %-16s %s" $item $detail]
+    } elseif {[dict exists $pending $item]} {
+        set line [format "FAIL  %-16s %s (pending: %s)" $item $detail [dict get $pending $item]]
+        incr pending_misses
+    } else {
+        set line [format "FAIL  %-16s %s" $item $detail]
+        incr misses
+    }
     puts $line
     lappend summary $line
 }
@@ -451,8 +479,12 @@ write_report $sections
 # ============================================================================
 
 if {$misses > 0} {
-    puts "check_clocks: $misses misses"
+    puts "check_clocks: $misses misses, $pending_misses pending"
     exit 1
+}
+if {$pending_misses > 0} {
+    puts "check_clocks: $pending_misses misses, all pending"
+    exit 0
 }
 puts "check_clocks: all targets met"
 exit 0
