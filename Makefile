@@ -298,13 +298,14 @@ check-area:
 	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/check_area.tcl
 
 # A copy with one smp_clk leaf slowed must fail on skew, one with the write
-# clock of coefficient set 1 slowed on write_clocks (both read no pending
+# clock of coefficient set 1 slowed on write_late, one with it moved off its
+# gate on write_gates (these read no pending
 # list), the database itself with a pending row for skew, which passes, on
 # that row, and copies with hold
 # buffers over their share or cells swapped to SLVT on those targets.
 check-clocks-fault: $(FINAL_DB)
 	@mkdir -p $(SCRATCH)
-	@for fault in slow_clock_leaf:skew late_write_clock:write_clocks; do \
+	@for fault in slow_clock_leaf:skew late_write_clock:write_late ungated_write_clock:write_gates; do \
 	    name=$${fault%%:*}; item=$${fault##*:}; \
 	    FAULT_IN=$(FINAL_DB) FAULT_OUT=$(SCRATCH)/$$name.odb \
 	        $(OPENROAD_RUN) tests/faults/$$name.tcl > $(SCRATCH)/$$name.log 2>&1 || \

@@ -336,6 +336,9 @@ if {[dict size $schedule] == 0} {
 # Each coefficient write pin must arrive 0 to 30 ps after the balanced mean
 # at both corners, each corner against its own mean over the same balanced
 # sinks (design review record, R4-4). A missing pin or arrival fails.
+# The window is judged as two items, write_early and write_late, so that a
+# listed miss on one side leaves the other side's verdict, and its fault
+# case, standing.
 set sink_iterms [dict create]
 foreach sink $sinks { dict set sink_iterms [lindex $sink 0] [lindex $sink 2] }
 
@@ -358,10 +361,14 @@ if {$fast_fault eq ""} {
 }
 
 set write_lines {}
-set write_faults {}
+set write_early {}
+set write_late {}
+set write_gates {}
 foreach unit {0 1 2 3} {
     set name      u_coef$unit.u_mem.u_ram/wclk
     set own_gate  u_coef$unit.u_mem.u_write_gate.u_icg
+    set early     {}
+    set late      {}
     set faults    {}
     set figures   {}
     set reached   none
@@ -393,8 +400,10 @@ foreach unit {0 1 2 3} {
             }
             set against [expr {$time - $center}]
             lappend figures $time $against
-            if {$against < 0.0 || $against > $write_window} {
-                lappend faults [format "%+.1f ps at %s" $against $at]
+            if {$against < 0.0} {
+                lappend early [format "%+.1f ps at %s" $against $at]
+            } elseif {$against > $write_window} {
+                lappend late [format "%+.1f ps at %s" $against $at]
             }
         }
 
@@ -424,7 +433,9 @@ foreach unit {0 1 2 3} {
     }
     lappend write_lines [format "%-36s %8s %8s %8s %8s  %s" $name \
         {*}[lmap figure $figures { expr {$figure eq "" ? "none" : [format %.1f $figure]} }] $reached]
-    if {[llength $faults] > 0} { lappend write_faults "$name ([join $faults {, }])" }
+    if {[llength $early] > 0} { lappend write_early "$name ([join $early {, }])" }
+    if {[llength $late] > 0} { lappend write_late "$name ([join $late {, }])" }
+    if {[llength $faults] > 0} { lappend write_gates "$name ([join $faults {, }])" }
 }
 
 set means [format "%.1f ps at %s" $mean $corner]
@@ -433,12 +444,28 @@ if {$fast_fault eq ""} {
 } else {
     append means ", none at $fast_corner: $fast_fault"
 }
-if {[llength $write_faults] == 0} {
-    verdict 1 write_clocks [format "4 coefficient write pins 0 to %.0f ps after the balanced mean (%s), each behind its own write gate (%s)" \
-        $write_window $means $origin]
+# Three items: the pins reached behind their own gates with an arrival at
+# both corners, none before the mean, none more than the window after it.
+if {[llength $write_gates] == 0} {
+    verdict 1 write_gates [format "4 coefficient write pins reached at %s and %s, each behind its own write gate (%s)" \
+        $corner $fast_corner $origin]
 } else {
-    verdict 0 write_clocks [format "%d of 4 coefficient write pins outside 0 to %.0f ps after the balanced mean (%s) or not behind their own write gate (%s): %s" \
-        [llength $write_faults] $write_window $means $origin [join $write_faults "; "]]
+    verdict 0 write_gates [format "%d of 4 coefficient write pins without an arrival or not behind their own write gate (%s): %s" \
+        [llength $write_gates] $origin [join $write_gates "; "]]
+}
+if {[llength $write_early] == 0} {
+    verdict 1 write_early [format "no coefficient write pin before the balanced mean (%s) at %s or %s (%s)" \
+        $means $corner $fast_corner $origin]
+} else {
+    verdict 0 write_early [format "%d of 4 coefficient write pins before the balanced mean (%s) (%s): %s" \
+        [llength $write_early] $means $origin [join $write_early "; "]]
+}
+if {[llength $write_late] == 0} {
+    verdict 1 write_late [format "no coefficient write pin more than %.0f ps after the balanced mean (%s) at %s or %s (%s)" \
+        $write_window $means $corner $fast_corner $origin]
+} else {
+    verdict 0 write_late [format "%d of 4 coefficient write pins more than %.0f ps after the balanced mean (%s) (%s): %s" \
+        [llength $write_late] $write_window $means $origin [join $write_late "; "]]
 }
 
 # ============================================================================

@@ -161,7 +161,15 @@ needs   = ["build/dorsten_acq/final.odb"]
 name    = "late_write_clock"
 build   = "env FAULT_IN=build/dorsten_acq/final.odb FAULT_OUT=build/dorsten_acq/final.odb openroad -no_init -threads 4 -exit tests/faults/late_write_clock.tcl"
 command = "make check-clocks"
-says    = "FAIL  write_clocks"
+says    = "FAIL  write_late"
+needs   = ["build/dorsten_acq/final.odb"]
+
+# Moves the write clock pin of coefficient set 1 off its write gate.
+[[fault]]
+name    = "ungated_write_clock"
+build   = "env FAULT_IN=build/dorsten_acq/final.odb FAULT_OUT=build/dorsten_acq/final.odb openroad -no_init -threads 4 -exit tests/faults/ungated_write_clock.tcl"
+command = "make check-clocks"
+says    = "FAIL  write_gates"
 needs   = ["build/dorsten_acq/final.odb"]
 
 # Schedules an offset of -150 ps on the read clock of coefficient set 1.
