@@ -117,6 +117,94 @@ foreach inst $locked {
 check_placement -verbose
 puts [format "eco: repaired on estimates, setup %.1f ps, hold %.1f ps" [expr {[worst max] * 1e12}] [expr {[worst min] * 1e12}]]
 
+# The wires of a list of nets go; special nets keep theirs.
+proc destroy_wires {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# A name as the router prints it has its brackets escaped; the database may
+# hold it either way.
+proc find_named {block kind name} {
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} { set object [$block find$kind [string map {\\ {}} $name]] }
+    if {$object eq "NULL"} { error "eco: $kind $name, named by the router, not found" }
+    return $object
+}
+
+# Detailed routing of the nets without wires, the other wires kept.
+#
+# On a routed block of this size the router can stop with a pin without an
+# access point (DRT-1231) on an instance whose nets kept their wires (rev2-1
+# at u_lms.u_update.minuend[3]/SE, run21c at u_lms.fill_word[1]). The wires
+# of that instance's nets then go and the nets are routed again; on run21c
+# that passed the pin.
+#
+# The router can also end with violations that no incremental routing
+# removes: run21c's first round kept the same 37 through 60 iterations,
+# through two further routing passes, through two attempts with the wires of
+# every net named in them removed, and through a route of the whole block
+# from the guides that it kept; with one free site beside each new cell
+# (run21d) 39 remained, and moving the changed cells near them by a row
+# left the same 37, since legalization put them back. Remaining violations
+# therefore lead to a new global route of the whole block with the global
+# routing stage's settings, and a detailed route of every net from it, as
+# the routing stage does.
+proc route_changed {block build eco_to} {
+    set report $build/${eco_to}_drc.rpt
+    set log_name $build/[string range $eco_to 2 end].log
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        # An attempt ends after 16 iterations: run21c's first round fell
+        # from 498 to 39 violations in two and then stayed.
+        if {[catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 16} message]} {
+            if {$message ne "DRT-1231"} { error $message }
+            set file [open $log_name]
+            set text [read $file]
+            close $file
+            set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+            if {[llength $found] == 0} { error "eco: DRT-1231 without a pin in the log" }
+            set pin_name [lindex $found end]
+            set inst [find_named $block Inst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+            set removed [destroy_wires $nets]
+            puts "eco: attempt $attempt, DRT-1231 on $pin_name: wires of $removed nets removed, routing again"
+            continue
+        }
+        set violations [detailed_route_num_drvs]
+        puts "eco: attempt $attempt, $violations router violations"
+        if {$violations == 0} { return }
+        break
+    }
+
+    # The global routing stage's settings (flow/grt.tcl)
+    set_global_routing_layer_adjustment M2 0.35
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M7 0.20
+    # The wires go first: the global router keeps the routes of nets that
+    # have wires and routes only the others.
+    set removed [destroy_wires [$block getNets]]
+    puts "eco: the whole block routed again, wires of $removed nets removed"
+    global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -verbose \
+        -congestion_report_file $build/${eco_to}_congestion_whole.rpt
+    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: whole block, $violations router violations"
+    if {$violations > 0} {
+        error "eco: $violations router violations remain after routing the whole block again, see $report"
+    }
+}
+
 # Wires of changed nets go. The router then routes only those.
 set after [net_pins $block]
 set changed 0
@@ -146,54 +234,7 @@ if {$changed > 0} {
     # A checkpoint ahead of routing, for a look at the router's leftovers
     write_db $build/${eco_to}_placed.odb
     global_route -end_incremental -congestion_report_file $build/${eco_to}_congestion.rpt
-    # The router can stop on a pin without an access point (DRT-1231) of an
-    # instance whose nets kept their wires (rev2-1's first round, at
-    # u_lms.u_update.minuend[3]/SE). The wires of every net on the cells
-    # within 5 um of that instance then go, and those nets are routed again.
-    # The pin is read from this stage's log, which make writes.
-    set attempt 0
-    while {[catch {detailed_route -output_drc $build/${eco_to}_drc.rpt -verbose 1} message]} {
-        if {$message ne "DRT-1231" || [incr attempt] > 3} {
-            error $message
-        }
-        set log [open $build/[string range $eco_to 2 end].log]
-        set text [read $log]
-        close $log
-        set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {[llength $found] == 0} { error "eco: DRT-1231 without a pin in the log" }
-        set pin_name [lindex $found end]
-        # The log prints the name as the database holds it, brackets escaped.
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "eco: DRT-1231 on $pin_name, instance $inst_name not found" }
-        set box [$inst getBBox]
-        set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-        set x0 [expr {[$box xMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        set removed 0
-        foreach other [$block getInsts] {
-            set b [$other getBBox]
-            if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr removed
-                }
-            }
-        }
-        puts "eco: DRT-1231 on $pin_name, wires of $removed nets within 5 um removed, routing again"
-    }
-    set violations [detailed_route_num_drvs]
-    puts "eco: $violations router violations"
-    if {$violations > 0} {
-        error "eco: $violations router violations remain, see $build/${eco_to}_drc.rpt"
-    }
+    route_changed $block $build $eco_to
 }
 
 # ============================================================================

@@ -130,16 +130,17 @@ project's own checks (`make own-checks`):
 | four-state reset simulation (Icarus) | `tests/xprop/run.sh` | no control or valid output unknown after reset |
 | scan shift through all eight chains | `tests/scan/run.sh` | every chain shifts its length, no X |
 | floorplan and scan targets | `flow/check_targets.tcl` | aspect, utilization, keep-outs, pin sides, macro orientation and logic side, chains (longest at most 1.02 times the mean, at most two tree boundaries each), layers |
-| smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps, coefficient write clocks 0 to 30 ps after the balanced mean at SS and FF and behind their own write gate |
+| smp_clk tree on extracted parasitics at SS | `flow/check_clocks.tcl` | insertion 350 ps, skew 80 ps, offsets 120 ps; coefficient write clocks behind their own write gate (write_gates), none before the balanced mean (write_early) and none more than 30 ps after it (write_late), at SS and FF |
 | cell shares | `flow/check_area.tcl` | hold buffers 8% of cell area, SLVT 35% of instances, utilization reported |
 
 Each own check has a fault case that must make it fail (`make
 check-targets-fault check-clocks-fault check-area-fault`, and the [[fault]]
-entries of the sign-off configuration). The target check also reads rows
-`check_targets.ITEM` of signoff/pending: a listed miss still prints FAIL
-with its reason but does not fail the check, and a row whose item passes
-fails it (tried once with a row for aspect_ratio on the globally placed
-database of 426b8fc, which failed as it must). `make loops` reports the loop,
+entries of the sign-off configuration). The target and clock checks also
+read rows `check_targets.ITEM` and `check_clocks.ITEM` of signoff/pending:
+a listed miss still prints FAIL with its reason but does not fail the
+check, and a row whose item passes fails it (tried once for each: a row for
+aspect_ratio on the globally placed database of 426b8fc, and a row for skew
+on rel23's final database, each failed as it must). `make loops` reports the loop,
 divider and east port paths of the final database. The LMS study runs with
 the command given in the specification, section 10.
 
