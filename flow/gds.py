@@ -80,6 +80,7 @@ for path in lefs:
 components = None
 via_references = Counter()
 section = None
+routing = False
 with open(definition) as source:
     for line in source:
         words = line.split()
@@ -95,14 +96,24 @@ with open(definition) as source:
             continue
         if section == "VIAS" and words[0] == "-":
             via_names.add(words[1])
-        if section in ("NETS", "SPECIALNETS") and words[0] in ("+", "NEW"):
+        if section in ("NETS", "SPECIALNETS"):
+            # A net's routing runs from ROUTED, FIXED or COVER to the ';'
+            # that ends the net. rel23's DEF gave each segment a line that
+            # starts with '+' or NEW; run21e's continues paths through vias
+            # over lines that start with a point or a via.
+            if words[0] == "-":
+                routing = False
             for position, word in enumerate(words):
-                if word not in via_names:
+                if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+                    routing = True
+                if not routing or word not in via_names:
                     continue
                 copies = 1
                 if words[position + 1:position + 2] == ["DO"]:
                     copies = int(words[position + 2]) * int(words[position + 4])
                 via_references[word] += copies
+            if words[-1] == ";":
+                routing = False
 
 if components is None:
     sys.exit(f"[ERROR GDS] {definition} has no COMPONENTS section")
