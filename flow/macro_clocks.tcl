@@ -146,9 +146,10 @@ proc flavours {inst} {
 }
 
 # A flavour is taken only if it keeps every path through the macro's pins
-# at no less than 0 ps of setup and 2 ps of hold, or no worse than before
+# at no less than 2 ps of setup and 2 ps of hold, or no worse than before
 # where a path was already below that. Hold is repaired before this stage
-# and nowhere after it.
+# and nowhere after it, and the flow's final slack equalled sign-off's on
+# rel23 (+5.5 ps), so the margin stands for the extraction's spread.
 proc macro_slacks {inst_name} {
     sta::worst_slack_cmd max
     set setup ""
@@ -167,7 +168,7 @@ proc macro_slacks {inst_name} {
 proc keeps {before after} {
     lassign $before setup hold
     lassign $after new_setup new_hold
-    return [expr {$new_setup >= min(0.0, $setup) && $new_hold >= min(2.0, $hold)}]
+    return [expr {$new_setup >= min(2.0, $setup) && $new_hold >= min(2.0, $hold)}]
 }
 
 set write_window 30.0
@@ -188,7 +189,10 @@ foreach set_index {0 1 2 3} {
             $buffer swapMaster $buffer_master
             lassign [late_offsets $pin $late_means] ss ff
             set margin [tcl::mathfunc::min $ss $ff [expr {$write_window - $ss}] [expr {$write_window - $ff}]]
-            if {$margin > [lindex $best 0] && [keeps $slacks [macro_slacks u_coef$set_index.u_mem.u_ram]]} {
+            set after [macro_slacks u_coef$set_index.u_mem.u_ram]
+            puts [format "macro clocks:   u_coef%d gate %s, buffer %s: %.1f / %.1f ps, macro pins' setup %.1f ps, hold %.1f ps" \
+                $set_index [$gate_master getName] [$buffer_master getName] $ss $ff {*}$after]
+            if {$margin > [lindex $best 0] && [keeps $slacks $after]} {
                 set best [list $margin $gate_master $buffer_master $ss $ff]
             }
         }
@@ -201,6 +205,53 @@ foreach set_index {0 1 2 3} {
         [expr {$margin < 0 ? ", OUTSIDE the window" : ""}]]
 }
 
+# Data cells in the R or L flavour on the worst setup path through a
+# macro's pins take the SL flavour, the worst path first, until the pins'
+# setup reaches the target or the worst path has no such cell left. The
+# flavours share footprint and pins, so no wire changes. Returns the swaps
+# as {instance master} pairs.
+proc speed_paths {inst_name target} {
+    set swaps {}
+    for {set round 0} {$round < 20} {incr round} {
+        set ends [find_timing_paths -through [get_pins $inst_name/*] -path_delay max -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} { error "macro clocks: no setup path through $inst_name" }
+        if {[get_property [lindex $ends 0] slack] >= $target} break
+        set changed 0
+        foreach point [get_property [lindex $ends 0] points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+            $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+            lappend swaps [list $inst $master]
+            set changed 1
+        }
+        if {!$changed} break
+    }
+    return $swaps
+}
+
+proc undo_swaps {swaps} {
+    foreach swap [lreverse $swaps] {
+        lassign $swap inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# Worst setup and hold slack of the whole block, in ps
+proc block_slacks {} {
+    return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Each read clock takes the offset buffer flavour nearest its scheduled
+# offset within the offset limit. A flavour that leaves the macro's pins
+# short of setup may take it back from the SL flavour on the data paths
+# through them (run21e: set 3's loop met +5.0 ps at -120.4 ps with a
+# BUFx16f_SL, beyond the 120 ps limit, and missed by 0.5 ps at -114.9 ps
+# with the L flavour, on a path through four MAJx2_R and AO21x1_R cells),
+# provided the whole block keeps its setup and hold slack (or 2 ps each).
+set offset_limit 120.0
 set schedule [open constraints/skew_schedule.csv]
 gets $schedule
 while {[gets $schedule line] >= 0} {
@@ -210,20 +261,43 @@ while {[gets $schedule line] >= 0} {
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set buffer [net_driver [$iterm getNet]]
     set pin [get_pins $sink]
+    set original [$buffer getMaster]
     set before [lindex [late_offsets $pin $late_means] 0]
     set slacks [macro_slacks $inst_name]
-    set best [list $before [$buffer getMaster]]
+    set block_before [block_slacks]
+    set candidates {}
     foreach buffer_master [flavours $buffer] {
         $buffer swapMaster $buffer_master
         set offset [lindex [late_offsets $pin $late_means] 0]
-        if {abs($offset - $scheduled) < abs([lindex $best 0] - $scheduled) && [keeps $slacks [macro_slacks $inst_name]]} {
-            set best [list $offset $buffer_master]
-        }
+        lappend candidates [list [expr {abs($offset) > $offset_limit ? 1 : 0}] [expr {abs($offset - $scheduled)}] $offset $buffer_master]
     }
-    lassign $best offset buffer_master
-    $buffer swapMaster $buffer_master
-    puts [format "macro clocks: %s %.1f ps from the late mean at SS (scheduled %s), was %.1f, buffer %s" \
-        $sink $offset $scheduled $before [$buffer_master getName]]
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 [lsort -real -index 1 $candidates]] {
+        lassign $candidate beyond distance offset buffer_master
+        $buffer swapMaster $buffer_master
+        set swaps {}
+        if {![keeps $slacks [macro_slacks $inst_name]]} {
+            set swaps [speed_paths $inst_name [expr {min(2.0, [lindex $slacks 0])}]]
+        }
+        set after [macro_slacks $inst_name]
+        set block_after [block_slacks]
+        set fits [expr {[keeps $slacks $after] && [keeps $block_before $block_after]}]
+        puts [format "macro clocks:   %s buffer %s: %.1f ps, %d data cells to SL, macro pins' setup %.1f ps, hold %.1f ps, block %.1f / %.1f ps%s" \
+            $sink [$buffer_master getName] $offset [llength $swaps] {*}$after {*}$block_after [expr {$fits ? "" : ", refused"}]]
+        if {$fits} {
+            set chosen [list $offset $buffer_master [llength $swaps]]
+            break
+        }
+        undo_swaps $swaps
+    }
+    if {$chosen eq ""} {
+        $buffer swapMaster $original
+        set chosen [list $before $original 0]
+    }
+    lassign $chosen offset buffer_master swapped
+    puts [format "macro clocks: %s %.1f ps from the late mean at SS (scheduled %s), was %.1f, buffer %s, %d data cells to SL%s" \
+        $sink $offset $scheduled $before [$buffer_master getName] $swapped \
+        [expr {abs($offset) > $offset_limit ? ", BEYOND the offset limit" : ""}]]
 }
 close $schedule
 
