@@ -140,66 +140,6 @@ for cell in layout.each_cell():
 for path in cell_streams:
     layout.read(path)
 
-# A routed path that ends on a point with an explicit extension, such as
-# "( 57069 18783 ) ( 57000 * ) ( 56997 * 0 )", is read by KLayout as one
-# path whose end extension is that value. The database keeps a segment of
-# its own for each pair of points, each with the default extension of half
-# the width, so that the segment before the last one reaches past the end
-# point (run21e's sign-off found 7 such M2 pieces of 6 nm missing from the
-# GDS). A square of the wire's width at the point before the last restores
-# that extension. Nets with a non-default rule are left as KLayout reads
-# them, since their widths are not the layer's.
-with open(lefs[0]) as lef:
-    tech_lef = lef.read()
-half_widths = {}
-for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1", tech_lef, re.MULTILINE | re.DOTALL):
-    width = re.search(r"^\s*WIDTH\s+([\d.]+)", body, re.MULTILINE)
-    if width and re.search(r"^\s*TYPE\s+ROUTING", body, re.MULTILINE):
-        half_widths[name] = round(float(width.group(1)) * 1000 / 2)
-layer_indexes = {layout.get_info(index).name: index for index in layout.layer_indexes()}
-via_layers = {}
-for name in via_names:
-    found = re.match(r"VIA(\d)(\d)", name)
-    if found:
-        via_layers[name] = (f"M{found.group(1)}", f"M{found.group(2)}")
-with open(definition) as source:
-    text = source.read()
-start, end = text.find("\nNETS "), text.find("\nEND NETS")
-if start < 0 or end < 0:
-    sys.exit(f"[ERROR GDS] {definition} has no NETS section")
-restored = 0
-for statement in text[start:end].split(";"):
-    if "NONDEFAULTRULE" in statement:
-        continue
-    tokens = re.findall(r"\(|\)|[^\s()]+", statement)
-    layer, points, index = None, [], 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token in ("ROUTED", "FIXED", "COVER", "NEW"):
-            layer, points, index = tokens[index + 1], [], index + 2
-            continue
-        if token == "(" and layer is not None:
-            close = tokens.index(")", index)
-            values = tokens[index + 1:close]
-            x = points[-1][0] if values[0] == "*" else int(values[0])
-            y = points[-1][1] if values[1] == "*" else int(values[1])
-            if len(values) > 2 and len(points) >= 2 and layer in half_widths:
-                if layer not in layer_indexes:
-                    sys.exit(f"[ERROR GDS] no layer {layer} in the layout read from {definition}")
-                half = half_widths[layer]
-                px, py = points[-1]
-                top.shapes(layer_indexes[layer]).insert(db.Box(px - half, py - half, px + half, py + half))
-                restored += 1
-            points.append((x, y))
-            index = close + 1
-            continue
-        if layer is not None and token in via_layers:
-            lower, upper = via_layers[token]
-            layer = upper if layer == lower else lower
-            points = points[-1:]
-        index += 1
-print(f"[INFO GDS] {restored} segment extensions before an end point with its own extension restored")
-
 # Top cell alone, without the unused library cells
 result = db.Layout()
 result.dbu = layout.dbu
