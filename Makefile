@@ -142,7 +142,7 @@ $(BUILD)/9_eco2.odb: $(BUILD)/eco2.md5
 	ECO_FROM=9_eco ECO_TO=9_eco2 $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2.log; exit 1; }
 	@cat $(BUILD)/eco2_summary.rpt
 
-$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb flow/load.tcl flow/clock_arrivals.tcl flow/macro_clocks.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
+$(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef flow/load.tcl flow/clock_arrivals.tcl flow/macro_clocks.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
 $(BUILD)/9_macro_clocks.odb: $(BUILD)/macro_clocks.md5

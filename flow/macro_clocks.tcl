@@ -129,9 +129,17 @@ puts "macro clocks: [expr {[llength $changed] / 2}] pins moved"
 # footprint and pin shapes, so on the routed layout the write buffer, the
 # write gate and the read offset buffer take the flavours that fit best on
 # extracted parasitics, without new wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/macro_clocks.spef
-foreach corner {ss ff} { read_spef -corner $corner $build/macro_clocks.spef }
+#
+# Those parasitics are the second ECO round's own (9_eco2.spef), which the
+# flavours leave valid. An extraction in this session would drop the
+# router's patches from the database that it writes (118,499 min-area and
+# other patches on run21e, whose sign-off then found 15,598 M2 min-area and
+# 6,585 corner spacing misses in the routing check, and a GDS without them),
+# so a stage that has moved pins and routed them stops here.
+if {[llength $changed] > 0} {
+    error "macro clocks: pins moved and routed; 9_eco2.spef no longer fits, and an extraction here would drop the router's patches"
+}
+foreach corner {ss ff} { read_spef -corner $corner $build/9_eco2.spef }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
