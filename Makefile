@@ -142,6 +142,9 @@ $(BUILD)/9_eco2.odb: $(BUILD)/eco2.md5
 	ECO_FROM=9_eco ECO_TO=9_eco2 $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || { tail -20 $(BUILD)/eco2.log; exit 1; }
 	@cat $(BUILD)/eco2_summary.rpt
 
+$(BUILD)/9_eco2.spef: $(BUILD)/9_eco2.odb
+	@test -f $@
+
 $(BUILD)/macro_clocks.md5: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef flow/load.tcl flow/clock_arrivals.tcl flow/macro_clocks.tcl constraints/skew_schedule.csv $(SDC_FILES) FORCE
 	$(call stamp,$(shell $(OPENROAD) -version))
 
