@@ -229,7 +229,14 @@ own reports and its sign-off run on extracted parasitics.
        so the write clocks of sets 0, 2 and 3 are before the mean
        (runs/release_2.0.rst, section 4). The rule is not met; still open.
        Release 2.1 bounds it as a window (R4-4) and tried two buffers
-       behind the gate (runs/run21.rst, section 4); neither met it.
+       behind the gate (runs/run21.rst, section 4); neither met it. The
+       third attempt, the Vt flavours of each write gate and buffer after
+       the routed ECO rounds (run21e, runs/run21e.rst, section 3), puts
+       the write pins of sets 0, 1 and 3 in the window at both corners and
+       leaves set 2 0.2 ps before the mean at FF (final database; +21.3 ps
+       at SS), with write clock slews of 32.6 to 44.8 ps. Not met after
+       three attempts; listed in signoff/pending under
+       check_clocks.write_early.
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
@@ -496,9 +503,14 @@ release 2.1 named in each row (runs/README.md).
      - Sized on run21b's routed database (-70, -72, -87 ps for 10 ps on
        the worse loop slack) and routed once in run21c, where the offsets
        came out at -75.9, -76.9 and -119.9 ps with every loop and read
-       address path positive before the ECO rounds. Set 3 lies 32.9 ps
-       early of its schedule, so placement within about 5 ps is not met;
-       open (runs/run21.rst, section 5).
+       address path positive before the ECO rounds (runs/run21.rst,
+       section 5). In run21e the tree placed them at -76.8, -77.9 and
+       -120.4 ps (set 3 beyond the 120 ps limit); the macro clocks stage's
+       read clock step (offset buffer flavour, and SL data cells on the
+       loop paths where that costs setup) moved them to -69.1, -70.3 and
+       -105.9 ps (runs/run21e.rst, section 4). Sets 1 and 2 lie within
+       2 ps of their schedule; set 3 lies 18.9 ps early, so placement
+       within about 5 ps is met for two of the three; open for set 3.
    * - R4-4
      - The rule that write clocks arrive at or after the mean had no bound,
        no mechanism and no check. A write pin later than about 47 ps after
@@ -507,13 +519,16 @@ release 2.1 named in each row (runs/README.md).
      - A buffer behind each write gate places each write pin between the
        balanced mean and 30 ps after it at SS and at FF, and the clock
        check tests that window, with a fault case.
-     - The clock check tests the window (write_clocks), and fails on
-       rel23's database as it must; its fault case late_write_clock is
-       listed. Two attempts (runs/run21.rst, section 4): weak buffers put
+     - The clock check tests the window as write_early and write_late,
+       and the gate as write_gates; on rel23's database write_early fails
+       as it must, and the fault cases late_write_clock (write_late) and
+       ungated_write_clock (write_gates) fail their items there. Two attempts (runs/run21.rst, section 4): weak buffers put
        three write pins in the window with set 2 at -4.2 ps at FF and up to
        127.0 ps of slew (run21b, routed); strong buffers keep 37 ps of
        slew and leave three pins 2.4 to 5.8 ps before the mean at FF
-       (run21c, routed). Not met; open, with R2-1.
+       (run21c, routed). Attempt 3, the Vt flavours after the routed ECO
+       rounds (run21e), leaves set 2 0.2 ps before the mean at FF and the
+       other three in the window. Not met; open, with R2-1.
    * - R4-5
      - The figure record holds rel23's die and core areas, which the new
        outline changes by -4.4% and -4.6%, beyond the 2% that the record

@@ -8,10 +8,13 @@ Skew schedule
 =====================================
 
 This file and skew_schedule.csv are written by flow/report_schedule.tcl
-(``make schedule``). The figures below are those of run **rel23**,
+(``make schedule``). The figures below are those of run **run21e**,
 measured on ``build/dorsten_acq/final.odb`` with the parasitics of
-``build/dorsten_acq/final.spef`` read for both corners and the
+``build/dorsten_acq/final.spef`` read for each corner on its own and the
 functional constraints with propagated clocks.
+
+run21e is the first full run of release 2.1, not a release run
+(runs/run21e.rst).
 
 1 Offset sinks
 ==============
@@ -20,15 +23,15 @@ Each offset sink of the schedule (constraints/skew_schedule.csv) is listed below
 its scheduled offset, its achieved late arrival against the balanced mean at
 SS and its insertion delay. The balanced mean is that of 6471 register,
 latch and macro clock pins on smp_clk without an offset:
-283.8 ps late at SS and 189.9 ps late at FF.
+270.1 ps late at SS and 187.1 ps late at FF.
 
 ============================================  =========  =========  =========  =========
 Sink                                          Offset     Achieved   At FF      Insertion
                                               (ps)       (ps)       (ps)       (ps)
 ============================================  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      -80        -95.4      -60.2      188.4
-u_coef2.u_mem.u_ram/rclk                      -80        -96.3      -61.0      187.5
-u_coef3.u_mem.u_ram/rclk                      -80        -98.6      -63.0      185.2
+u_coef1.u_mem.u_ram/rclk                      -70        -69.2      -48.7      200.8
+u_coef2.u_mem.u_ram/rclk                      -72        -70.3      -49.7      199.8
+u_coef3.u_mem.u_ram/rclk                      -87        -105.9     -78.7      164.2
 ============================================  =========  =========  =========  =========
 
 2 Slack bought and hold cost
@@ -43,9 +46,9 @@ launches or captures no timed path.
 Sink                                          Setup      Setup      Bought     Hold       Hold       Hold
                                               launch     capture               launch     capture    cost
 ============================================  =========  =========  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      7.5        30.8       95.4       102.9      90.8       -60.2
-u_coef2.u_mem.u_ram/rclk                      8.3        28.4       96.3       111.0      83.3       -61.0
-u_coef3.u_mem.u_ram/rclk                      9.2        43.4       98.6       114.2      76.0       -63.0
+u_coef1.u_mem.u_ram/rclk                      3.7        19.3       69.2       114.5      72.0       -48.7
+u_coef2.u_mem.u_ram/rclk                      2.4        42.0       70.3       116.3      66.1       -49.7
+u_coef3.u_mem.u_ram/rclk                      4.4        28.8       105.9      84.3       84.2       -78.7
 ============================================  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The CSV file also splits the slack bought and the hold
@@ -62,9 +65,9 @@ Port budgets count from the mean arrival, not from the port.
 Clock       Sinks    Mean SS    Latest SS  Mean FF    Earliest FF
                      (ps)       (ps)       (ps)       (ps)
 ==========  =======  =========  =========  =========  ===========
-smp_clk     6474     283.8      320.0      189.9      109.5
-tb_clk      19       292.7      293.1      170.2      148.0
-ring_clk    353      143.6      145.9      94.8       78.6
+smp_clk     6474     270.0      303.6      187.1      93.9
+tb_clk      19       276.3      276.7      164.7      143.3
+ring_clk    353      140.1      143.8      95.8       78.6
 ==========  =======  =========  =========  =========  ===========
 
 Means and the latest figure are late arrivals, the earliest an early one.
@@ -73,22 +76,25 @@ Means and the latest figure are late arrivals, the earliest an early one.
 ====================================
 
 Every macro clock pin on smp_clk that carries no offset (among them the
-write clocks of the coefficient memories, which should arrive at or after
-the balanced mean) is listed with its late arrival against the balanced
-mean at SS and at FF. A negative figure is an arrival before the mean.
+write clocks of the coefficient memories, which must arrive between the
+balanced mean and 30 ps after it at SS and at FF) is listed with its late
+arrival against the balanced mean at SS and at FF, its insertion delay, its
+worst slew over the corners, and the worst setup slack at SS and hold slack
+at FF of the data that it captures. A negative arrival is one before the
+mean.
 
-============================================  =========  =========  =========
-Pin                                           Against    At FF      Insertion
-                                              mean (ps)  (ps)       (ps)
-============================================  =========  =========  =========
-u_coef0.u_mem.u_ram/rclk                      21.6       18.4       305.5
-u_coef0.u_mem.u_ram/wclk                      -13.7      -13.8      270.2
-u_coef1.u_mem.u_ram/wclk                      4.5        -1.7       288.3
-u_coef2.u_mem.u_ram/wclk                      -4.7       -8.0       279.1
-u_coef3.u_mem.u_ram/wclk                      -11.2      -12.6      272.6
-u_resampler.u_table.u_ram/rclk                9.9        6.6        293.7
-u_resampler.u_table.u_ram/wclk                -12.8      -13.2      271.0
-============================================  =========  =========  =========
+============================================  =========  =========  =========  =========  =========  =========
+Pin                                           Against    At FF      Insertion  Slew       Setup      Hold
+                                              mean (ps)  (ps)       (ps)       (ps)       SS (ps)    FF (ps)
+============================================  =========  =========  =========  =========  =========  =========
+u_coef0.u_mem.u_ram/rclk                      17.9       14.8       288.0      28.9       178.9      35.2
+u_coef0.u_mem.u_ram/wclk                      24.7       2.9        294.8      44.8       102.8      2.7
+u_coef1.u_mem.u_ram/wclk                      25.1       1.5        295.2      44.0       16.5       3.6
+u_coef2.u_mem.u_ram/wclk                      21.3       -0.2       291.4      44.8       14.8       3.4
+u_coef3.u_mem.u_ram/wclk                      22.9       5.8        292.9      32.6       6.1        7.0
+u_resampler.u_table.u_ram/rclk                -8.7       -8.4       261.4      24.0       348.0      7.0
+u_resampler.u_table.u_ram/wclk                -18.2      -20.4      251.9      62.3       267.6      18.5
+============================================  =========  =========  =========  =========  =========  =========
 
 5 Method
 ========

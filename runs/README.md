@@ -81,6 +81,15 @@ area that the placer reports.
 | run21c grt | b13edc1 | 3 | global route | -2.4 | -0.016 | +1.2 | 0 | | 12,027.2 (61.6%) | run21.rst |
 | run21c route | b13edc1 | 3 | detailed route | +0.4 | 0 | -12.4 | 0 | 0 router | 12,027.2 (61.6%) | run21.rst |
 | run21c eco | 451bc33 (flow/eco.tcl) | 3 | routed ECO round 1: 37 router violations after a DRT-1231 recovery | +5.8 (estimates) | | +5.0 (estimates) | | 37 router | | run21.rst |
+| run21c eco (trials) | 3906b69's first version, uncommitted | 3 | routed ECO round 1 again: named nets' wires removed twice, then every wire with the guides kept | +5.8 (estimates) | | +5.0 (estimates) | | 37 router | | run21e.rst |
+| run21d eco (trials) | 3906b69 and trial steps, uncommitted | 3 | run21c's round with one free site beside new cells (39 router), with changed cells moved a row (37), with new guides near the violations (DRT-1231, then 110 after a whole-block route in the same session) | +5.8 (estimates) | | +5.0 (estimates) | | 37 to 110 router | | run21e.rst |
+| run21d whole | 3906b69 (whole-block step alone) | 3 | run21c's round's placement, global and detailed route of the whole block in a session of its own | -17.5 | | -4.85 | 0 | 0 router | | run21e.rst |
+| run21e place | a1e12c6 | 3 | placement, clean checkout, `make signoff` | -0.7 | | -9.2 | not routed | not routed | 11,633.3 (59.6%) | run21e.rst |
+| run21e grt | a1e12c6 | 3 | global route | -5.0 | -0.047 | +3.1 | 0 | | 12,028.6 (61.6%) | run21e.rst |
+| run21e route | a1e12c6 | 3 | detailed route | -5.3 | -0.005 | -13.1 | 0 | 0 router | 12,028.6 (61.6%) | run21e.rst |
+| run21e eco | 3906b69 | 3 | routed ECO round 1, 463 nets changed | -1.7 | -0.002 | +4.0 | | 0 router | 12,045.4 (61.7%) | run21e.rst |
+| run21e eco2 | 3906b69 | 3 | routed ECO round 2, 41 nets changed | +4.6 | 0 | +3.9 | | 0 router | 12,045.5 (61.7%) | run21e.rst |
+| run21e final | 943eea4, a72210d (GDS) | 3 | macro clocks (read clock step, 34 data cells to SL), fill, GDS, views, sign-off | +2.4 | 0 | +2.7 | | see run21e.rst | 12,045.5 (61.7%) | run21e.rst |
 
 Release 2.1's outline is recorded in floorplan_2.1.rst, with rel23's
 density and congestion maps (rel23_density.png, rel23_congestion.png, made
@@ -89,7 +98,8 @@ column counts against its own, 4.6% smaller core.
 
 The layout picture of place-3 is place.png, and that of rel23 (release 2.0)
 is final.png (flow/image.tcl of `make image-final`, resized to 1400 pixels
-with ImageMagick's convert).
+with ImageMagick's convert). run21e_final.png is run21e's final database
+(release 2.1's outline), made the same way.
 place_units.png shows closure-1's placement (5_place.def) with the cells
 coloured by unit, made by `make place-units RUN_NAME=closure-1`. Synthesis
 flattens the hierarchy, so only registers keep a unit's name (7,126 of
