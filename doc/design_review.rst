@@ -489,8 +489,10 @@ release 2.1 named in each row (runs/README.md).
        against -3.5 ps at global route, 0 overflow), so the core keeps
        2.5:1 (runs/run21.rst, section 3). The filter loops are positive on
        run21c's routed database before its ECO rounds (``make loops``). Set
-       3 moved 6 um east so that its logic lies on its pin side. No 2.1
-       run has reached sign-off; open.
+       3 moved 6 um east so that its logic lies on its pin side. run21e
+       (runs/run21e.rst) signed off with the filter-tap loop at +2.4 ps
+       of setup, the worst path of the block (rel23: +5.5 ps into u_fir3).
+       Covered by run21e; the release run of 2.1 is still to come.
    * - R4-3
      - rel23 scheduled -80 ps for the read clocks and got -95.4 to
        -98.6 ps, and its loops closed on that overshoot, so a tree that
@@ -537,6 +539,7 @@ release 2.1 named in each row (runs/README.md).
      - The figure record is renewed from a full run of 2.1 and committed
        before the release run. The die-area goal stays at 21,840 um2 as an
        upper bound.
-     - Not yet covered: no full run of 2.1 reached sign-off, so
-       runs/signoff.csv still holds rel23's figures.
+     - Covered by run21e: its sign-off with ``--record`` (SIGNOFF PASS)
+       renewed runs/signoff.csv (die 20,869 um2, core 19,514 um2), which
+       is committed ahead of the release run (runs/run21e.rst, section 6).
 

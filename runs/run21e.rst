@@ -183,7 +183,7 @@ u_coef3.u_mem.u_ram/wclk    +22.9 / +5.8    32.6       6.1        7.0
 The loops hold at these write clocks: ``make loops`` on the final database
 gives the write data of sets 1 to 3 +16.5, +14.8 and +6.1 ps and their
 filter taps +3.7, +2.4 and +4.4 ps at SS. The skew among balanced sinks is
-54.9 ps and the insertion delay 303.6 ps (clock check).
+54.8 ps and the insertion delay 303.6 ps (clock check on the final database).
 
 Three pins lie in the window at both corners. Set 2 stays 0.2 to 0.3 ps
 before the mean at FF (0.3 ps on the stage's own extraction, 0.2 ps on
@@ -257,3 +257,63 @@ shorts) and beyond the end (on a copy, lvs alone: the same 7). Both were
 dropped (6955253). The 7 pieces lie at route ends of the form
 ``( 57000 * ) ( 56997 * 0 )``; section 6 gives the sign-off of the run
 with the patches kept.
+
+6 Sign-off of run21e
+====================
+
+With the patches kept (7cfb36b), the macro clocks stage chose the same
+flavours and data cells as before (sections 3 and 4), the final DEF holds
+118,499 patches, and the fill, final, GDS and view stages ran again. Two
+sign-offs with ``--record`` followed on that database:
+
+- at 3198165: every check passed but faults, which stopped (ERROR) on
+  offset_beyond_limit, whose patch no longer applied to the sized schedule
+  of 8220d38; routing, DRC and LVS passed (0 violations, 0 missing wires);
+- at f0f1a32 (the fault patch renewed; the clock check fails offsets with
+  it on run21e's final database, as it must): ``SIGNOFF PASS dorsten_acq:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, record``,
+  the lock check included. The record check wrote 17 figures to
+  runs/signoff.csv, committed with this record.
+
+Figures of that sign-off (report.json of the run):
+
+==============================  ==============================================
+Item                            run21e
+==============================  ==============================================
+setup, functional, SS           +2.4 ps (u_coef2 rdata_out[3] to taps[76])
+hold, functional, SS / TT / FF  +18.8 / +9.7 / +2.7 ps
+setup, shift, SS                +4,719.7 ps
+hold, shift, SS / TT / FF       +3.2 / +4.8 / +2.5 ps
+clock pin slew at TT            32.7 ps, 0 of 6,832 pins over 60 ps
+port skew, smp_clk, SS          26.9 ps (at most 40)
+power at the workload, TT       76.2 mW
+static IR drop                  1.19% VDD, 1.09% VSS (at most 3%)
+routing                         0 opens, 0 shorts, 0 rule violations,
+                                355,388 um of wire, 703,836 vias
+DRC                             0 violations (46 of 230 windows)
+die area                        20,869 um2 (at most 21,840)
+synthesized cells               62,790
+standard-cell area              9,491.4 um2
+==============================  ==============================================
+
+``make own-checks`` on the same database (at 3198165): XPROP PASS, SCAN
+PASS, the target check with every item met (utilization 53.1%, aspect
+2.503), the area check (hold buffers 2.23%, SLVT 14.31%), and the clock
+check with one listed miss, write_early (set 2, -0.2 ps at FF). ``make
+check-clocks-fault`` on it: slow_clock_leaf fails skew, late_write_clock
+write_late, ungated_write_clock write_gates, and the pending-row case
+fails on its row.
+
+7 What stays open
+=================
+
+- R2-1 and R4-4 (section 3): set 2's write pin 0.2 ps before the mean at
+  FF after three attempts; listed in signoff/pending.
+- R4-3 (section 4): set 3's read clock 18.9 ps early of its schedule.
+- The ECO stage's whole-block fallback is not proven in the ECO's own
+  session (section 1).
+- run21e is not a release run: its checkout moved four times while it ran
+  (section 2), and the sign-off was ``--record`` rather than the plain run
+  of ``make signoff``. Release 2.1 is ``make signoff`` from a clean
+  checkout of the release commit, then ``signoff run --release``; it has
+  not been run.

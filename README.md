@@ -152,7 +152,7 @@ block; no hierarchy is timed separately.
 Release 2.1 puts revision 2.0 on a core sized for 53% utilization, with the
 coefficient write clocks placed in a window after the balanced mean and the
 read clock offsets sized from a routed run of the new outline. It is not
-cut yet: no run of 2.1 has reached sign-off. The RTL, both modes'
+cut yet. The RTL, both modes'
 constraints, the limits, the testbench and its reference model are those
 of release 2.0, and the lock check passes on them (`signoff lock`).
 
@@ -171,49 +171,88 @@ of release 2.0, and the lock check passes on them (`signoff lock`).
   cell and place for the write window; the read offset buffer's cell chosen
   for the scheduled offset; a Vt flavour step after the routed ECO that
   moves the write and read clock pins towards their targets without new
-  wires, keeping every path of the macro met; each corner reads the
+  wires, keeping every path of the macro at 2 ps of setup and hold, where
+  a read clock's flavour costs setup by taking the SL flavour on its loop
+  paths, and reading the ECO round's SPEF; each corner reads the
   extracted SPEF on its own in the route, ECO, fill and report stages
   (read once for both, rel23's FF arrivals came out 4 to 11 ps early);
-  routed ECO rounds no longer remove buffers (GRT-0703); `make loops`
+  routed ECO rounds no longer remove buffers (GRT-0703), pass a DRT-1231
+  stop by routing the named instance's nets again, and fall back to a
+  whole-block route; the GDS via check reads paths continued over lines;
+  `make loops`
   gives each coefficient set's loop and read address slack, and `make
   schedule` each macro clock pin's slew and captured slack.
-- The clock check tests the write window (write_clocks: every coefficient
-  write pin between the balanced mean and 30 ps after it at SS and at FF,
-  behind its own write gate), with a fault case that slows set 1's write
-  clock (`make check-clocks-fault`, [[fault]] late_write_clock). On
-  rel23's final database the row fails, as it must, with the write pins at
-  -13.7 / -16.8, +4.5 / -4.5, -4.7 / -10.8 and -11.2 / -15.4 ps at SS / FF.
-  The fault case has not yet been run on a database that passes the row.
-- Runs (runs/run21.rst, stage table in runs/README.md): run21a (clean
-  clone of 262aaa3) built synthesis to placement and stopped in the clock
-  tree stage (EST-0104, fixed). run21b continued from its placement and
-  was routed at -17.9 ps of setup (0 router violations); its first ECO
-  round stopped with GRT-0703 in setup repair (fixed by keeping buffers in
-  routed setup repair) and then left 385 router violations after a
-  DRT-1231 recovery. run21c (set 3 moved, sized schedule) was routed at
-  +0.4 ps of setup and -12.4 ps of hold with 0 overflow, skew 55.0 ps and
-  insertion 304.7 ps, and its first ECO round met DRT-1231 as well and
-  left 37 violations. Routing that round again twice with the other wires
-  kept left the same 37 violations (the second pass seen to 40%), so that
-  change was reverted.
-  Placement and global route are level with rel23's (-3.6 and -2.4 ps
-  against -3.5 ps at global route), so the core keeps 2.5:1.
-- Open: no 2.1 run has reached sign-off. The routed ECO round's recovery
-  from DRT-1231 (wires of every net within 5 um routed again) left 385
-  violations on run21b; it has to be made to work at this size first.
-- Open: R2-1 and R4-4, the write window. Weak write buffers put three pins
-  in the window (set 2 at -4.2 ps at FF) with up to 127.0 ps of write clock
-  slew; strong ones keep 37 ps of slew and leave three pins 2.4 to 5.8 ps
-  before the mean at FF (runs/run21.rst, section 4). Two attempts recorded.
-- Open: R4-3. The sized schedule (-70, -72, -87 ps) was placed at -75.9,
-  -76.9 and -119.9 ps on run21c's routed database, so set 3 lies 32.9 ps
-  early, against about 5 ps asked.
-- Open: R4-5. runs/signoff.csv still holds rel23's figures, which the 2.1
-  outline will fail by its die and core areas until a full run of 2.1
-  renews it.
-- doc/skew_schedule.* and doc/hold_buffers.* give rel23's figures; their FF
-  columns were read with one SPEF read for both corners and are 3 to 11 ps
-  early (the FF mean is 196.6 ps rather than 189.9 ps).
+- The clock check judges the write window as write_early and write_late
+  (every coefficient write pin between the balanced mean and 30 ps after
+  it at SS and at FF) and write_gates (each behind its own write gate),
+  with the fault cases late_write_clock and ungated_write_clock
+  (`make check-clocks-fault`, [[fault]] entries); on rel23's final
+  database write_early fails as it must, and each fault fails its item.
+- Runs (runs/run21.rst, runs/run21e.rst, stage table in runs/README.md):
+  run21a to run21c (section 1 of run21.rst) reached the first routed ECO
+  round, where run21b and run21c stopped on router violations. On
+  run21c's round, incremental routes with the named nets' wires removed,
+  with every wire removed and the guides kept, with a free site beside
+  each new cell and with the changed cells moved left the same 37
+  violations; a global and detailed route of the whole block in a session
+  of its own left none (run21d). The ECO stage now falls back to that
+  whole-block route (3906b69), which is not proven in the ECO's own
+  session (110 violations in the one trial that reached it there).
+- run21e, `make signoff` from a clean clone of a1e12c6, moved forward
+  before the stages that the later commits changed (runs/run21e.rst,
+  section 2): both ECO rounds routed clean on their first attempt
+  (-1.7 / +4.0 ps, then +4.6 / +3.9 ps), and the flow's final slack is
+  +2.4 ps setup at SS and +2.7 ps hold at FF. Its first sign-off failed
+  routing, DRC and LVS because the macro clocks stage had written its
+  database after an extraction, which drops the router's 118,499 patches;
+  the stage now reads the ECO round's SPEF (7cfb36b).
+- run21e's sign-off, `signoff run signoff/dorsten_acq.toml --record` on
+  its final database and GDS with the checkout at f0f1a32: `SIGNOFF PASS
+  dorsten_acq: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, record`, with the lock check included. It renewed
+  runs/signoff.csv (design review, R4-5). The sign-off before it, of the
+  same database at 3198165, had failed only the faults check, on a fault
+  patch that no longer applied to the sized schedule (fixed in f0f1a32,
+  which changes nothing else that a stage reads but the pending row's
+  text).
+  `make own-checks` on the same database: the reset and scan simulations
+  and the target and area checks pass, and the clock check passes with
+  one listed miss (write_early, below). `make check-clocks-fault` on it:
+  each fault fails its item, and the pending-row case fails on its row.
+
+| Target | Limit | run21e (not a release run) | Check |
+|---|---|---|---|
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +2.4 ps (functional), +4,719.7 ps (shift) | signoff slack |
+| hold, both modes | WNS >= 0 | +2.7 ps functional at FF, +2.5 ps shift at FF | signoff slack |
+| slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | signoff electrical |
+| clock pin slew at TT | 60 ps | 32.7 ps, 0 of 6,832 pins over | signoff clocks |
+| smp_clk insertion delay at SS | 350 ps | 303.6 ps, mean 270.1 ps | flow/check_clocks.tcl |
+| skew among balanced sinks | 80 ps | 54.8 ps | flow/check_clocks.tcl |
+| scheduled offsets | 120 ps | -69.2, -70.3, -105.9 ps (scheduled -70, -72, -87) | flow/check_clocks.tcl, doc/skew_schedule.rst |
+| write clocks | 0 to 30 ps after the mean at SS and FF | +24.7 / +2.9, +25.1 / +1.5, +21.3 / -0.2, +22.9 / +5.8 ps | flow/check_clocks.tcl (write_early listed) |
+| sample latency, throughput | 16 cycles, 4 samples a cycle | 15 cycles, 4 | signoff bench |
+| hold buffers | 8% of cell area | 2.23% (2,898 buffers, 211.3 um2) | flow/check_area.tcl |
+| SLVT share | 35% of instances | 14.3% (10,568 of 73,841) | flow/check_area.tcl |
+| die area | at most 21,840 um2 | 20,869 um2 (225.342 x 92.610 um) | signoff goals |
+| floorplan utilization | 53% +- 2 | 53.1% | flow/check_targets.tcl |
+| power at the workload | reported | 76.2 mW | signoff power |
+| static IR drop | 3% per rail | 1.19% VDD, 1.09% VSS | signoff ir |
+| DRC, LVS, routing | no marker | 0 violations, passed | signoff drc, lvs, routing |
+
+The hold figures are the worst over the corners that sign-off reports
+(functional FF +2.7 ps, shift FF +2.5 ps); run21e's figures name its
+checkout at the sign-off (f0f1a32), whose flow built the final database
+from the macro clocks stage on (3198165 with the same stage files).
+- Open: R2-1 and R4-4, the write window, after three attempts
+  (runs/run21.rst, section 4; runs/run21e.rst, section 3): the Vt flavour
+  step puts sets 0, 1 and 3 in the window and leaves set 2 0.2 ps before
+  the mean at FF, with 32.6 to 44.8 ps of write clock slew. Listed in
+  signoff/pending under check_clocks.write_early.
+- Open: R4-3 for set 3. The read clocks lie at -69.1, -70.3 and -105.9 ps
+  against -70, -72 and -87 ps scheduled (runs/run21e.rst, section 4).
+- Open: release 2.1 is not cut. Its release run (`make signoff` from a
+  clean checkout, then `signoff run --release`) has not been made.
+- doc/skew_schedule.* and doc/hold_buffers.* give run21e's figures.
 
 ## Status of release 2.0
 
