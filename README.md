@@ -166,7 +166,7 @@ of release 2.0, and the lock check passes on them (`signoff lock`).
   release 2.0, with an 18 um channel, so that its logic lies on its pin
   side. Pins keep their edges, order and layers. The aspect and
   utilization rows pass in `make ci`, and the utilization row has left
-  signoff/pending, which is now empty.
+  signoff/pending, which now lists only the write window's miss (below).
 - Flow changes: a buffer behind each coefficient write gate, chosen by
   cell and place for the write window; the read offset buffer's cell chosen
   for the scheduled offset; a Vt flavour step after the routed ECO that
