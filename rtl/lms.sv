@@ -58,6 +58,12 @@ module lms
   localparam int UPDATE_SLOT     = UPDATE_DELAY - FILL_WRITE_EDGE - 1;
   localparam int LAST_SLOT       = UPDATE_DELAY - 2;
 
+  // A pass that starts from IDLE, or with another set than the pass before,
+  // skips the words already in the fill pipeline, because they were captured
+  // before the start and filtered with the taps of that time. The first word
+  // that it may store was captured at the edge after its start.
+  localparam int START_HOLD      = FILL_WRITE_EDGE;
+
   typedef enum logic [1:0] {
     IDLE     = 2'd0,
     FILL     = 2'd1,
@@ -83,6 +89,8 @@ module lms
   logic                                      last_snapshot;
   logic                                      update_slot;
   logic                                      update_issued;
+  logic [3:0]                                start_hold;
+  logic                                      fill_ready;
 
   logic                                      memory_request;
   logic                                      pass_allowed;
@@ -123,7 +131,7 @@ module lms
   logic [15:0]                               status_word;
 
   assign memory_request = req_pending && (req_target == TARGET_COEF || req_target == TARGET_SNAPSHOT);
-  assign pass_allowed   = cfg_lms_enable && cfg_coef_enable && !memory_request && !serving;
+  assign pass_allowed   = cfg_lms_enable && cfg_coef_enable && !memory_request;
   assign pass_broken    = !cfg_lms_enable || !cfg_coef_enable || cfg_set_select != pass_set;
 
   // LMS_STEP is taken at the start of a pass, with K = 2^snapshots
@@ -189,10 +197,14 @@ module lms
       snapshot_count <= '0;
       update_slot    <= 1'b0;
       update_issued  <= 1'b0;
+      start_hold     <= '0;
       aborted_flag   <= 1'b0;
     end else begin
       update_slot   <= 1'b0;
       update_issued <= |upd_valid;
+      if (start_hold != '0) begin
+        start_hold <= start_hold - 4'd1;
+      end
       if (clear_flags[1]) begin
         aborted_flag <= 1'b0;
       end
@@ -201,6 +213,7 @@ module lms
         IDLE: begin
           if (pass_allowed) begin
             state          <= FILL;
+            start_hold     <= 4'(START_HOLD);
             fill_addr      <= '0;
             pass_set       <= cfg_set_select;
             pass_step      <= start_step;
@@ -215,7 +228,7 @@ module lms
             aborted_flag <= 1'b1;
           end else if (memory_request) begin
             state <= IDLE;
-          end else if (!fill_eligible) begin
+          end else if (!fill_ready) begin
             fill_addr <= '0;
           end else if (fill_addr == 8'(SNAP_DEPTH - 1)) begin
             state <= GRADIENT;
@@ -240,6 +253,7 @@ module lms
             snapshot_count <= snapshot_count + 1'b1;
           end else if (slot == 9'(LAST_SLOT)) begin
             state          <= pass_allowed ? FILL : IDLE;
+            start_hold     <= (cfg_set_select != pass_set) ? 4'(START_HOLD) : 4'd0;
             fill_addr      <= '0;
             pass_set       <= cfg_set_select;
             pass_step      <= start_step;
@@ -261,7 +275,8 @@ module lms
   // Snapshot memories
   // ---------------------------------------------------------------------------
 
-  assign fill_write    = state == FILL && fill_eligible && !pass_broken && !memory_request;
+  assign fill_ready    = fill_eligible && start_hold == '0;
+  assign fill_write    = state == FILL && fill_ready && !pass_broken && !memory_request;
   assign gradient_read = state == GRADIENT && slot < 9'(READ_SLOTS);
   assign snapshot_read = state == IDLE && req_pending && req_target == TARGET_SNAPSHOT && !req_write && !serving;
 
