@@ -112,12 +112,13 @@ Byte    Content
 3       data [7:0]
 ======  ============================================================
 
-A node that receives a header with done = 0 and hop = 0 is the target. It
-forwards the header with done = 1, and with error = 1 when the address is not
-mapped, the register is read-only and the packet writes, or a request is
-refused (section 4.3). A node that receives done = 0 and a hop above 0 forwards
-the hop less one. A header with done = 1 passes unchanged. A packet that
-returns to the host with done = 0 found no target.
+The host sends every header with error = 0. A node that receives a header with
+done = 0 and hop = 0 is the target. It forwards the header with done = 1, and
+with error = 1 when the address is not mapped, the register is read-only and
+the packet writes, or a request is refused (section 4.3). A packet that returns
+with error = 1 has written nothing. A node that receives done = 0 and a hop
+above 0 forwards the hop less one. A header with done = 1 passes unchanged. A
+packet that returns to the host with done = 0 found no target.
 
 For a read the target replaces bytes 2 and 3 with the register's value at the
 cycle in which byte 1 is received. For a write the target writes the register
@@ -167,8 +168,9 @@ Address  Name          Type  Reset    Fields
 Registers 0x01 to 0x07 are held registers. Their smp_clk copies all change
 together at one smp_clk edge, no later than 4 ring_clk cycles plus 4 smp_clk
 cycles after the edge that wrote the register, and never while the smp_clk side
-is in reset. The ring side sends all of them again after either side's reset
-ends.
+is in reset. Every word captured two or more smp_clk cycles after that edge is
+filtered with the new values, the reloaded set included. The ring side sends
+all of them again after either side's reset ends.
 
 4.3 Memory requests
 -------------------
@@ -176,7 +178,10 @@ ends.
 Coefficient sets, phase-table entries, snapshot words and smp_clk status are
 reached by posted requests. The host writes REQ_WDATA for a write, then
 REQ_CMD, and polls REQ_STATUS until ready = 1. Read data is then in
-REQ_RDATA. One request may be outstanding. The targets are listed below.
+REQ_RDATA. One request may be outstanding. A request takes REQ_WDATA as it
+stands when REQ_CMD is written. It reaches the smp_clk side no later than 4
+ring_clk cycles plus 4 smp_clk cycles after the edge that writes REQ_CMD. The
+targets are listed below.
 
 ======  ===============  ========  ===========  =================================
 Target  Memory           Address   Data bits    Access
@@ -186,6 +191,8 @@ Target  Memory           Address   Data bits    Access
 2       snapshot         0 to 255  31:0         read; phase selects memory
 3       status           0 to 7    15:0         read; write to 1 clears flags
 ======  ===============  ========  ===========  =================================
+
+Address bits above a target's range are ignored.
 
 A coefficient word holds the set format of the block specification (section
 4.4), with the integer taps in bits 35:0 and their fractions in bits 62:36.
@@ -207,6 +214,9 @@ Address  Content
 4        o_3
 5 to 7   0
 =======  ====================================================================
+
+A write to word 1 clears each sticky flag whose bit is 1, and a write to any
+other word changes nothing.
 
 A write of REQ_CMD sets busy and clears ready and error. When the request
 completes, busy clears and ready sets, with error set for a write to a
@@ -269,8 +279,10 @@ The outcome of each reset alone is listed below.
   began completes with error. After the reset, the ring side sends the held
   registers again, and the filter reloads its set if coef_enable is 1.
 - **tb_rst_n.** trig_* is 0. The smp_clk side finds the tb_clk phase again
-  after the reset, and records of periods that end before that are lost.
-  Nothing else is disturbed.
+  after the reset. Records are delivered for every period that starts two
+  tb_clk periods or more after both domains have left reset (the third edge of
+  each clock after its release). Records of earlier periods may be lost, never
+  wrong. Nothing else is disturbed.
 - **ring_rst_n.** The ring registers return to their reset values and are then
   sent to the smp_clk side, so the smp_clk side takes the reset values too. A
   request outstanding at the reset completes on the smp_clk side, and its

@@ -148,7 +148,9 @@ is the reference and is never adapted. A pass starts when lms_enable and
 coef_enable are both 1 and no ring request to a snapshot or coefficient memory
 is waiting. It latches SET_SELECT as the set that it updates, and LMS_STEP
 (step and snapshots) for its update, so a write of LMS_STEP during a pass
-takes effect with the next pass.
+takes effect with the next pass. OFFSET_LIMIT is not latched, and a write that
+reaches the smp_clk side during the last GRADIENT of a pass applies to that
+update or to the next.
 
 Each of the K snapshots goes through the two states below, and the last one
 also issues the update.
@@ -331,19 +333,21 @@ served, and the next pass starts after it from the first of its K snapshots.
 A cancelled pass does not set pass_aborted, because only the host's own
 request stopped it. A request that arrives during GRADIENT waits for that
 GRADIENT to end, which is at most 302 smp_clk cycles, and then cancels the
-pass in the same way unless that GRADIENT was the pass's last. The pass count
+pass in the same way unless that GRADIENT was the pass's last. An abort also
+ends the GRADIENT, and a waiting request is served then. The pass count
 in the status word counts updates and wraps from 65535 to 0. No flag marks
 a cancelled pass, so a host that reaches a coefficient or snapshot memory
 more often than once a pass (K x 558 smp_clk cycles or more) stops the
 adaptation, which only pass_count shows.
 
-The update is issued at edge N only if the pass is not broken in that cycle,
-so a change of SET_SELECT or coef_enable that reaches the smp_clk side in
-the cycle before edge N aborts the pass without a read or a write. A change
-that arrives one cycle later leaves the update's read and write as they are.
-The filter taps then take the written word only if SET_SELECT still names the
-pass's set, and the reload read of the new set follows at edge N+2, after the
-write.
+The update is issued at edge ``N = E(m_f + 302)`` only if the pass is not
+broken in that cycle, so a change of SET_SELECT or coef_enable that reaches the
+smp_clk side in the cycle before edge N aborts the pass without a read or a
+write. A change that arrives one cycle later leaves the update's read and write
+as they are. The filter taps then take the written word only if SET_SELECT
+still names the pass's set, and the reload read of the new set follows at edge
+N+2, after the write. A change that reaches the smp_clk side after edge N sets
+no flag for that pass, and the next pass takes it when it starts.
 
 A ring write of a set word writes bits 62:0, so it sets the fractions as
 well as the integer taps, and the FIR tap registers of the active set take the
@@ -418,9 +422,11 @@ Ls``. Its fraction counts back from sample ``n``:
 
    f = floor(256 * (b - Ls) / (b - a))        0 <= f <= 255
 
-The crossing lies at stream time ``n - f/256``. The divide is a restoring
-division. Its five upper bits, which address the phase table, are ready two
-cycles after the search, and the three lower bits finish on the record path.
+The crossing lies at stream time ``n - f/256``. A change of level, hysteresis
+or slope can fire a crossing whose sample ``a`` is already at or past the new
+level. Its fraction is then free. The divide is a restoring division. Its five
+upper bits, which address the phase table, are ready two cycles after the
+search, and the three lower bits finish on the record path.
 
 5.3 Acceptance and record
 -------------------------
@@ -440,10 +446,12 @@ x 3.2 ns``, that is five tb_clk periods after ``T_P``, and held for one tb_clk
 period. A period without an accepted crossing gives trig_valid = 0 and all
 other fields 0. The fields are listed in the interface document.
 
-The smp_clk side finds the tb_clk phase by sampling a tb_clk toggle register
-on a timed path. It needs two tb_clk periods after both domains leave reset,
-and records of earlier periods are not delivered. While tb_rst_n is asserted
-trig_* is 0.
+The smp_clk side finds the tb_clk phase by sampling a tb_clk toggle register on
+a timed path. Records are delivered for every period that starts two tb_clk
+periods or more after both domains have left reset (the third edge of each
+clock after its release). Records of earlier periods may be lost, never wrong.
+Until the smp_clk side has found the tb_clk phase after tb_rst_n, it accepts
+crossings on the old period grid. While tb_rst_n is asserted trig_* is 0.
 
 6 Resampler
 ===========
@@ -475,8 +483,13 @@ After smp_rst_n, and while CONTROL.resample_enable is 0, the output is the
 corrected sample (``z = y``). With resample_enable = 1 an accepted crossing at
 sample ``n`` switches the taps for every output sample from ``n`` on, and the
 samples before ``n`` in the same cycle keep the previous taps (or pass
-unchanged if there were none since reset). A parity error on a table read sets
-the sticky status flag parity_error, and the entry is used as read.
+unchanged if there were none since reset). Crossings accepted while
+resample_enable is 0 leave the taps alone. When it rises, the output uses the
+taps of the last switch, or ``z = y`` if there was none since reset. Parity is
+checked on the read of every accepted crossing, with resample_enable 0 or 1. A
+parity error on a table read sets the sticky status flag parity_error, and the
+entry is used as read. A ring read returns the entry as stored and sets no
+flag.
 
 The output valid is ``acq_valid[m] = u[m-1] and u[m] and u[m+1]``, with or
 without resampling. A gap in phy_valid at cycle ``m0`` therefore clears
@@ -548,8 +561,9 @@ Each domain has its own active-low reset port. The reset is asserted
 asynchronously into the first stage of a three-stage chain, and the last stage
 drives every other register of the domain as a synchronous reset. Assertion
 therefore reaches the logic on the second edge of the domain's clock, and
-release on the third, both on a clock edge. The registers of the domain take
-their reset values at the third edge after assertion. Until that edge the
+release on the third, both on a clock edge, so the first capture that the logic
+takes is the one at the fourth edge after release. The registers of the domain
+take their reset values at the third edge after assertion. Until that edge the
 outputs of the domain keep their previous values, which are undefined after
 power-up. Registers that carry no control state have no reset.
 
@@ -694,7 +708,8 @@ phase table.
 
 The smp_clk tree is balanced over all registers and macro clock pins, the
 macro pins hung on the register tree. Port budgets count from the mean clock
-arrival at the registers, and registers on port paths stay within 30 ps of it.
+arrival at the registers, and registers on port paths stay within 40 ps of it
+at every corner, the sign-off limit of 5% of the smp_clk period.
 Useful skew is used only between two different clock pins, and every sink
 stays within 350 ps of insertion delay. The coefficient update loop starts at
 the read clock pin of a coefficient macro, passes the saturating subtraction

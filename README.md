@@ -48,8 +48,7 @@ same checkout and build gave SIGNOFF PASS with the release flag set
 (runs/release_2.0.rst). Of the own checks, four passed and the target check
 printed one miss, its listed utilization row (50.6% at the floorplan
 against 53% +- 2, in signoff/pending), which it does not count as a
-failure. Later commits change documents, run records and report scripts
-that `make signoff` does not run.
+failure.
 
 ## Targets
 
