@@ -182,9 +182,12 @@ Let ``m_f`` be the last cycle that a fill stored. The next fill of the same
 pass, or the first fill of the next pass, can store cycles from ``m_f + 302``
 on. After the K-th fill the new taps and offsets apply exactly from the
 corrected samples of cycle ``m_f + 302``, and every earlier cycle is filtered
-with the old ones, so every snapshot of a pass sees the same taps. The first
-fill after lms_enable rises starts with the first eligible cycle after the
-change reaches the smp_clk side.
+with the old ones, so every snapshot of a pass sees the same taps. A pass
+starts at the smp_clk edge after its conditions are met. When it starts from
+idle (after lms_enable rises, after an abort or after a cancelled pass) or
+with another set than the pass before, its first fill stores from the first
+eligible cycle captured after that edge, which the filter has processed with
+the pass's set.
 
 4.3 Statistics
 --------------
