@@ -67,14 +67,19 @@ statistics of each snapshot are added with the model's ``lms_accumulate``,
 and after the K-th fill the model's ``lms_update`` forms the new set words,
 fractions included, and the offsets with their fractions. The next fill, and
 after the K-th fill the new taps and offsets, start at cycle m_f +
-UPDATE_DELAY. A set-select change or a fall of lms_enable or coef_enable
-discards the whole pass and sets pass_aborted, and a coefficient or snapshot
-request cancels it, at once during a fill and at the end of the gradient
-otherwise, except after the last snapshot, whose update is made first. Where
-the specification leaves a time open (held register transfer, a ring request
-meeting a fill, a write meeting an update), the affected outputs are not
-compared until the outcome is known, and the outcome is then settled by
-readback.
+UPDATE_DELAY. A pass that starts from idle, or a chained start with another
+set, stores from the first eligible cycle captured after its start edge. The
+time of such a start depends on a ring crossing, so the model takes up the
+fill again only at an ineligible cycle after it, and snapshot words that it
+stored after the edge of a write that ends a pass are no longer compared. The
+lms run checks these starts by readback. A set-select change or a fall of
+lms_enable or coef_enable discards the whole pass and sets pass_aborted, and a
+coefficient or snapshot request cancels it, at once during a fill and at the
+end of the gradient otherwise, except after the last snapshot, whose update is
+made first. Where the specification leaves a time open (held register
+transfer, a ring request meeting a fill, a write meeting an update), the
+affected outputs are not compared until the outcome is known, and the outcome
+is then settled by readback.
 
 The coefficient memories are modelled as 64-bit words. A ring write keeps bits
 62:0, and every readback is compared over all 64 bits, so integer taps,
@@ -148,8 +153,17 @@ of the estimator revision.
        phase whose gain step (one snapshot) and timing step (snapshots field
        5, used as 4) lie within four units of a rounding tie; phase 0 at
        one output LSB at step 15, so that the leading one of its power lies
-       at bit 7.
-     - DR-1, DR-2, DR-4, SR-2, R3-1
+       at bit 7. Pass starts on an input that carries the cycle number, each
+       first fill stopped by overrange and read back. A status read whose
+       REQ_CMD is sent about 33 to 38 cycles before a chained start, in 18
+       passes of one snapshot: the next pass stores from m_f + 302. One held
+       write in live traffic for lms_enable rising, coef_enable rising and a
+       set change during a fill: the first eight words of phase 0 are
+       consecutive cycles captured after the write reached the smp_clk side,
+       filtered with the new set. A set change sent about 9 to 16 cycles
+       before a chained start, in 8 passes: a pass of the new set that
+       follows an update without an abort stores from m_f + 310.
+     - DR-1, DR-2, DR-4, DR-9, SR-2, R3-1
      - pass
    * - ``test=ring``
      - Every register, read-only and unmapped access; hop above 0, done set,
@@ -392,7 +406,7 @@ Figure                    Value           Limit
 bench runs passing        12 of 12
 latency_cycles            15              16 max
 samples_per_cycle         4.000           4 min
-simulation, all runs      10.8 s          40 s
+simulation, all runs      12.6 s          40 s
 line coverage             99.5 %          90 % min
 branch coverage           98.8 %          90 % min
 mutants caught, all       28 of 30        26 min

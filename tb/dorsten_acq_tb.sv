@@ -324,6 +324,7 @@ module dorsten_acq_tb;
   bit            lms_hold = 0;
   bit            request_busy = 0;
   longint        fill_last = -1;
+  longint        stored_last = -1;
   longint        lms_apply = -1;
   int            lms_set = 0;
   int            pass_field = 0;
@@ -463,7 +464,7 @@ module dorsten_acq_tb;
     logic [39:0] sample;
   } word_t;
 
-  typedef enum int {STIM_IDLE, STIM_ZERO, STIM_TONE} stim_t;
+  typedef enum int {STIM_IDLE, STIM_ZERO, STIM_TONE, STIM_COUNT} stim_t;
 
   word_t  word_queue [$];
   stim_t  stim_mode = STIM_IDLE;
@@ -479,6 +480,7 @@ module dorsten_acq_tb;
   real    tone_list_phase [12];
   int     overrange_rate = 0;
   bit     overrange_hold = 0;
+  longint overrange_from = longint'(1) <<< 62;
   longint driven_word = 0;
   event   cycle_done;
 
@@ -542,6 +544,29 @@ module dorsten_acq_tb;
     return word;
   endfunction
 
+  // Every phase carries the cycle number modulo 1024, so the raw field of a
+  // snapshot word tells which cycle it holds
+  function automatic int count_value(input longint m);
+    return int'(m % 1024) - 512;
+  endfunction
+
+  function automatic word_t count_word(input longint m);
+    word_t word;
+    word = make_word(count_value(m), count_value(m), count_value(m), count_value(m));
+    if (overrange_hold || m >= overrange_from)
+      word.overrange = '1;
+    return word;
+  endfunction
+
+  // Cycle within 512 of a reference whose count value is the raw sample
+  function automatic longint count_cycle(input int x, input longint reference);
+    longint offset;
+    offset = longint'(x - count_value(reference)) & 1023;
+    if (offset >= 512)
+      offset -= 1024;
+    return reference + offset;
+  endfunction
+
   function automatic void push_word(input word_t word);
     word_queue.push_back(word);
   endfunction
@@ -574,6 +599,8 @@ module dorsten_acq_tb;
       word = tone_word(m);
     else if (stim_mode == STIM_ZERO)
       word = make_word(0, 0, 0, 0);
+    else if (stim_mode == STIM_COUNT)
+      word = count_word(m);
     else
       word = idle_word();
     phy_valid = word.valid;
@@ -980,6 +1007,7 @@ module dorsten_acq_tb;
       snap_known[p][fill_count] = (p != 0 || u_hist[hist(m - 1)] == T1) && y_known[hist(m - 1)];
     end
     fill_count++;
+    stored_last = m;
     if (fill_count < SNAP_DEPTH)
       return;
 
@@ -1246,8 +1274,9 @@ module dorsten_acq_tb;
     end
   end
 
-  event command_taken;
-  event write_taken;
+  event   command_taken;
+  event   write_taken;
+  longint command_edge = -1;
 
   task automatic ring_send(input logic [7:0] frame [8], input int length);
     for (int i = 0; i < length; i++) begin
@@ -1257,8 +1286,10 @@ module dorsten_acq_tb;
       if (i == 3) begin
         ring_write_edge = edge_count;
         -> write_taken;
-        if (frame[0][3:0] == 0 && frame[1] == {1'b1, REG_REQ_CMD})
+        if (frame[0][3:0] == 0 && frame[1] == {1'b1, REG_REQ_CMD}) begin
+          command_edge = edge_count;
           -> command_taken;
+        end
         if (frame[0][7] == 0 && frame[0][3:0] == 0 && frame[1][7] && frame[1][6:0] >= REG_CONTROL &&
             frame[1][6:0] <= REG_OFFSET_LIMIT)
           settle();
@@ -1338,6 +1369,15 @@ module dorsten_acq_tb;
     // the write edge leaves the outcome to readback
     if (!pass_affected)
       return;
+
+    // Words that the model stored after the write edge may belong to a start
+    // with the new set in the design
+    if (lms_state == LMS_FILL)
+      for (int a = 0; a < fill_count; a++)
+        if (stored_last - longint'(fill_count - 1 - a) >= ring_write_edge)
+          for (int p = 0; p < PHASES; p++)
+            snap_known[p][a] = 0;
+
     if (last_apply_edge + 16 >= ring_write_edge && lms_state != LMS_WAIT) begin
       outcome_uncertain = 1;
       offsets_known = 0;
@@ -2334,6 +2374,278 @@ module dorsten_acq_tb;
               $sformatf("%s: phase %0d tap %0d moved by %0d/512 code", name, p, j, tap_move(p, set, j, reference[p])));
   endtask
 
+  // Status reads against a chained start. The REQ_CMD byte 3 of each trial
+  // is sent a set number of cycles (the lead) before the start, which the
+  // wait before the pass ahead of it adjusts. The leads are stepped over a
+  // window, and ring_clk drifts against smp_clk from trial to trial, so every
+  // lead of the window meets the start at several phases.
+  task automatic status_at_chained_start(input int lead_low, input int lead_count, input int trials);
+    logic [15:0] value;
+    logic [63:0] rdata;
+    bit          error;
+    longint      start_cycle;
+    longint      stored;
+    int          lead;
+    int          target;
+    int          wait_cycles;
+    int          ring_period;
+
+    $display("section %s at %0.1f ns", "status read at a chained start", $realtime);
+    ring_period = int'(2.0 * ring_half_ns / period_ns);
+    wait_cycles = 1;
+    load_fraction_set(24, 0);
+    quiet_write(REG_OFFSET0, 0);
+    lms_configure(24, 16'h0002);
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_gradient(1, 4000);
+      start_cycle = lms_apply;
+
+      // Status read answered near the end of the gradient, then overrange
+      // stops the next fill after 40 cycles
+      while (edge_count + 4 * ring_edges() < start_cycle - lead_low - ring_period / 2)
+        @(negedge ring_clk);
+      overrange_from = start_cycle + 40;
+      status_check(0, value);
+      lead = int'(start_cycle - command_edge);
+
+      // First word of the stopped fill
+      mem_request(0, TARGET_SNAP, 0, 0, '0, rdata, error);
+      stored = count_cycle(snapshot_x(rdata[31:0]), start_cycle);
+      if (lms_trace)
+        $display("trace: status read %0d cycles before the start at cycle %0d, first stored cycle %0d",
+                 lead, start_cycle, stored);
+      check(stored == start_cycle,
+            $sformatf("status request %0d cycles before a chained start: the next pass stored from m_f + %0d, the pass schedule gives m_f + 302",
+                      lead, 302 + stored - start_cycle));
+      if (snap_known[0][0])
+        check(rdata[31:0] == snap_mem[0][0], $sformatf("snapshot 0 phase 0: read %h, expected %h", rdata[31:0],
+                                                       snap_mem[0][0]));
+
+      // The next pass starts when overrange ends
+      target = lead_low + (trial + 1) % lead_count;
+      wait_cycles = 1 + ((wait_cycles + target - lead - 1) % ring_period + ring_period) % ring_period;
+      @(negedge ring_clk);
+      wait_edges(wait_cycles);
+      overrange_from = longint'(1) <<< 62;
+    end
+    lms_stop();
+  endtask
+
+  // Phase 0 of the snapshot read back from address 0, after a pass start. The
+  // words must be consecutive cycles, each filtered with the active set. Only
+  // the first word that breaks each rule is reported.
+  localparam int START_WORDS = 8;
+
+  task automatic read_start_words(input string name, input longint reference, output longint first);
+    logic [63:0]   rdata;
+    bit            error;
+    longint        cycle;
+    phase_taps_t   taps;
+    phase_values_t offsets;
+    int            misses [3] = '{0, 0, 0};
+
+    for (int p = 0; p < PHASES; p++) begin
+      taps_t set_taps;
+      set_taps = unpack_set(coef_mem[p][cfg_set()]);
+      for (int j = 0; j < TAPS; j++)
+        taps[p][j] = set_taps[j];
+      offsets[p] = (p == 0) ? sign_extend(64'(held_value(REG_OFFSET0)), 12) : lms_offsets[p];
+    end
+
+    for (int a = 0; a < START_WORDS; a++) begin
+      phase_values_t x_before;
+      phase_values_t x_at;
+      phase_values_t x_after;
+      phase_values_t x_next;
+      phase_values_t y_before;
+      phase_values_t y_at;
+      logic [31:0]   expected;
+
+      mem_request(0, TARGET_SNAP, 0, a, '0, rdata, error);
+      cycle = count_cycle(snapshot_x(rdata[31:0]), reference);
+      if (a == 0)
+        first = cycle;
+      else
+        check(misses[0] > 0 || cycle == first + a,
+              $sformatf("%s: address %0d holds cycle %0d, not the consecutive cycle %0d", name, a, cycle, first + a));
+      misses[0] += int'(a > 0 && cycle != first + a);
+
+      foreach (x_at[k]) begin
+        x_before[k] = count_value(cycle - 2);
+        x_at[k] = count_value(cycle - 1);
+        x_after[k] = count_value(cycle);
+        x_next[k] = count_value(cycle + 1);
+      end
+      fir_cycle(taps, offsets, x_before, x_at, x_after, y_before);
+      fir_cycle(taps, offsets, x_at, x_after, x_next, y_at);
+      check(misses[1] > 0 || snapshot_y(rdata[31:0]) == y_at[0],
+            $sformatf("%s: address %0d holds y %0d of cycle %0d, set %0d gives %0d (every word of a pass is filtered with its set)",
+                      name, a, snapshot_y(rdata[31:0]), cycle, cfg_set(), y_at[0]));
+      misses[1] += int'(snapshot_y(rdata[31:0]) != y_at[0]);
+
+      // The error of the first word also reads the cycle before it
+      expected = pack_snapshot(count_value(cycle), y_at[0], lms_error(y_before[3], y_at[0], y_at[1]));
+      if (a > 0)
+        check(misses[2] > 0 || rdata[31:0] == expected,
+              $sformatf("%s: address %0d reads %h, set %0d gives %h", name, a, rdata[31:0], cfg_set(), expected));
+      misses[2] += int'(a > 0 && rdata[31:0] != expected);
+    end
+    if (misses[1] > 1)
+      $display("note: %s: %0d of %0d words filtered with another set", name, misses[1], START_WORDS);
+  endtask
+
+  // Byte 3 of a held write is taken half a ring_clk period after it is sent,
+  // and the copies change at most 4 ring_clk and 4 smp_clk cycles later
+  function automatic int held_earliest();
+    return int'($floor(ring_half_ns / period_ns));
+  endfunction
+
+  function automatic int held_latest();
+    return int'($ceil(9.0 * ring_half_ns / period_ns)) + 4;
+  endfunction
+
+  // A pass started by one held write in live traffic, whose first fill
+  // overrange stops. It starts at the edge after the copies change and
+  // stores from the cycle captured after that edge.
+  task automatic held_start_case(input string name, input int address, input logic [15:0] data);
+    longint write_edge;
+    longint first;
+
+    $display("section %s at %0.1f ns", name, $realtime);
+    reg_write(address, data);
+    write_edge = ring_write_edge;
+    overrange_from = write_edge + settle_edges();
+    read_start_words(name, write_edge + 64, first);
+    $display("note: %s: first stored cycle captured %0d edges after byte 3 was sent", name, first - write_edge);
+    check(first > write_edge + held_earliest(),
+          $sformatf("%s: address 0 holds the cycle captured %0d edges after byte 3 of the write was sent, before the change reached the smp_clk side (a pass stores only cycles captured after its start)",
+                    name, first - write_edge));
+    check(first <= write_edge + held_latest() + 2,
+          $sformatf("%s: the new pass first stored the cycle captured %0d edges after byte 3 of the write was sent, later than the held transfer allows",
+                    name, first - write_edge));
+  endtask
+
+  // A set change that reaches the smp_clk side between the update's edge N
+  // and the chained start leaves the update and starts the next pass with the
+  // new set, whose first fill stores from m_f + 310, the first cycle captured
+  // after the start edge. A change before edge N aborts the update, and one
+  // after the start aborts the new pass (pass_aborted). The write is swept
+  // over a window of leads as in the status case.
+  task automatic set_change_at_chained_start(input int lead_low, input int lead_count, input int trials);
+    logic [63:0] rdata;
+    bit          error;
+    longint      start_cycle;
+    longint      write_edge;
+    longint      first;
+    int          count_before;
+    int          lead;
+    int          target;
+    int          wait_cycles;
+    int          ring_period;
+    int          reached;
+    bit          updated;
+    bit          aborted;
+
+    $display("section %s at %0.1f ns", "set change at a chained start", $realtime);
+    ring_period = int'(2.0 * ring_half_ns / period_ns);
+    wait_cycles = 1;
+    reached = 0;
+    quiet_begin();
+    reg_write(REG_CONTROL, CTRL_COEF);
+    reg_write(REG_SET_SELECT, 25);
+    reg_write(REG_LMS_STEP, 16'h000F);
+    reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+    overrange_from = longint'(1) <<< 62;
+    quiet_end();
+    for (int trial = 0; trial < trials; trial++) begin
+      status_clear(16'h0008);
+      wait_gradient(1, 4000);
+      start_cycle = lms_apply;
+      count_before = pass_count;
+
+      while (edge_count + 4 * ring_edges() < start_cycle - lead_low - ring_period / 2)
+        @(negedge ring_clk);
+      overrange_from = start_cycle + 60;
+      reg_write(REG_SET_SELECT, 26);
+      write_edge = ring_write_edge;
+      lead = int'(start_cycle - write_edge);
+      lms_resolve();
+      mem_request(0, TARGET_STATUS, 0, 1, '0, rdata, error);
+      updated = pass_count == count_before + 1;
+      aborted = rdata[3];
+      read_start_words("set change at a chained start", start_cycle + 64, first);
+      if (lms_trace)
+        $display("trace: set change %0d cycles before the start at cycle %0d: update %0d, aborted %0d, first stored cycle %0d",
+                 lead, start_cycle, updated, aborted, first);
+      check(first > write_edge + held_earliest(),
+            $sformatf("set change %0d cycles before a chained start: address 0 holds a cycle captured before the change reached the smp_clk side",
+                      lead));
+      if (updated && !aborted) begin
+        reached++;
+        check(first == start_cycle + 8,
+              $sformatf("set change %0d cycles before a chained start: the pass of the new set stored from m_f + %0d, the first cycle captured after its start is m_f + 310",
+                        lead, 302 + first - start_cycle));
+      end
+
+      // Back to the first set, with the next pass moved against ring_clk
+      target = lead_low + (trial + 1) % lead_count;
+      wait_cycles = 1 + ((wait_cycles + target - lead - 1) % ring_period + ring_period) % ring_period;
+      quiet_begin();
+      reg_write(REG_SET_SELECT, 25);
+      overrange_from = longint'(1) <<< 62;
+      wait_edges(wait_cycles);
+      quiet_end();
+    end
+    check(reached > 0, "no set change reached the smp_clk side between an update and the chained start");
+    lms_stop();
+  endtask
+
+  // Held writes that start a pass: lms_enable rising, coef_enable rising and a
+  // set change in a fill. Set 25 and set 26 differ in the centre tap of
+  // phase 0 only, so y tells which set filtered a word.
+  task automatic held_start_cases();
+    for (int p = 0; p < PHASES; p++) begin
+      taps_t taps;
+      taps = identity_taps();
+      if (p == 0)
+        taps[HALF_TAPS] = 980;
+      coef_write(p, 25, pack_set(taps));
+      if (p == 0)
+        taps[HALF_TAPS] = 1100;
+      coef_write(p, 26, pack_set(taps));
+    end
+
+    quiet_begin();
+    reg_write(REG_OFFSET0, 0);
+    reg_write(REG_LMS_STEP, 16'h0047);
+    reg_write(REG_SET_SELECT, 26);
+    reg_write(REG_CONTROL, CTRL_COEF);
+    quiet_end();
+    held_start_case("pass start on lms_enable rising", REG_CONTROL, CTRL_COEF | CTRL_LMS);
+
+    quiet_begin();
+    reg_write(REG_CONTROL, CTRL_LMS);
+    overrange_from = longint'(1) <<< 62;
+    quiet_end();
+    held_start_case("pass start on coef_enable rising", REG_CONTROL, CTRL_COEF | CTRL_LMS);
+
+    quiet_begin();
+    reg_write(REG_CONTROL, CTRL_COEF);
+    reg_write(REG_SET_SELECT, 25);
+    reg_write(REG_CONTROL, CTRL_COEF | CTRL_LMS);
+    overrange_from = longint'(1) <<< 62;
+    quiet_end();
+    wait_fill(20, 2000);
+    held_start_case("pass start after a set change in a fill", REG_SET_SELECT, 26);
+
+    set_change_at_chained_start(9, 8, 8);
+
+    quiet_begin();
+    reg_write(REG_CONTROL, CTRL_COEF);
+    overrange_from = longint'(1) <<< 62;
+    quiet_end();
+  endtask
+
   task automatic test_lms();
     logic [15:0] value;
     logic [63:0] start_words [PHASES];
@@ -2528,6 +2840,11 @@ module dorsten_acq_tb;
     lms_stop();
     lms_readback(23);
     dc_offset = '{0, 0, 0, 0};
+
+    // Pass starts against a status answer and after held writes
+    stim_mode = STIM_COUNT;
+    status_at_chained_start(33, 6, 18);
+    held_start_cases();
     finish_run();
   endtask
 
