@@ -156,7 +156,11 @@ of the estimator revision.
        at bit 7. Pass starts on an input that carries the cycle number, each
        first fill stopped by overrange and read back. A status read whose
        REQ_CMD is sent about 33 to 38 cycles before a chained start, in 18
-       passes of one snapshot: the next pass stores from m_f + 302. One held
+       passes of one snapshot: the next pass stores from m_f + 302. Whether an
+       answer met the start cycle is not observed, so the section relies on
+       the sweep and the ring_clk drift to reach that cycle (three of the 18
+       trials reached it in a run against a design whose start a status
+       answer delays). One held
        write in live traffic for lms_enable rising, coef_enable rising and a
        set change during a fill: the first eight words of phase 0 are
        consecutive cycles captured after the write reached the smp_clk side,
