@@ -52,6 +52,13 @@ global_route -start_incremental
 set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+
+# Hold endpoints on the extracted parasitics, with their nets
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    dict set hold_misses [get_full_name $pin] [list [get_full_name [get_nets -of_objects $pin]] [expr {[$path slack] * 1e12}]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${eco_to}_electrical_before.rpt
 
 # ============================================================================
@@ -95,6 +102,37 @@ if {$setup_before < 0 || $eco_from eq "8_route"} {
     puts "eco: setup met at [format %.1f [expr {$setup_before * 1e12}]] ps, hold repair only"
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Hold endpoints that repair left alone
+#
+# repair_timing estimates again the parasitics of the nets that it looks at.
+# On run21f it read a scan input 94 um from its driver
+# (u_fir3.product_low[52]/SI, -4.3 ps at FF on the extracted parasitics) at
+# +1.1 ps on the estimates of that net, and inserted nothing in either round.
+# An endpoint that missed hold on the extracted parasitics and still hangs on
+# the same net gets slow buffers beside it, one for each 5 ps that it lacks
+# to the margin, at most three. The estimates cannot judge them either, so
+# the count rests on run21f's extracted parasitics, on which one BUFx2_R
+# beside that scan input gained 5.3 ps.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_step 5.0
+set dbu [$block getDbUnitsPerMicron]
+set hold_buffers 0
+dict for {pin_name miss} $hold_misses {
+    lassign $miss net_name slack
+    set pin [get_pins $pin_name]
+    if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+    set count [expr {min(3, max(1, int(ceil(($hold_margin - $slack) / $hold_step))))}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        # Without a name given, insert_buffer crashed (signal 11 in makeNewInstName)
+        insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] -location [list $x $y] \
+            -buffer_name eco_hold_[string range $eco_to 2 end]_[incr hold_buffers]
+    }
+    puts [format "eco: hold at %s left by repair, %.1f ps extracted, %d buffers" $pin_name $slack $count]
+}
 
 # Only new and resized cells move in legalization. On rev2-1, legalizing
 # every cell after the first round shifted registers whose wires were kept,
