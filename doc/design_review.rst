@@ -236,7 +236,10 @@ own reports and its sign-off run on extracted parasitics.
        leaves set 2 0.2 ps before the mean at FF (final database; +21.3 ps
        at SS), with write clock slews of 32.6 to 44.8 ps. Not met after
        three attempts; listed in signoff/pending under
-       check_clocks.write_early.
+       check_clocks.write_early. On run21g, with the mended LMS pass start,
+       the tree put the write pins earlier, and after the flavour step all
+       four lie 2.0 to 14.1 ps before the mean at FF (runs/run21f.rst,
+       section 5).
    * - R2-2
      - Dropping the write offsets does not clear the 350 ps insertion
        limit, because balanced sinks of route-1 already reached 352.8 ps
@@ -492,7 +495,9 @@ release 2.1 named in each row (runs/README.md).
        3 moved 6 um east so that its logic lies on its pin side. run21e
        (runs/run21e.rst) signed off with the filter-tap loop at +2.4 ps
        of setup, the worst path of the block (rel23: +5.5 ps into u_fir3).
-       Covered by run21e; the release run of 2.1 is still to come.
+       run21g signed off at +2.5 ps (u_coef2's read data to taps[96],
+       runs/run21f.rst, section 4). Covered by run21e and run21g; the
+       release run of 2.1 is still to come.
    * - R4-3
      - rel23 scheduled -80 ps for the read clocks and got -95.4 to
        -98.6 ps, and its loops closed on that overshoot, so a tree that
@@ -511,8 +516,10 @@ release 2.1 named in each row (runs/README.md).
        read clock step (offset buffer flavour, and SL data cells on the
        loop paths where that costs setup) moved them to -69.1, -70.3 and
        -105.9 ps (runs/run21e.rst, section 4). Sets 1 and 2 lie within
-       2 ps of their schedule; set 3 lies 18.9 ps early, so placement
-       within about 5 ps is met for two of the three; open for set 3.
+       2 ps of their schedule; set 3 lies 18.9 ps early. On run21g the
+       step gave -66.6, -88.3 and -90.3 ps (runs/run21f.rst, section 5):
+       sets 1 and 3 within 3.4 ps, set 2 16.3 ps early. Placement within
+       about 5 ps is met for two of the three; open for set 2.
    * - R4-4
      - The rule that write clocks arrive at or after the mean had no bound,
        no mechanism and no check. A write pin later than about 47 ps after
@@ -530,7 +537,8 @@ release 2.1 named in each row (runs/README.md).
        slew and leave three pins 2.4 to 5.8 ps before the mean at FF
        (run21c, routed). Attempt 3, the Vt flavours after the routed ECO
        rounds (run21e), leaves set 2 0.2 ps before the mean at FF and the
-       other three in the window. Not met; open, with R2-1.
+       other three in the window. On run21g all four stay before the
+       mean at FF (runs/run21f.rst, section 5). Not met; open, with R2-1.
    * - R4-5
      - The figure record holds rel23's die and core areas, which the new
        outline changes by -4.4% and -4.6%, beyond the 2% that the record

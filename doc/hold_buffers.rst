@@ -8,17 +8,17 @@ Hold buffers
 =====================================
 
 This file and hold_buffers.csv are written by flow/report_holdbuffers.tcl
-(``make holdbuffers``). The figures below are those of run **run21e**,
+(``make holdbuffers``). The figures below are those of run **run21g**,
 measured on ``build/dorsten_acq/final.odb`` and the stage databases beside it, with the
 parasitics of ``build/dorsten_acq/final.spef`` read for each corner on its own and the flow
 constraints (both modes) with propagated clocks.
 
-run21e is the first full run of release 2.1, not a release run (runs/run21e.rst).
+run21g is run21f's build run again from the ECO stage on, with the mended LMS pass start; it is not a release run (runs/run21f.rst).
 
 1 Area
 ======
 
-The block holds 2898 hold buffers of 211.3 um2, 2.23% of the 9491.4 um2 of
+The block holds 3150 hold buffers of 229.6 um2, 2.42% of the 9504.9 um2 of
 standard cells. The specification's limit is 8%, and the plan allows 6%.
 
 2 By stage
@@ -32,11 +32,10 @@ the buffers' delay.
 Stage                       Buffers   Area       Share     Before     After
                                       (um2)      (%)       (ps)       (ps)
 ==========================  ========  =========  ========  =========  =========
-tree stage (6_cts)          2547      185.7      1.96      -82.3      2.5
-global route (7_grt)        137       10.0       0.11      -34.2      3.9
-routed ECO (9_eco)          212       15.5       0.16      -34.9      3.6
-second routed ECO (9_eco2)  2         0.1        0.00      -6.2       18.2
-all                         2898      211.3      2.23      -82.3      2.5
+tree stage (6_cts)          2833      206.5      2.17      -97.9      5.0
+global route (7_grt)        223       16.3       0.17      -40.8      6.0
+routed ECO (9_eco)          94        6.9        0.07      -39.3      11.2
+all                         3150      229.6      2.42      -97.9      5.0
 ==========================  ========  =========  ========  =========  =========
 
 3 By path class
@@ -49,11 +48,11 @@ same slack figures.
 Path class                    Buffers   Area       Share     Before     After
                                         (um2)      (%)       (ps)       (ps)
 ============================  ========  =========  ========  =========  =========
-west inputs (phy_*)           251       18.3       0.19      -51.7      18.2
-macro inputs                  251       18.3       0.19      -37.8      3.4
-crossings between clocks      2         0.1        0.00      -20.6      9.7
-scan paths                    1391      101.4      1.07      -35.1      2.5
-other                         1003      73.1       0.77      -82.3      8.3
+west inputs (phy_*)           250       18.2       0.19      -58.7      16.0
+macro inputs                  220       16.0       0.17      -46.9      5.0
+crossings between clocks      4         0.3        0.00      -29.6      19.4
+scan paths                    1517      110.6      1.16      -50.1      5.2
+other                         1159      84.5       0.89      -97.9      7.5
 ============================  ========  =========  ========  =========  =========
 
 The buffers of each stage and class are counted in hold_buffers.csv.
@@ -64,7 +63,7 @@ The buffers of each stage and class are counted in hold_buffers.csv.
 A hold buffer is a buffer named hold<N>, the name that repair_timing -hold
 gives and resizing keeps. Its stage is the first of the stage databases
 (5_place, 6_cts, 7_grt, 8_route, 9_eco, 9_eco2, 9_macro_clocks) that holds it. The stage databases held these counts:
-5_place 0, 6_cts 2548, 7_grt 2684, 8_route 2684, 9_eco 2896, 9_eco2 2898, 9_macro_clocks 2898.
+5_place 0, 6_cts 2833, 7_grt 3056, 8_route 3056, 9_eco 3150, 9_eco2 3150, 9_macro_clocks 3150.
 
 The endpoints that a buffer feeds are found forward from its output through
 further cells to the first register, latch, clock gate or macro input, or

@@ -8,30 +8,30 @@ Skew schedule
 =====================================
 
 This file and skew_schedule.csv are written by flow/report_schedule.tcl
-(``make schedule``). The figures below are those of run **run21e**,
+(``make schedule``). The figures below are those of run **run21g**,
 measured on ``build/dorsten_acq/final.odb`` with the parasitics of
 ``build/dorsten_acq/final.spef`` read for each corner on its own and the
 functional constraints with propagated clocks.
 
-run21e is the first full run of release 2.1, not a release run
-(runs/run21e.rst).
+run21g is run21f's build run again from the ECO stage on, with the mended LMS
+pass start; it is not a release run (runs/run21f.rst).
 
 1 Offset sinks
 ==============
 
 Each offset sink of the schedule (constraints/skew_schedule.csv) is listed below with
 its scheduled offset, its achieved late arrival against the balanced mean at
-SS and its insertion delay. The balanced mean is that of 6471 register,
+SS and its insertion delay. The balanced mean is that of 6475 register,
 latch and macro clock pins on smp_clk without an offset:
-270.1 ps late at SS and 187.1 ps late at FF.
+284.1 ps late at SS and 196.8 ps late at FF.
 
 ============================================  =========  =========  =========  =========
 Sink                                          Offset     Achieved   At FF      Insertion
                                               (ps)       (ps)       (ps)       (ps)
 ============================================  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      -70        -69.2      -48.7      200.8
-u_coef2.u_mem.u_ram/rclk                      -72        -70.3      -49.7      199.8
-u_coef3.u_mem.u_ram/rclk                      -87        -105.9     -78.7      164.2
+u_coef1.u_mem.u_ram/rclk                      -70        -66.6      -47.9      217.4
+u_coef2.u_mem.u_ram/rclk                      -72        -88.3      -64.5      195.7
+u_coef3.u_mem.u_ram/rclk                      -87        -90.3      -66.3      193.7
 ============================================  =========  =========  =========  =========
 
 2 Slack bought and hold cost
@@ -46,9 +46,9 @@ launches or captures no timed path.
 Sink                                          Setup      Setup      Bought     Hold       Hold       Hold
                                               launch     capture               launch     capture    cost
 ============================================  =========  =========  =========  =========  =========  =========
-u_coef1.u_mem.u_ram/rclk                      3.7        19.3       69.2       114.5      72.0       -48.7
-u_coef2.u_mem.u_ram/rclk                      2.4        42.0       70.3       116.3      66.1       -49.7
-u_coef3.u_mem.u_ram/rclk                      4.4        28.8       105.9      84.3       84.2       -78.7
+u_coef1.u_mem.u_ram/rclk                      3.5        30.0       66.6       125.9      86.7       -47.9
+u_coef2.u_mem.u_ram/rclk                      2.5        38.4       88.3       108.4      95.3       -64.5
+u_coef3.u_mem.u_ram/rclk                      3.0        41.7       90.3       105.6      85.8       -66.3
 ============================================  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The CSV file also splits the slack bought and the hold
@@ -65,9 +65,9 @@ Port budgets count from the mean arrival, not from the port.
 Clock       Sinks    Mean SS    Latest SS  Mean FF    Earliest FF
                      (ps)       (ps)       (ps)       (ps)
 ==========  =======  =========  =========  =========  ===========
-smp_clk     6474     270.0      303.6      187.1      93.9
-tb_clk      19       276.3      276.7      164.7      143.3
-ring_clk    353      140.1      143.8      95.8       78.6
+smp_clk     6478     284.0      309.2      196.8      113.2
+tb_clk      19       294.1      295.0      175.2      153.1
+ring_clk    353      141.8      144.4      96.4       80.0
 ==========  =======  =========  =========  =========  ===========
 
 Means and the latest figure are late arrivals, the earliest an early one.
@@ -87,13 +87,13 @@ mean.
 Pin                                           Against    At FF      Insertion  Slew       Setup      Hold
                                               mean (ps)  (ps)       (ps)       (ps)       SS (ps)    FF (ps)
 ============================================  =========  =========  =========  =========  =========  =========
-u_coef0.u_mem.u_ram/rclk                      17.9       14.8       288.0      28.9       178.9      35.2
-u_coef0.u_mem.u_ram/wclk                      24.7       2.9        294.8      44.8       102.8      2.7
-u_coef1.u_mem.u_ram/wclk                      25.1       1.5        295.2      44.0       16.5       3.6
-u_coef2.u_mem.u_ram/wclk                      21.3       -0.2       291.4      44.8       14.8       3.4
-u_coef3.u_mem.u_ram/wclk                      22.9       5.8        292.9      32.6       6.1        7.0
-u_resampler.u_table.u_ram/rclk                -8.7       -8.4       261.4      24.0       348.0      7.0
-u_resampler.u_table.u_ram/wclk                -18.2      -20.4      251.9      62.3       267.6      18.5
+u_coef0.u_mem.u_ram/rclk                      25.1       21.1       309.2      30.0       162.8      39.8
+u_coef0.u_mem.u_ram/wclk                      -2.8       -14.1      281.3      44.8       107.7      2.2
+u_coef1.u_mem.u_ram/wclk                      6.7        -11.5      290.7      44.0       18.9       20.3
+u_coef2.u_mem.u_ram/wclk                      17.6       -2.0       301.7      44.8       8.0        2.9
+u_coef3.u_mem.u_ram/wclk                      7.6        -9.3       291.7      44.6       4.4        2.3
+u_resampler.u_table.u_ram/rclk                12.3       9.5        296.4      25.7       371.1      5.3
+u_resampler.u_table.u_ram/wclk                -21.9      -23.1      262.2      62.6       287.0      18.8
 ============================================  =========  =========  =========  =========  =========  =========
 
 5 Method

@@ -88,7 +88,7 @@ are estimates.
 | rtl/ | SystemVerilog RTL, one module per file, package dorsten_pkg |
 | models/ | simulation models of the register-file macros |
 | model/ | bit-exact reference model and the LMS study |
-| tb/ | self-checking top-level testbench, held equal to the locked copy |
+| tb/ | self-checking top-level testbench |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | Yosys and OpenROAD stage scripts, target check, picture |
 | tests/ | the project's own checks and their fault inputs |
@@ -150,10 +150,16 @@ block; no hierarchy is timed separately.
 
 Release 2.1 puts revision 2.0 on a core sized for 53% utilization, with the
 coefficient write clocks placed in a window after the balanced mean and the
-read clock offsets sized from a routed run of the new outline. It is not
-cut yet. The RTL, both modes'
-constraints, the limits, the testbench and its reference model are those
-of release 2.0, and the lock check passes on them (`signoff lock`).
+read clock offsets sized from a routed run of the new outline. Its RTL is
+that of release 2.0 with one change in the start of an LMS pass
+(specification, section 4.2): a status answer never delays a pass, and a
+pass that starts from idle, or with another set than the pass before,
+stores only cycles captured after its start edge, which the filter has
+processed with its set. The testbench has pass-start sections in `test=lms`
+for both rules (doc/test_plan.rst), and each of them fails against the RTL
+of release 2.0. Both modes' constraints and the limits are those of release
+2.0, and the reference model and the limits pass the lock check (`signoff
+lock`). Release 2.1 is not cut yet.
 
 - Outline (runs/floorplan_2.1.rst, specification section 9): 4,093 sites
   by 327 rows, a core of 221.022 x 88.290 um and a die of 225.342 x
@@ -164,94 +170,80 @@ of release 2.0, and the lock check passes on them (`signoff lock`).
   the least demand. Coefficient set 3 stands 6 um further east than in
   release 2.0, with an 18 um channel, so that its logic lies on its pin
   side. Pins keep their edges, order and layers. The aspect and
-  utilization rows pass in `make ci`, and the utilization row has left
-  signoff/pending, which now lists only the write window's miss (below).
-- Flow changes: a buffer behind each coefficient write gate, chosen by
-  cell and place for the write window; the read offset buffer's cell chosen
-  for the scheduled offset; a Vt flavour step after the routed ECO that
-  moves the write and read clock pins towards their targets without new
-  wires, keeping every path of the macro at 2 ps of setup and hold, where
-  a read clock's flavour costs setup by taking the SL flavour on its loop
-  paths, and reading the ECO round's SPEF; each corner reads the
-  extracted SPEF on its own in the route, ECO, fill and report stages
-  (read once for both, rel23's FF arrivals came out 4 to 11 ps early);
-  routed ECO rounds no longer remove buffers (GRT-0703), pass a DRT-1231
-  stop by routing the named instance's nets again, and fall back to a
-  whole-block route; the GDS via check reads paths continued over lines;
-  `make loops`
-  gives each coefficient set's loop and read address slack, and `make
-  schedule` each macro clock pin's slew and captured slack.
+  utilization rows pass in `make ci`, and signoff/pending lists only the
+  write window's miss (below).
+- Flow: a buffer behind each coefficient write gate, chosen by cell and
+  place for the write window; the read offset buffer's cell chosen for the
+  scheduled offset; a Vt flavour step after the routed ECO that moves the
+  write and read clock pins towards their targets without new wires,
+  keeping every path of the macro at 2 ps of setup and hold, where a read
+  clock's flavour costs setup by taking the SL flavour on its loop paths,
+  and reading the ECO round's SPEF; each corner reads the extracted SPEF
+  on its own in the route, ECO, fill and report stages. Routed ECO rounds
+  keep their buffers, pass a DRT-1231 stop by routing the named instance's
+  nets again, fall back to a whole-block route, and buffer each hold
+  endpoint that the extraction fails and that repair leaves on its net
+  (runs/run21f.rst, section 3). `make loops` gives each coefficient set's
+  loop and read address slack, and `make schedule` each macro clock pin's
+  slew and captured slack.
 - The clock check judges the write window as write_early and write_late
   (every coefficient write pin between the balanced mean and 30 ps after
   it at SS and at FF) and write_gates (each behind its own write gate),
   with the fault cases late_write_clock and ungated_write_clock
-  (`make check-clocks-fault`, [[fault]] entries); on rel23's final
-  database write_early fails as it must, and each fault fails its item.
-- Runs (runs/run21.rst, runs/run21e.rst, stage table in runs/README.md):
-  run21a to run21c (section 1 of run21.rst) reached the first routed ECO
-  round, where run21b and run21c stopped on router violations. On
-  run21c's round, incremental routes with the named nets' wires removed,
-  with every wire removed and the guides kept, with a free site beside
-  each new cell and with the changed cells moved left the same 37
-  violations; a global and detailed route of the whole block in a session
-  of its own left none (run21d). The ECO stage now falls back to that
-  whole-block route (3906b69), which is not proven in the ECO's own
-  session (110 violations in the one trial that reached it there).
-- run21e, `make signoff` from a clean clone of a1e12c6, moved forward
-  before the stages that the later commits changed (runs/run21e.rst,
-  section 2): both ECO rounds routed clean on their first attempt
-  (-1.7 / +4.0 ps, then +4.6 / +3.9 ps), and the flow's final slack is
-  +2.4 ps setup at SS and +2.7 ps hold at FF. Its first sign-off failed
-  routing, DRC and LVS because the macro clocks stage had written its
-  database after an extraction, which drops the router's 118,499 patches;
-  the stage now reads the ECO round's SPEF (7cfb36b).
-- run21e's sign-off, `signoff run signoff/dorsten_acq.toml --record` on
-  its final database and GDS with the checkout at f0f1a32: `SIGNOFF PASS
-  dorsten_acq: 29 passed; not applicable: frozen, antenna, rebuilt,
-  levels, record`, with the lock check included. It renewed
-  runs/signoff.csv (design review, R4-5). The sign-off before it, of the
-  same database at 3198165, had failed only the faults check, on a fault
-  patch that no longer applied to the sized schedule (fixed in f0f1a32,
-  which changes nothing else that a stage reads but the pending row's
-  text).
-  `make own-checks` on the same database: the reset and scan simulations
-  and the target and area checks pass, and the clock check passes with
-  one listed miss (write_early, below). `make check-clocks-fault` on it:
-  each fault fails its item, and the pending-row case fails on its row.
+  (`make check-clocks-fault`, [[fault]] entries).
+- Runs: runs/run21.rst, runs/run21e.rst and runs/run21f.rst, with the
+  stage table in runs/README.md. run21f is `make signoff` from a clean
+  clone of be5134c, the first commit with the mended RTL, with the checkout
+  moved to 467d24e (testbench and documents only) before its sign-off. It
+  failed sign-off on hold alone, -4.2 ps at FF on one scan input that both
+  ECO rounds had left (runs/run21f.rst, sections 2 and 3). run21g is
+  run21f's build moved to dcbbc6f, which buffers such endpoints, from the
+  ECO stage on.
+- run21g's sign-off, the plain `signoff run` of `make signoff`: `SIGNOFF
+  PASS dorsten_acq: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`, with the lock check and the record check against
+  runs/signoff.csv (run21e's figures) included. `make own-checks` passed:
+  the reset and scan simulations, the target and area checks, and the
+  clock check with one listed miss (write_early, below). `make signoff`
+  ended with exit status 0 (runs/run21f.rst, section 4).
 
-| Target | Limit | run21e (not a release run) | Check |
+| Target | Limit | run21g (not a release run) | Check |
 |---|---|---|---|
-| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +2.4 ps (functional), +4,719.7 ps (shift) | signoff slack |
-| hold, both modes | WNS >= 0 | +2.7 ps functional at FF, +2.5 ps shift at FF | signoff slack |
+| smp_clk setup at SS, 5% OCV | WNS >= 0 at 0.8 ns | +2.5 ps (functional), +4,725.8 ps (shift) | signoff slack |
+| hold, both modes | WNS >= 0 | +2.2 ps functional at FF, +2.2 ps shift at FF | signoff slack |
 | slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | signoff electrical |
-| clock pin slew at TT | 60 ps | 32.7 ps, 0 of 6,832 pins over | signoff clocks |
-| smp_clk insertion delay at SS | 350 ps | 303.6 ps, mean 270.1 ps | flow/check_clocks.tcl |
-| skew among balanced sinks | 80 ps | 54.8 ps | flow/check_clocks.tcl |
-| scheduled offsets | 120 ps | -69.2, -70.3, -105.9 ps (scheduled -70, -72, -87) | flow/check_clocks.tcl, doc/skew_schedule.rst |
-| write clocks | 0 to 30 ps after the mean at SS and FF | +24.7 / +2.9, +25.1 / +1.5, +21.3 / -0.2, +22.9 / +5.8 ps | flow/check_clocks.tcl (write_early listed) |
+| clock pin slew at TT | 60 ps | 31.6 ps, 0 of 6,836 pins over | signoff clocks |
+| smp_clk insertion delay at SS | 350 ps | 309.2 ps, mean 284.1 ps | flow/check_clocks.tcl |
+| skew among balanced sinks | 80 ps | 58.6 ps | flow/check_clocks.tcl |
+| scheduled offsets | 120 ps | -66.6, -88.3, -90.3 ps (scheduled -70, -72, -87) | flow/check_clocks.tcl, doc/skew_schedule.rst |
+| write clocks | 0 to 30 ps after the mean at SS and FF | -2.8 / -14.1, +6.7 / -11.5, +17.6 / -2.0, +7.6 / -9.3 ps | flow/check_clocks.tcl (write_early listed) |
 | sample latency, throughput | 16 cycles, 4 samples a cycle | 15 cycles, 4 | signoff bench |
-| hold buffers | 8% of cell area | 2.23% (2,898 buffers, 211.3 um2) | flow/check_area.tcl |
-| SLVT share | 35% of instances | 14.3% (10,568 of 73,841) | flow/check_area.tcl |
+| hold buffers | 8% of cell area | 2.42% (3,150 buffers, 229.6 um2) | flow/check_area.tcl |
+| SLVT share | 35% of instances | 14.0% (10,389 of 74,274) | flow/check_area.tcl |
 | die area | at most 21,840 um2 | 20,869 um2 (225.342 x 92.610 um) | signoff goals |
 | floorplan utilization | 53% +- 2 | 53.1% | flow/check_targets.tcl |
-| power at the workload | reported | 76.2 mW | signoff power |
-| static IR drop | 3% per rail | 1.19% VDD, 1.09% VSS | signoff ir |
+| power at the workload | reported | 76.0 mW | signoff power |
+| static IR drop | 3% per rail | 1.30% VDD, 1.10% VSS | signoff ir |
 | DRC, LVS, routing | no marker | 0 violations, passed | signoff drc, lvs, routing |
 
-The hold figures are the worst over the corners that sign-off reports
-(functional FF +2.7 ps, shift FF +2.5 ps); run21e's figures name its
-checkout at the sign-off (f0f1a32), whose flow built the final database
-from the macro clocks stage on (3198165 with the same stage files).
-- Open: R2-1 and R4-4, the write window, after three attempts
-  (runs/run21.rst, section 4; runs/run21e.rst, section 3): the Vt flavour
-  step puts sets 0, 1 and 3 in the window and leaves set 2 0.2 ps before
-  the mean at FF, with 32.6 to 44.8 ps of write clock slew. Listed in
-  signoff/pending under check_clocks.write_early.
-- Open: R4-3 for set 3. The read clocks lie at -69.1, -70.3 and -105.9 ps
-  against -70, -72 and -87 ps scheduled (runs/run21e.rst, section 4).
+The figures name run21g, whose checkout for the ECO stage and every later
+stage was dcbbc6f. Its stages up to detailed routing are run21f's, from a
+clean clone of be5134c, whose RTL and stage files for those stages
+dcbbc6f keeps.
+
+- Open: R2-1 and R4-4, the write window. After three attempts on run21e
+  (runs/run21.rst, section 4; runs/run21e.rst, section 3) set 2 was 0.2 ps
+  before the mean at FF. On run21g's clock tree the write pins arrive
+  earlier before the flavour step, and after it every one of them stays
+  before the mean at FF, by 2.0 to 14.1 ps (runs/run21f.rst, section 5).
+  Listed in signoff/pending under check_clocks.write_early.
+- Open: R4-3 for set 2. The read clocks lie at -66.6, -88.3 and -90.3 ps
+  against -70, -72 and -87 ps scheduled (runs/run21f.rst, section 5).
+- Open: the ECO stage's whole-block route fallback is not proven in the
+  ECO's own session (runs/run21e.rst, section 1).
 - Open: release 2.1 is not cut. Its release run (`make signoff` from a
   clean checkout, then `signoff run --release`) has not been made.
-- doc/skew_schedule.* and doc/hold_buffers.* give run21e's figures.
+- doc/skew_schedule.* and doc/hold_buffers.* give run21g's figures.
 
 ## Status of release 2.0
 

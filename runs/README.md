@@ -90,6 +90,15 @@ area that the placer reports.
 | run21e eco | 3906b69 | 3 | routed ECO round 1, 463 nets changed | -1.7 | -0.002 | +4.0 | | 0 router | 12,045.4 (61.7%) | run21e.rst |
 | run21e eco2 | 3906b69 | 3 | routed ECO round 2, 41 nets changed | +4.6 | 0 | +3.9 | | 0 router | 12,045.5 (61.7%) | run21e.rst |
 | run21e final | 943eea4, a72210d (GDS) | 3 | macro clocks (read clock step, 34 data cells to SL), fill, GDS, views, sign-off | +2.4 | 0 | +2.7 | | see run21e.rst | 12,045.5 (61.7%) | run21e.rst |
+| run21f place | be5134c | 3 | placement, clean checkout, `make signoff`, LMS pass start mended | -1.9 | -0.003 | -10.2 | not routed | not routed | 11,631.1 (59.6%) | run21f.rst |
+| run21f grt | be5134c | 3 | global route | -5.9 | -0.055 | +2.7 | 0 | | 12,048.9 (61.7%) | run21f.rst |
+| run21f route | be5134c | 3 | detailed route | -20.9 | -0.138 | -4.3 | 0 | 0 router | 12,048.9 (61.7%) | run21f.rst |
+| run21f eco | be5134c | 3 | routed ECO round 1, 262 nets changed | -6.5 | -0.015 | -4.3 | | 0 router | 12,058.3 (61.8%) | run21f.rst |
+| run21f eco2 | be5134c | 3 | routed ECO round 2, 17 nets changed | -0.1 | -0.000 | -4.3 | | 0 router | 12,058.3 (61.8%) | run21f.rst |
+| run21f final | be5134c, 467d24e (sign-off) | 3 | macro clocks, fill, GDS, views, sign-off (SIGNOFF FAIL on hold at one scan input) | +3.5 | 0 | -4.2 | | 0 DRC, LVS passed | 12,058.3 (61.8%) | run21f.rst |
+| run21g eco | dcbbc6f | 3 | run21f's build from the ECO stage on, routed ECO round 1 with the hold step (10 buffers), 277 nets changed | -6.9 | -0.015 | +5.0 | | 0 router | 12,059.0 (61.8%) | run21f.rst |
+| run21g eco2 | dcbbc6f | 3 | routed ECO round 2, 17 nets changed | -0.0 | -0.000 | +5.0 | | 0 router | 12,059.0 (61.8%) | run21f.rst |
+| run21g final | dcbbc6f | 3 | macro clocks (read clock step, 20 data cells to SL), fill, GDS, views, sign-off: SIGNOFF PASS, own checks pass | +2.5 | 0 | +2.2 | | 0 DRC, LVS passed | 12,059.0 (61.8%) | run21f.rst |
 
 Release 2.1's outline is recorded in floorplan_2.1.rst, with rel23's
 density and congestion maps (rel23_density.png, rel23_congestion.png, made
@@ -98,8 +107,9 @@ column counts against its own, 4.6% smaller core.
 
 The layout picture of place-3 is place.png, and that of rel23 (release 2.0)
 is final.png (flow/image.tcl of `make image-final`, resized to 1400 pixels
-with ImageMagick's convert). run21e_final.png is run21e's final database
-(release 2.1's outline), made the same way.
+with ImageMagick's convert). run21e_final.png and run21g_final.png are
+the final databases of run21e and run21g (release 2.1's outline), made the
+same way.
 place_units.png shows closure-1's placement (5_place.def) with the cells
 coloured by unit, made by `make place-units RUN_NAME=closure-1`. Synthesis
 flattens the hierarchy, so only registers keep a unit's name (7,126 of
