@@ -131,7 +131,8 @@ of the estimator revision.
      - Fractions 252 to 255 and 0 to 3 at each sample position and both
        slopes; every slot and position; two crossings in a cycle and in a
        period; accepted crossings one cycle apart across a period edge; one
-       per period; hysteresis 0 and 600; trigger disabled.
+       per period; hysteresis 0 and 600; trigger disabled; taps after
+       smp_rst_n (section 3).
      - DR-3, SR-6
      - pass
    * - ``test=gaps``
@@ -330,6 +331,14 @@ until the smp_clk copies change.
        started again without an LMS_STEP write use 16 snapshots and step 7
      - ``test=reset_matrix``, seed 6
      - pass
+   * - smp_rst_n after a crossing that loaded resampler taps: with
+       resample_enable = 1 the output is z = y until the first crossing
+       after the reset, with the trigger disabled, and with that crossing at
+       each sample position, whose earlier samples in its cycle pass
+       unchanged (specification, section 6); each case fails if fewer than
+       20 words are compared
+     - ``test=triggers``, seeds 1 and 2
+     - pass
    * - ring_rst_n with smp_clk stopped (specification, section 8.4)
      - ``test=held_stopped``, seed 1
      - fail, listed miss
@@ -397,6 +406,13 @@ run now ends with a case in which phase 0 sits at one output LSB (OFFSET0 =
 1 on a zero input), so its power is 254 and the gain shift at step 15 depends
 on that bit, and the draw is caught there.
 
+A lost reset of the resampler's have_taps flag (``resampler.sv``; not in the
+draw) keeps the taps of a crossing taken before smp_rst_n in use after it,
+until the next crossing. The taps-after-reset cases of ``test=triggers``
+(section 3) catch it: built with that reset removed, the bench fails both
+triggers runs (119 errors with seed 1, 126 with seed 2), with 23 to 27
+failing words in each of the five cases.
+
 5 Results
 =========
 
@@ -410,7 +426,7 @@ Figure                    Value           Limit
 bench runs passing        12 of 12
 latency_cycles            15              16 max
 samples_per_cycle         4.000           4 min
-simulation, all runs      12.6 s          40 s
+simulation, all runs      12.3 s          40 s
 line coverage             99.5 %          90 % min
 branch coverage           98.8 %          90 % min
 mutants caught, all       28 of 30        26 min

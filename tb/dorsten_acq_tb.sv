@@ -2062,7 +2062,54 @@ module dorsten_acq_tb;
     for (int q = 2; q < 12; q++)
       place_crossing(16 * q + rand_range(2, 13), rand_range(0, 255));
     stream_end();
+
+    // Taps after smp_rst_n, with the trigger disabled and with the first
+    // crossing at each sample position
+    taps_after_smp_reset(0, 0);
+    for (int k = 0; k < PHASES; k++)
+      taps_after_smp_reset(1, k);
     finish_run();
+  endtask
+
+  // The taps of a crossing taken before smp_rst_n must not reach the output
+  // after it (block specification, section 6): with resample_enable = 1 the
+  // output is z = y until the first crossing after the reset, and the
+  // samples before that crossing in its cycle pass unchanged. A crossing
+  // with resample_enable = 1 first loads an entry, and the words after the
+  // reset vary by up to 170 raw LSB from sample to sample, so those taps
+  // would move most of them. The reset leaves CONTROL on the ring side, and
+  // the smp_clk side takes it again with the held registers.
+  task automatic taps_after_smp_reset(input bit trigger_on, input int k);
+    longint checked;
+    int n;
+
+    if (trigger_on)
+      $display("section taps after smp_rst_n, first crossing at sample %0d at %0.1f ns", k, $realtime);
+    else
+      $display("section taps after smp_rst_n, trigger disabled at %0.1f ns", $realtime);
+    trigger_setup(-40, 24, 0);
+    void'(stream_begin());
+    place_crossing(4 * 4 + rand_range(0, 3), rand_range(0, 255));
+    stream_end();
+    drain_queue();
+    if (!trigger_on)
+      quiet_write(REG_CONTROL, CTRL_RESAMPLE);
+
+    smp_reset_pulse();
+    wait_edges(2 * settle_edges());
+    checked = samples_checked;
+    void'(stream_begin());
+    n = 4 * 24 + k;
+    if (trigger_on)
+      place_crossing(n, rand_range(0, 255));
+    while (trig_stream.size() < n + 16)
+      trig_stream.push_back(raw_high());
+    stream_end();
+    drain_queue();
+    wait_edges(LATENCY + 4);
+    check(samples_checked - checked >= 20,
+          $sformatf("taps after smp_rst_n: %0d words compared, expected at least 20",
+                    samples_checked - checked));
   endtask
 
   // ==========================================================================
